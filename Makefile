@@ -1,0 +1,11 @@
+# ptu build entry points; every result lands under build/
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all model lint bench
+
+all: bench
+
+-include murphi/murphi.mk
+-include flow/flow.mk
+-include tb/bench.mk
