@@ -133,7 +133,7 @@ Ports
      - 1
      -
      - west
-     - test mode: reset synchronizers bypassed, clock gates open in shift
+     - test mode: reset synchronizers bypassed, clock gates open
    * - ``scan_in``
      - in
      - 8
@@ -189,9 +189,13 @@ arrive.
 A report is dropped and counted in ``REPORTS_DROPPED`` when its header has a
 wrong type or a nonzero reserved field, when its line is inactive, when
 ``bc_err_last`` comes before beat 127 or on the header, or when beat 127
-lacks it. A dropped report leaves its line's complete flag clear. Beats after
-a wrong header or a missing last are taken and discarded up to the next beat
-with ``bc_err_last``.
+lacks it. A header with a correct type and zero reserved fields, without
+``bc_err_last``, of an active line clears that line's complete flag, so a
+report that is then dropped leaves the flag clear. A header that fails those
+checks, or names an inactive line, changes no flag. Making a line inactive
+clears its complete flag. Beats after a failed header, an inactive line's
+header or a missing last are taken and discarded up to and including the
+next beat with ``bc_err_last``.
 
 ``bc_err_ready`` is low during a core reset, and from the cycle after a set
 is latched until the update pass of that set has read its last errors.
@@ -241,11 +245,16 @@ ring master, and the node never consumes such a packet.
    * - 3 ``ERROR``
      - unknown operation or address, or a packet with a gap or a missing word
 
-The node answers every request addressed to it exactly once. A refused
-request is counted in ``RING_REFUSED``. The node inserts a response when its
-input is idle at a packet boundary. Words that arrive during the insertion
-are delayed through a four-word buffer, so the node adds at most four cycles
-to passing traffic.
+The node answers every request addressed to it exactly once, unless a ring
+reset intervenes. ``BUSY``, ``RESET`` and ``ERROR`` answers and the answers of
+the node's own registers (from ``16'hFF00``) are written in place of the
+request as it passes, so they need no storage and are never refused. A
+refused request is counted in ``RING_REFUSED``. The one accepted request at a
+time is answered later: the node inserts that response when its input is
+idle at a packet boundary and its delay buffer is empty. Words that arrive
+during the insertion are delayed through a four-word buffer, so the node adds
+at most four cycles to passing traffic. The ring master must leave idle
+cycles between packets for a response to be inserted.
 
 Registers
 ---------
@@ -296,6 +305,12 @@ cleared by any write.
      - RO
      - 0
      - [15:0] count N of the last update pass started
+   * - ``0006``
+     - ``PROBE_LENGTH``
+     - RW
+     - ``80``
+     - [7:0] sequence length L (1 to 128; 0 and values over 128 act as
+       128); the probe element of count N is element N mod L
    * - ``0008``
      - ``STROBES_IGNORED``
      - RO, clear on write
@@ -325,8 +340,10 @@ cleared by any write.
      - ``COMMIT``
      - WO
      -
-     - [7:0] first anchor a, [15:8] count c: write the staged entries to
-       anchors a to min(a + c, 255); answered when the last is written
+     - [7:0] first anchor a, [15:8] last offset c: write the staged entries
+       to anchors a to a + c; answered when the last is written, and with
+       ``ERROR`` (nothing written) when a + c exceeds 255 or bits 31:16 are
+       not zero
    * - ``0111``
      - ``READ``
      - WO
@@ -383,8 +400,10 @@ Where requests meet
    * - ring access while the core is in reset
      - answered ``RESET`` and counted; registers from ``FF00`` answer
    * - ring reset during an access
-     - the response is lost; a command that the core has taken completes
+     - the response is lost; a command that the core has taken completes,
+       and the core takes the next request only after it
    * - core reset during an access
-     - the access is answered ``RESET`` or completes, never executed twice
+     - the access is answered ``RESET`` or completes, never executed twice;
+       a ``COMMIT`` answered ``RESET`` may have written part of its range
    * - two ring requests to the node
      - the second, while the first is pending, is answered ``BUSY``

@@ -114,8 +114,8 @@ Every complex word is 32 bits, I in bits 31:16 and Q in bits 15:0, each a
 just under +1).
 
 Rounding is half up: round(x / 2^s) = (x + 2^(s-1)) >> s with an arithmetic
-shift, for s of at least 1. sat16 and sat24 clamp to the signed range of 16
-and 24 bits. The I and Q parts are handled alike unless a formula says
+shift, for s of at least 1. sat16 clamps to the signed range of 16
+bits. The I and Q parts are handled alike unless a formula says
 otherwise.
 
 Scale alignment
@@ -131,12 +131,17 @@ Update pass
 ~~~~~~~~~~~
 
 For each anchor, with e(j) the aligned errors and s(j) the probe elements of
-the set's count N (element N[6:0] of line j's sequence):
+the set's count N:
 
 - y(i) = sum over j of P(i,j) e(j), exact (products with 29 fraction bits),
 - t(i) = sat16(round(y(i) / 2^(15 + m))), with m the step-size shift
   ``MU_SHIFT`` (0 to 15), so that t(i) has 14 fraction bits,
 - P'(i,j) = sat16(P(i,j) - s(j) t(i)), where s(j) t(i) is t(i), 0 or -t(i).
+
+The probe element of line j for count N is element N mod L of its sequence,
+with L the sequence length ``PROBE_LENGTH``. The remainder is formed once for
+each latched set, and the pass latches m, the line mask and the four s(j)
+when it starts, so that register writes during a pass act on the next pass.
 
 A line that is inactive when the pass starts, or that is not in the set's
 line mask, has e(j) = 0 and s(j) = 0.
@@ -152,10 +157,9 @@ a and b the integer I and Q parts of P(k,k):
 - Q = min(floor(2^44 / d), 2^24 - 1), and Q = 2^24 - 1 when d = 0; the
   reciprocal overflows when d is at most 2^20, and each anchor whose
   reciprocal overflows is counted once,
-- w = (sat24(round(a Q / 2^16)), sat24(round(-b Q / 2^16))), with 14
-  fraction bits,
-- v(j) = sat24(round(P(k,j) w / 2^14)) for each part of the complex product,
-  with 14 fraction bits,
+- w = (round(a Q / 2^16), round(-b Q / 2^16)), with 14 fraction bits,
+- v(j) = round(P(k,j) w / 2^14) for each part of the complex product, with
+  14 fraction bits,
 - c(i,j) = round(P(i,k) v(j) / 2^14), not saturated,
 - P'(i,j) = sat16(P(i,j) - c(i,j)) for i and j other than k,
 - P'(i,k) = 0 and P'(k,j) = 0.
@@ -163,6 +167,12 @@ a and b the integer I and Q parts of P(k,k):
 Row k and column k are written as zero, because the rounded arithmetic
 leaves them within a few LSB of zero. Line k is inactive from the start of
 the pass.
+
+No intermediate needs saturation. Q is at most 2^24 - 1 and |a| Q is at most
+2^34, so each part of w fits in 20 bits and each part of v in 21 bits. Each
+part of c fits in 23 bits. The engine holds the anchor, forms P' itself and
+sends it to the bank ports as ``LOAD`` corrections, so the 16-bit correction
+bus never carries c.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -294,9 +304,6 @@ h is therefore in the buffer after edge h + 3.
    * - ``TERM``
      - row i
      - both words of banks 2i and 2i+1: P = sat16(P - s(j) t)
-   * - ``SUB``
-     - entry n
-     - P = sat16(P - c)
    * - ``ZERO``
      - entry n
      - P = 0
@@ -304,15 +311,20 @@ h is therefore in the buffer after edge h + 3.
      - entry n
      - P = data
 
-An update pass sends four ``TERM`` corrections an anchor. A Sherman-Morrison
-pass sends sixteen ``SUB`` or ``ZERO`` corrections an anchor, and a ring load
-sixteen ``LOAD`` corrections.
+The kind codes are 0 for ``TERM``, 1 for ``LOAD`` and 2 for ``ZERO``. Code 3
+is not used and is ignored. An update pass sends four ``TERM`` corrections an
+anchor. A Sherman-Morrison pass sends sixteen ``LOAD`` or ``ZERO``
+corrections an anchor, and a ring load sixteen ``LOAD`` corrections. Those
+two jobs therefore need at least sixteen cycles an anchor, and issue their
+anchors more slowly than one a frame, which no target limits.
 
 Commit
 ~~~~~~
 
 When the last correction of an anchor is in the buffers, the engine asks
-``ptu_hazard`` for its commit. The hazard unit grants it in the broadcast at
+``ptu_hazard`` for its commit. The buffers have no reset, and the hazard unit
+grants only a request that the engine drives in that cycle, so a core reset
+stops new grants at once and never writes a cleared slot. The hazard unit grants it in the broadcast at
 frame cycle C, unless the hold rule applies, and every bank writes word 0
 and word 1 at the next two edges. A granted burst always finishes.
 
@@ -353,10 +365,19 @@ low. Ready stays low until the update pass of that set has read its last
 errors. The check runs in every cycle, so a set also completes when a line
 leaves or is made inactive.
 
+No set is latched while no line is active. A header that fails the checks
+changes no flag, and a header of an inactive line clears nothing.
+
 The engine runs one job at a time, in this order of priority: a
 Sherman-Morrison pass, an update pass of the latched set, a ring load or
-read. A running job always finishes. The update pass uses the lines of the
-set's mask that are still active when it starts.
+read. A running job always finishes, and a job ends when its last commit is
+written and all four slots are free, so a ``READ`` after a pass returns the
+pass's values. The update pass uses the lines of the set's mask that are
+still active when it starts.
+
+A stream that overtakes a pass interpolates between a new anchor a and an
+old anchor a+1 in the tones 8a+1 to 8a+7. This is allowed: each anchor is
+whole, and the next symbol shows the new values throughout.
 
 Clocks, resets and modes
 ------------------------
@@ -402,6 +423,10 @@ and sent to every column in the broadcast, so that it takes effect at every
 column at the same edge. A burst that has started finishes, and no column
 starts a burst that another column does not. The synchronizers are bypassed
 by ``test_mode``.
+
+The burst-path reset is taken from the output of the core reset
+synchronizer, not from the pin, so the burst path is always released after
+the rest of the core and never before it.
 
 During a core reset ``bc_err_ready`` and ``pd_coef_valid`` are low, the
 strobe is ignored and the ring node answers core requests with the status

@@ -25,6 +25,7 @@ ADDRESS_LINES = 0x0002
 ADDRESS_LEAVE = 0x0003
 ADDRESS_STATUS = 0x0004
 ADDRESS_LAST_COUNT = 0x0005
+ADDRESS_PROBE_LENGTH = 0x0006
 ADDRESS_STROBES_IGNORED = 0x0008
 ADDRESS_REPORTS_DROPPED = 0x0009
 ADDRESS_RECIP_OVERFLOWS = 0x000A
@@ -62,10 +63,6 @@ def saturate(value, bits):
 
 def sat16(value):
     return saturate(value, 16)
-
-
-def sat24(value):
-    return saturate(value, 24)
 
 
 def round_shift(value, shift):
@@ -143,8 +140,16 @@ def probe_element(probe_words, line, index):
     return PROBE_CODES[word >> 2 * (index % 16) & 0x3]
 
 
-def probe_column(probe_words, count, mask):
-    index = count % PROBE_ELEMENTS
+def probe_length(field):
+    if not 0 <= field <= 0xFF:
+        raise ValueError("PROBE_LENGTH is eight bits")
+    if 1 <= field <= PROBE_ELEMENTS:
+        return field
+    return PROBE_ELEMENTS
+
+
+def probe_column(probe_words, count, mask, length=PROBE_ELEMENTS):
+    index = count % probe_length(length)
     return [probe_element(probe_words, line, index) if mask >> line & 1 else 0
             for line in range(LINES)]
 
@@ -200,7 +205,12 @@ def reciprocal(d):
 def sm_weight(pivot_word):
     a, b = unpack(pivot_word)
     quotient, overflow = reciprocal(a * a + b * b)
-    return sat24(round_shift(a * quotient, 16)), sat24(round_shift(-b * quotient, 16)), overflow
+    return round_shift(a * quotient, 16), round_shift(-b * quotient, 16), overflow
+
+
+def sm_scale(word, weight):
+    product_i, product_q = complex_product(unpack(word), weight)
+    return round_shift(product_i, 14), round_shift(product_q, 14)
 
 
 def sm_anchor(matrix, k):
@@ -209,10 +219,7 @@ def sm_anchor(matrix, k):
     entries = [unpack(word) for word in matrix]
     weight_i, weight_q, overflow = sm_weight(matrix[5 * k])
 
-    scaled_row = []
-    for column in range(LINES):
-        product_i, product_q = complex_product(entries[4 * k + column], (weight_i, weight_q))
-        scaled_row.append((sat24(round_shift(product_i, 14)), sat24(round_shift(product_q, 14))))
+    scaled_row = [sm_scale(matrix[4 * k + column], (weight_i, weight_q)) for column in range(LINES)]
 
     updated = []
     for n in range(ENTRIES):
@@ -332,6 +339,8 @@ class Ptu:
         self.active = 0xF
         self.stage = [0] * ENTRIES
         self.probe = [0] * PROBE_WORDS
+        self.probe_length = PROBE_ELEMENTS
+        self._latched_length = PROBE_ELEMENTS
         self.complete = [False] * LINES
         self.complete_count = [0] * LINES
         self.latched = None
@@ -395,13 +404,10 @@ class Ptu:
 
     def _take_header(self, data, last):
         header = parse_header(data)
-        if header is None:
+        if header is None or last or not self.active >> header.line & 1:
             self._drop(last)
             return
         self.complete[header.line] = False
-        if not self.active >> header.line & 1 or last:
-            self._drop(last)
-            return
         self._header = header
         self._beat = 0
 
@@ -433,12 +439,11 @@ class Ptu:
         if self.latched is not None or self.in_reset or not self.active:
             return False
         lines = [line for line in range(LINES) if self.active >> line & 1]
-        if not all(self.complete[line] for line in lines):
+        count = self.complete_count[lines[0]]
+        if not all(self.complete[line] and self.complete_count[line] == count for line in lines):
             return False
-        counts = {self.complete_count[line] for line in lines}
-        if len(counts) != 1:
-            return False
-        self.latched = (counts.pop(), self.active)
+        self.latched = (count, self.active)
+        self._latched_length = self.probe_length
         self.complete = [False] * LINES
         return True
 
@@ -446,7 +451,13 @@ class Ptu:
 
     def write_lines(self, mask):
         self.active = mask & 0xF
+        self._clear_inactive_flags()
         self.check_set()
+
+    def _clear_inactive_flags(self):
+        for line in range(LINES):
+            if not self.active >> line & 1:
+                self.complete[line] = False
 
     def leave(self, line):
         if not 0 <= line < LINES:
@@ -466,6 +477,7 @@ class Ptu:
         if self.leave_queued == line:
             self.leave_queued = None
         self.active &= ~(1 << line) & 0xF
+        self._clear_inactive_flags()
         self.check_set()
         for anchor in range(ANCHORS):
             self.anchors[anchor], overflow = sm_anchor(self.anchors[anchor], line)
@@ -478,7 +490,7 @@ class Ptu:
         count, mask = self.latched
         lines = mask & self.active
         self.last_count = count
-        probes = probe_column(self.probe, count, lines)
+        probes = probe_column(self.probe, count, lines, self._latched_length)
         terms = []
         for anchor in range(ANCHORS):
             errors = [self.errors[line][anchor] if lines >> line & 1 else 0
@@ -500,15 +512,18 @@ class Ptu:
             else:
                 return
 
-    def commit(self, first, count, staged=None):
-        if not 0 <= first < ANCHORS or not 0 <= count < ANCHORS:
-            raise ValueError("first anchor and count are eight bits")
+    def commit(self, first, offset, staged=None):
+        if not 0 <= first < ANCHORS or not 0 <= offset < ANCHORS:
+            raise ValueError("first anchor and offset are eight bits")
         if staged is None:
             staged = self.stage
         if len(staged) != ENTRIES:
             raise ValueError("a commit stages sixteen entries")
-        for anchor in range(first, min(first + count, ANCHORS - 1) + 1):
+        if first + offset >= ANCHORS:
+            return STATUS_ERROR
+        for anchor in range(first, first + offset + 1):
             self.anchors[anchor] = list(staged)
+        return STATUS_OK
 
     def read(self, anchor):
         return list(self.anchors[anchor])
@@ -553,6 +568,8 @@ class Ptu:
             return STATUS_OK, self.status_word()
         if address == ADDRESS_LAST_COUNT:
             return STATUS_OK, self.last_count
+        if address == ADDRESS_PROBE_LENGTH:
+            return STATUS_OK, self.probe_length
         if address in COUNTER_ADDRESSES:
             return STATUS_OK, getattr(self, COUNTER_ADDRESSES[address])
         if ADDRESS_STAGE <= address < ADDRESS_STAGE + ENTRIES:
@@ -581,6 +598,9 @@ class Ptu:
             return STATUS_OK
         if address == ADDRESS_LEAVE:
             return self.leave(data & 0x3)
+        if address == ADDRESS_PROBE_LENGTH:
+            self.probe_length = data & 0xFF
+            return STATUS_OK
         if address in COUNTER_ADDRESSES:
             setattr(self, COUNTER_ADDRESSES[address], 0)
             return STATUS_OK
@@ -593,9 +613,10 @@ class Ptu:
 
         # ring loads and reads wait for every pass that is latched or queued
         if address == ADDRESS_COMMIT:
+            if data >> 16:
+                return STATUS_ERROR
             self.run_jobs()
-            self.commit(data & 0xFF, data >> 8 & 0xFF)
-            return STATUS_OK
+            return self.commit(data & 0xFF, data >> 8 & 0xFF)
         if address == ADDRESS_READ:
             self.run_jobs()
             self.stage = self.read(data & 0xFF)

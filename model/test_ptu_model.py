@@ -1,4 +1,5 @@
 import copy
+import math
 import random
 
 import pytest
@@ -7,9 +8,9 @@ from ptu_model import (
     ANCHORS, STATUS_ERROR, STATUS_OK, STATUS_RESET,
     Ptu, align, commit_visibility, encode_probe, frame_cycles, granted_edge,
     interpolate, interpolate_tone, lms_anchor, make_header, pack, parse_header,
-    probe_column, probe_element, reciprocal, report_beats, round_shift, sat16,
-    sat24, sm_anchor, sm_weight, split_cycle_word, stream_cycle_words,
-    stream_read_edge, symbol_view, unpack, visible_value,
+    probe_column, probe_element, probe_length, reciprocal, report_beats,
+    round_shift, sat16, sm_anchor, sm_scale, sm_weight, split_cycle_word,
+    stream_cycle_words, stream_read_edge, symbol_view, unpack, visible_value,
 )
 
 LMS_TOLERANCE_LSB = 0.5
@@ -68,9 +69,6 @@ def test_saturation():
     assert sat16(40000) == 0x7FFF
     assert sat16(-40000) == -0x8000
     assert sat16(-0x8000) == -0x8000
-    assert sat24(1 << 23) == (1 << 23) - 1
-    assert sat24(-(1 << 23) - 1) == -(1 << 23)
-    assert sat24(12345) == 12345
 
 
 # scale alignment
@@ -126,6 +124,26 @@ def test_probe_element_codes():
     assert probe_column(words, 128 + 37, 0b0100) == [0, 0, 1, 0]
     assert probe_column(words, 37, 0b0011) == [0, 0, 0, 0]
     assert probe_column(words, 0x8000 + 15, 0b1111) == [-1, 0, 0, 0]
+
+
+def test_probe_length_field():
+    assert [probe_length(field) for field in (0, 1, 5, 127, 128, 129, 200, 255)] == [
+        128, 1, 5, 127, 128, 128, 128, 128]
+    with pytest.raises(ValueError):
+        probe_length(256)
+
+
+def test_probe_column_uses_remainder():
+    generator = random.Random(13)
+    sequences = [[generator.choice((-1, 0, 1)) for _ in range(128)] for _ in range(4)]
+    words = encode_probe(sequences)
+    for length in range(1, 129):
+        for count in (0, length - 1, length, 1000, 0x8001, 0xFFFF):
+            expected = [sequences[line][count % length] for line in range(4)]
+            assert probe_column(words, count, 0xF, length) == expected
+    for field in (0, 129, 255):
+        assert probe_column(words, 300, 0xF, field) == probe_column(words, 300, 0xF)
+    assert probe_column(words, 300, 0xF) == [sequences[line][44] for line in range(4)]
 
 
 def test_encode_probe_round_trip():
@@ -236,6 +254,33 @@ def test_weight_values():
     assert sm_weight(pack(1024, 1)) == (1 << 18, -256, False)
     assert sm_weight(0) == (0, 0, True)
     assert sm_weight(pack(ONE // 2, 0)) == (2 * ONE, 0, False)
+
+
+def extreme_pivots():
+    corners = (-0x8000, -0x7FFF, -1, 0, 1, 0x7FFF)
+    pivots = {pack(a, b) for a in corners for b in corners}
+    for a in range(-0x8000, 0x8000):
+        pivots.update(pack(a, b) for b in (0, a, -a) if b != 0x8000)
+        pivots.add(pack(0, a))
+    # the weight peaks where |P(k,k)|^2 meets the overflow limit of 2^20
+    for a in range(-1100, 1101):
+        edge = math.isqrt(max(0, (1 << 20) - a * a))
+        for b in range(edge - 2, edge + 3):
+            pivots.add(pack(a, b))
+            pivots.add(pack(a, -b))
+    return pivots
+
+
+def test_sm_weight_and_row_widths():
+    row_corners = [pack(i, q) for i in (-0x8000, 0x7FFF) for q in (-0x8000, 0x7FFF)]
+    weights = {sm_weight(pivot)[:2] for pivot in extreme_pivots()}
+    weight_peak = max(max(abs(part) for part in weight) for weight in weights)
+    row_peak = max(max(abs(part) for part in sm_scale(word, weight))
+                   for weight in weights for word in row_corners)
+    assert weight_peak < 1 << 19
+    assert row_peak < 1 << 20
+    assert weight_peak >= 1 << 18
+    assert row_peak >= 1 << 19
 
 
 def test_sm_unit_pivot():
@@ -551,6 +596,61 @@ def test_report_of_inactive_line_is_dropped():
     assert ptu.errors[0] == [0] * ANCHORS
 
 
+@pytest.mark.parametrize("header", [0x000501E4, 0x000505E5, 0x000509E5, 0x000501E5 | 1 << 63])
+def test_failed_header_changes_no_flag(header):
+    ptu = Ptu()
+    complete_report(ptu, 1, 5)
+    complete_report(ptu, 2, 5)
+    ptu.report([(header, False), (0, False), (0, True)])
+    assert ptu.reports_dropped == 1
+    assert ptu.complete == [False, True, True, False]
+    complete_report(ptu, 0, 5)
+    complete_report(ptu, 3, 5)
+    assert ptu.latched == (5, 0xF)
+
+
+def test_inactive_header_changes_no_flag():
+    ptu = Ptu()
+    complete_report(ptu, 0, 6)
+    complete_report(ptu, 1, 6)
+    ptu.write_lines(0b1110)
+    complete_report(ptu, 0, 7)
+    ptu.take_beat(make_header(0, 8, 0), True)
+    assert ptu.reports_dropped == 2
+    assert ptu.complete == [False, True, False, False]
+    ptu.write_lines(0b0011)
+    assert ptu.latched is None
+    complete_report(ptu, 0, 6)
+    assert ptu.latched == (6, 0b0011)
+
+
+def test_header_with_last_changes_no_flag():
+    ptu = Ptu()
+    complete_report(ptu, 1, 4)
+    ptu.take_beat(make_header(1, 5, 0), True)
+    assert ptu.reports_dropped == 1
+    assert ptu.complete[1]
+    assert ptu.complete_count[1] == 4
+
+
+def test_no_set_without_active_line():
+    ptu = Ptu()
+    ptu.write_lines(0b0001)
+    assert ptu.leave(0) == STATUS_OK
+    ptu.run_jobs()
+    assert ptu.active == 0
+    assert ptu.latched is None
+    complete_report(ptu, 2, 3)
+    ptu.write_lines(0)
+    assert ptu.latched is None
+    assert ptu.ready
+    assert ptu.read_register(0x0004) == (STATUS_OK, 0)
+    ptu.write_lines(0b0100)
+    assert ptu.latched is None
+    complete_report(ptu, 2, 3)
+    assert ptu.latched == (3, 0b0100)
+
+
 def test_set_needs_one_count():
     ptu = Ptu()
     for line, count in enumerate((7, 7, 8, 7)):
@@ -601,6 +701,24 @@ def test_update_pass_uses_active_lines_of_set():
     assert ptu.passes == 1
     assert ptu.latched is None
     assert ptu.ready
+
+
+def test_update_pass_uses_probe_length():
+    generator = random.Random(53)
+    sequences = [[generator.choice((-1, 1)) for _ in range(128)] for _ in range(4)]
+    for field, count, index in ((7, 0xFFFF, 1), (100, 250, 50), (0, 250, 122), (200, 250, 122)):
+        ptu = Ptu(random_anchors(generator))
+        ptu.probe = encode_probe(sequences)
+        assert ptu.write_register(0x0006, field) == STATUS_OK
+        for line in range(4):
+            complete_report(ptu, line, count, 0, random_raw(generator))
+        ptu.write_register(0x0006, 3)
+        before = copy.deepcopy(ptu.anchors)
+        ptu.run_update_pass()
+        probes = [sequences[line][index] for line in range(4)]
+        for anchor in range(0, ANCHORS, 15):
+            errors = [ptu.errors[line][anchor] for line in range(4)]
+            assert ptu.anchors[anchor] == lms_anchor(before[anchor], errors, probes, 0)[0]
 
 
 def test_jobs_run_sherman_morrison_first():
@@ -659,13 +777,32 @@ def test_sm_pass_counts_overflows():
 def test_commit_range_is_inclusive():
     ptu = Ptu()
     staged = [pack(n, -n) for n in range(16)]
-    ptu.commit(250, 10, staged)
+    assert ptu.commit(250, 5, staged) == STATUS_OK
     assert ptu.anchors[249] == [0] * 16
     assert all(ptu.anchors[anchor] == staged for anchor in range(250, 256))
-    ptu.commit(3, 0, staged)
+    assert ptu.commit(3, 0, staged) == STATUS_OK
     assert ptu.anchors[3] == staged
     assert ptu.anchors[2] == [0] * 16
     assert ptu.anchors[4] == [0] * 16
+    assert ptu.commit(0, 255, staged) == STATUS_OK
+    assert all(anchor == staged for anchor in ptu.anchors)
+
+
+def test_commit_past_last_anchor_writes_nothing():
+    generator = random.Random(89)
+    anchors = random_anchors(generator)
+    ptu = Ptu(anchors)
+    staged = [random_word(generator) for _ in range(16)]
+    assert ptu.commit(251, 5, staged) == STATUS_ERROR
+    assert ptu.commit(1, 255, staged) == STATUS_ERROR
+    assert ptu.anchors == anchors
+    ptu.stage = list(staged)
+    for data in (0x05FB, 0xFF01, 0xFFFF, 0x0001_0000, 0x8000_0300, 0x0100_00FA):
+        assert ptu.write_register(0x0110, data) == STATUS_ERROR
+    assert ptu.anchors == anchors
+    assert ptu.write_register(0x0110, 0x04FB) == STATUS_OK
+    assert ptu.anchors[250] == anchors[250]
+    assert all(ptu.anchors[anchor] == staged for anchor in range(251, 256))
 
 
 def test_ring_load_and_read():
@@ -708,12 +845,15 @@ def test_register_map():
         assert ptu.read_register(address) == (STATUS_ERROR, 0)
     for address in (0x0004, 0x0005, 0xFF01):
         assert ptu.write_register(address, 0) == STATUS_ERROR
-    for address in (0x0006, 0x000C, 0x0112, 0x0220, 0x1000, 0xFF02):
+    for address in (0x0007, 0x000C, 0x0112, 0x0220, 0x1000, 0xFF02):
         assert ptu.read_register(address) == (STATUS_ERROR, 0)
         assert ptu.write_register(address, 0) == STATUS_ERROR
     assert ptu.write_register(0x021F, 0xDEADBEEF) == STATUS_OK
     assert ptu.read_register(0x021F) == (STATUS_OK, 0xDEADBEEF)
     assert probe_element(ptu.probe, 3, 127) == -1
+    assert ptu.read_register(0x0006) == (STATUS_OK, 0x80)
+    assert ptu.write_register(0x0006, 0x1234) == STATUS_OK
+    assert ptu.read_register(0x0006) == (STATUS_OK, 0x34)
 
 
 def test_status_word():
@@ -760,6 +900,7 @@ def test_core_reset():
     ptu.write_register(0x0001, 9)
     ptu.write_register(0x0002, 0b0011)
     ptu.write_register(0x0200, 0x5)
+    ptu.write_register(0x0006, 9)
     ptu.assert_core_reset()
     assert not ptu.ready
     assert not ptu.strobe(True)
@@ -775,6 +916,7 @@ def test_core_reset():
     assert ptu.read_register(0x0001) == (STATUS_OK, 0)
     assert ptu.read_register(0x0002) == (STATUS_OK, 0xF)
     assert ptu.read_register(0x0200) == (STATUS_OK, 0)
+    assert ptu.read_register(0x0006) == (STATUS_OK, 0x80)
     assert ptu.complete == [False] * 4
     assert ptu.anchors == anchors
     assert ptu.errors[0] == [align(word, 0) for word in raw]
