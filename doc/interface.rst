@@ -251,10 +251,20 @@ the node's own registers (from ``16'hFF00``) are written in place of the
 request as it passes, so they need no storage and are never refused. A
 refused request is counted in ``RING_REFUSED``. The one accepted request at a
 time is answered later: the node inserts that response when its input is
-idle at a packet boundary and its delay buffer is empty. Words that arrive
-during the insertion are delayed through a four-word buffer, so the node adds
-at most four cycles to passing traffic. The ring master must leave idle
-cycles between packets for a response to be inserted.
+idle outside a passing packet and its delay buffer is empty. Words that
+arrive during the insertion are delayed through a three-word buffer, so the
+node adds at most three cycles to passing traffic. The ring master must leave
+idle cycles between packets for a response to be inserted.
+
+A request is pending from its acceptance until its answer starts to go out,
+and ``NODE_STATUS[1]`` shows it. A request with a gap or a missing word can't
+be answered in place, because its answer is longer than what arrived. Its
+``ERROR`` answer is held in one entry and inserted like an accepted answer,
+with the echoed address taken from word 1 if it arrived and zero otherwise.
+Words after such a request, up to the next sop, are dropped with it. A second
+cut request that ends while the first one's answer waits gets no answer and
+is not counted. This is the only exception to the rule that every request is
+answered once.
 
 Registers
 ---------
@@ -361,7 +371,8 @@ cleared by any write.
      - ``RING_REFUSED``
      - RO, clear on write
      - 0
-     - requests refused with ``BUSY`` or ``RESET``
+     - answers with ``BUSY`` or ``RESET``, including accepted accesses that a
+       core reset aborted
    * - ``FF01``
      - ``NODE_STATUS``
      - RO

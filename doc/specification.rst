@@ -140,7 +140,8 @@ the set's count N:
 
 The probe element of line j for count N is element N mod L of its sequence,
 with L the sequence length ``PROBE_LENGTH``. The remainder is formed once for
-each latched set, and the pass latches m, the line mask and the four s(j)
+each latched set by a sixteen-step division in ``ptu_registers``, which holds
+the set back from the engine for eighteen cycles, and the pass latches m, the line mask and the four s(j)
 when it starts, so that register writes during a pass act on the next pass.
 
 A line that is inactive when the pass starts, or that is not in the set's
