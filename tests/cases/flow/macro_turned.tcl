@@ -1,0 +1,2 @@
+# expect: MX planned
+[$block findInst [dict get $plan_placed B6]] setOrient R0
