@@ -1,5 +1,5 @@
 module ptu #(
-  parameter int         LANES = 2,
+  parameter int LANES = 1,
   parameter logic [3:0] RING_ID = 4'd1
 ) (
   input  logic          clk_core,

@@ -63,8 +63,8 @@ module ptu_engine #(
   localparam int FRAME = (16 + LANES - 1) / LANES;
 
   localparam logic [1:0] KIND_TERM = 2'd0;
+  localparam logic [1:0] KIND_LOAD = 2'd1;
   localparam logic [1:0] KIND_ZERO = 2'd2;
-  localparam logic [1:0] KIND_LOAD = 2'd3;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -120,13 +120,13 @@ module ptu_engine #(
   // job control, on the free clock to see an idle engine's requests
   logic [3:0] pass_mask;
   logic [3:0] pass_shift;
+  logic [7:0] probe_code;
   logic [1:0] leave_k;
   logic [7:0] last_anchor;
-  logic [8:0] load_end;
 
   assign grant = rd_req_valid && rd_req_ready;
   assign final_commit = cm_req_valid && cm_req_ready && cm_req_anchor == last_anchor;
-  assign load_end = {1'b0, load_first} + {1'b0, load_count};
+  assign probe_index = '0;
   assign busy_update = state == UPDATE_RUN;
   assign busy_sm = state inside {SM_REQUEST, SM_FETCH, SM_RECIPROCAL, SM_WEIGHT, SM_VECTOR, SM_CORRECT, SM_DRAIN};
 
@@ -135,7 +135,7 @@ module ptu_engine #(
       state <= IDLE;
       pass_mask <= '0;
       pass_shift <= '0;
-      probe_index <= '0;
+      probe_code <= '0;
       leave_k <= '0;
       last_anchor <= '0;
       rd_req_valid <= 1'b0;
@@ -168,12 +168,14 @@ module ptu_engine #(
             state <= UPDATE_RUN;
             pass_mask <= set_mask & active_mask;
             pass_shift <= mu_shift;
-            probe_index <= set_count[6:0];
+            for (int line = 0; line < 4; line++) begin
+              probe_code[2 * line +: 2] <= set_mask[line] && active_mask[line] ? probe_column[2 * line +: 2] : 2'b00;
+            end
             set_take <= 1'b1;
             rd_req_valid <= 1'b1;
           end else if (load_valid) begin
             state <= LOAD_REQUEST;
-            last_anchor <= load_end[8] ? 8'd255 : load_end[7:0];
+            last_anchor <= load_first + load_count;
             rd_req_valid <= 1'b1;
             rd_req_anchor <= load_first;
             rd_req_noread <= 1'b1;
@@ -291,17 +293,18 @@ module ptu_engine #(
     if (!rst_n) begin
       grant_delay <= '0;
       fetch_update <= 1'b0;
+      fetch_slot <= '0;
     end else begin
       grant_delay <= {grant_delay[4:0], grant && !rd_req_noread};
       if (grant) begin
         fetch_update <= state == UPDATE_RUN;
+        fetch_slot <= rd_req_slot;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (grant) begin
-      fetch_slot <= rd_req_slot;
       fetch_anchor <= rd_req_anchor;
       slot_anchor[rd_req_slot] <= rd_req_anchor;
     end
@@ -392,39 +395,59 @@ module ptu_engine #(
     end
   end
 
+  logic       token_valid;
+  logic       token_update;
+  logic [3:0] token_cycle;
+
+  always_comb begin
+    token_valid = input_valid && input_cycle != 4'(FRAME - 1);
+    token_update = input_update;
+    token_cycle = input_cycle + 4'd1;
+    if (grant_delay[5]) begin
+      token_valid = 1'b1;
+      token_update = fetch_update;
+      token_cycle = '0;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_update <= 1'b0;
       input_cycle <= '0;
       input_slot <= '0;
-    end else if (grant_delay[5]) begin
-      input_valid <= 1'b1;
-      input_update <= fetch_update;
-      input_cycle <= '0;
-      input_slot <= fetch_slot;
-    end else if (input_valid) begin
-      input_valid <= input_cycle != 4'(FRAME - 1);
-      input_cycle <= input_cycle + 4'd1;
+    end else begin
+      input_valid <= token_valid;
+      input_update <= token_update;
+      input_cycle <= token_cycle;
+      if (grant_delay[5]) begin
+        input_slot <= fetch_slot;
+      end
     end
   end
 
-  // anchor register file for the Sherman-Morrison pass and ring reads
+  // Anchor register file for the Sherman-Morrison pass and ring reads. Entry
+  // n always comes from lane n / F, and its write enable is decoded a cycle
+  // ahead to keep the decode off the wide enable fan-out.
   logic [31:0] entry [16];
-  logic [4:0]  fetch_entry [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      fetch_entry[lane] = 5'(lane * FRAME) + {1'b0, input_cycle};
-    end
-  end
+  logic [15:0] fetch_write;
 
   assign fetch_done = input_valid && !input_update && input_cycle == 4'(FRAME - 1);
 
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_write <= '0;
+    end else begin
+      for (int index = 0; index < 16; index++) begin
+        fetch_write[index] <= token_valid && !token_update && token_cycle == 4'(index % FRAME);
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (input_valid && !input_update && !fetch_entry[lane][4]) begin
-        entry[fetch_entry[lane][3:0]] <= operand[lane];
+    for (int index = 0; index < 16; index++) begin
+      if (fetch_write[index]) begin
+        entry[index] <= operand[index / FRAME];
       end
     end
   end
@@ -487,12 +510,18 @@ module ptu_engine #(
     end
   end
 
+  // Every row starts from the rounding offset 2^(14 + m), so the term
+  // stage needs no extra adder level for it.
+  logic [34:0] round_bit;
+
+  assign round_bit = 35'd1 << (5'd14 + {1'b0, pass_shift});
+
   for (genvar lane = 0; lane < LANES; lane++) begin : mac
     if (lane + 1 < LANES) begin : resume
-      assign lane_init_sum[lane] = lane_resume[lane] ? hold_sum[lane + 1] : '0;
+      assign lane_init_sum[lane] = lane_resume[lane] ? hold_sum[lane + 1] : {round_bit, round_bit};
       assign lane_init_carry[lane] = lane_resume[lane] ? hold_carry[lane + 1] : '0;
     end else begin : fresh
-      assign lane_init_sum[lane] = '0;
+      assign lane_init_sum[lane] = {round_bit, round_bit};
       assign lane_init_carry[lane] = '0;
     end
 
@@ -543,16 +572,13 @@ module ptu_engine #(
     end
   end
 
-  // term stage one: select a row, add the rounding bit and resolve the carries
+  // term stage one: select a row and resolve the carries
   logic             term_select;
   logic [1:0][34:0] term_in_sum;
   logic [1:0][34:0] term_in_carry;
   logic [1:0]       term_in_row;
   logic [1:0]       term_in_slot;
   logic             term_in_last;
-  logic [34:0]      round_bit;
-  logic [34:0]      rounded_sum [2];
-  logic [34:0]      rounded_carry [2];
   logic             term_valid;
   logic [1:0]       term_row;
   logic [1:0]       term_slot;
@@ -576,18 +602,13 @@ module ptu_engine #(
         term_in_last = hold_last[lane];
       end
     end
-    round_bit = 35'd1 << (5'd14 + {1'b0, pass_shift});
-    for (int part = 0; part < 2; part++) begin
-      rounded_sum[part] = term_in_sum[part] ^ term_in_carry[part] ^ round_bit;
-      rounded_carry[part] = ((term_in_sum[part] & term_in_carry[part]) | (term_in_sum[part] & round_bit) | (term_in_carry[part] & round_bit)) << 1;
-    end
   end
 
   logic [34:0] rounded_total [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      rounded_total[part] = rounded_sum[part] + rounded_carry[part];
+      rounded_total[part] = term_in_sum[part] + term_in_carry[part];
     end
   end
 
@@ -628,27 +649,6 @@ module ptu_engine #(
     end
   end
 
-  // probe elements, taken two cycles after the pass start for a registered
-  // probe store
-  logic [1:0] probe_delay;
-  logic [7:0] probe_code;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      probe_delay <= '0;
-    end else begin
-      probe_delay <= {probe_delay[0], set_take};
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (probe_delay[1]) begin
-      for (int line = 0; line < 4; line++) begin
-        probe_code[2 * line +: 2] <= pass_mask[line] ? probe_column[2 * line +: 2] : 2'b00;
-      end
-    end
-  end
-
   // Sherman-Morrison operation issue
   logic [5:0]  step;
   logic [5:0]  phase_length;
@@ -656,14 +656,12 @@ module ptu_engine #(
   operation_t  issue_operation;
   logic [3:0]  issue_entry;
   logic [3:0]  source_entry;
-  logic [31:0] source;
-  logic [31:0] target;
   logic [1:0]  vector_index;
   logic [1:0]  row_index;
-  logic [23:0] weight_i;
-  logic [23:0] weight_q;
-  logic [23:0] vector_i [4];
-  logic [23:0] vector_q [4];
+  logic [19:0] weight_i;
+  logic [19:0] weight_q;
+  logic [20:0] vector_i [4];
+  logic [20:0] vector_q [4];
   logic        pipe_busy;
   logic        recip_busy;
   logic        recip_flag;
@@ -713,14 +711,43 @@ module ptu_engine #(
         source_entry = {row_index, leave_k};
       end
     endcase
-    source = entry[source_entry];
   end
 
-  // A ring read streams the register file into staging through the same
-  // entry select as the correction target.
-  logic [3:0] write_entry;
+  // The decoded entry numbers are registered before they select from the
+  // register file, to keep the decode off the wide select. A ring read
+  // counts its staging writes in the same entry register.
+  logic       decode_valid;
+  operation_t decode_op;
+  logic [3:0] decode_source;
+  logic [3:0] decode_entry;
+  logic       decode_zero;
 
-  assign target = entry[state == READ_WRITE ? write_entry : issue_entry];
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_valid <= 1'b0;
+    end else begin
+      decode_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      decode_op <= issue_operation;
+      decode_source <= source_entry;
+      decode_entry <= issue_operation inside {OP_VECTOR_I, OP_VECTOR_Q} ? {2'b00, vector_index} : issue_entry;
+      decode_zero <= issue_entry[3:2] == leave_k || issue_entry[1:0] == leave_k;
+    end else if (state == READ_WRITE) begin
+      decode_entry <= decode_entry + 4'd1;
+    end else if (state == READ_FETCH) begin
+      decode_entry <= '0;
+    end
+  end
+
+  logic [31:0] source;
+  logic [31:0] target;
+
+  assign source = entry[decode_source];
+  assign target = entry[decode_entry];
 
   // issue register
   logic               issue_valid;
@@ -739,21 +766,21 @@ module ptu_engine #(
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= issue;
+      issue_valid <= decode_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      issue_op <= issue_operation;
-      issue_index <= issue_operation inside {OP_VECTOR_I, OP_VECTOR_Q} ? {2'b00, vector_index} : issue_entry;
-      issue_zero <= issue_entry[3:2] == leave_k || issue_entry[1:0] == leave_k;
+    if (decode_valid) begin
+      issue_op <= decode_op;
+      issue_index <= decode_entry;
+      issue_zero <= decode_zero;
       issue_first_multiplier <= source[31:16];
       issue_second_multiplier <= source[15:0];
-      issue_negate_first <= issue_operation inside {OP_CORRECT_I, OP_CORRECT_Q};
-      issue_negate_second <= issue_operation inside {OP_WEIGHT_Q, OP_VECTOR_I, OP_CORRECT_Q};
-      issue_target <= issue_operation == OP_CORRECT_I ? target[31:16] : target[15:0];
-      case (issue_operation)
+      issue_negate_first <= decode_op inside {OP_CORRECT_I, OP_CORRECT_Q};
+      issue_negate_second <= decode_op inside {OP_WEIGHT_Q, OP_VECTOR_I, OP_CORRECT_Q};
+      issue_target <= decode_op == OP_CORRECT_I ? target[31:16] : target[15:0];
+      case (decode_op)
         OP_DIVISOR: begin
           issue_first_multiplicand <= 25'($signed(source[31:16]));
           issue_second_multiplicand <= 25'($signed(source[15:0]));
@@ -775,12 +802,12 @@ module ptu_engine #(
           issue_second_multiplicand <= 25'($signed(weight_i));
         end
         OP_CORRECT_I: begin
-          issue_first_multiplicand <= 25'($signed(vector_i[issue_entry[1:0]]));
-          issue_second_multiplicand <= 25'($signed(vector_q[issue_entry[1:0]]));
+          issue_first_multiplicand <= 25'($signed(vector_i[decode_entry[1:0]]));
+          issue_second_multiplicand <= 25'($signed(vector_q[decode_entry[1:0]]));
         end
         default: begin
-          issue_first_multiplicand <= 25'($signed(vector_q[issue_entry[1:0]]));
-          issue_second_multiplicand <= 25'($signed(vector_i[issue_entry[1:0]]));
+          issue_first_multiplicand <= 25'($signed(vector_q[decode_entry[1:0]]));
+          issue_second_multiplicand <= 25'($signed(vector_i[decode_entry[1:0]]));
         end
       endcase
     end
@@ -850,33 +877,20 @@ module ptu_engine #(
     sm_total <= sm_sum + sm_carry;
   end
 
-  assign pipe_busy = issue_valid || product_valid[0] || product_valid[1] || product_valid[2];
+  assign pipe_busy = decode_valid || issue_valid || product_valid[0] || product_valid[1] || product_valid[2];
 
-  // results: divisor, weight, vector and corrected entries
-  logic [25:0] weight_shifted;
+  // results: divisor, weight, vector and corrected entries. The parts of w
+  // fit in 20 bits and those of v in 21, so they are taken without a clamp.
   logic [27:0] fraction_shifted;
-  logic [23:0] weight_saturated;
-  logic [23:0] vector_saturated;
   logic [15:0] entry_saturated;
   logic        result_valid;
   logic        recip_start;
 
-  assign weight_shifted = sm_total[41:16];
   assign fraction_shifted = sm_total[41:14];
   assign result_valid = product_valid[2];
   assign recip_start = result_valid && product_op[2] == OP_DIVISOR;
 
   always_comb begin
-    if (weight_shifted[25:23] == 3'b000 || weight_shifted[25:23] == 3'b111) begin
-      weight_saturated = weight_shifted[23:0];
-    end else begin
-      weight_saturated = weight_shifted[25] ? 24'h80_0000 : 24'h7F_FFFF;
-    end
-    if (fraction_shifted[27:23] == 5'b00000 || fraction_shifted[27:23] == 5'b11111) begin
-      vector_saturated = fraction_shifted[23:0];
-    end else begin
-      vector_saturated = fraction_shifted[27] ? 24'h80_0000 : 24'h7F_FFFF;
-    end
     if (fraction_shifted[27:15] == 13'h0000 || fraction_shifted[27:15] == 13'h1FFF) begin
       entry_saturated = fraction_shifted[15:0];
     end else begin
@@ -889,10 +903,10 @@ module ptu_engine #(
   always_ff @(posedge gated_clk) begin
     if (result_valid) begin
       case (product_op[2])
-        OP_WEIGHT_I: weight_i <= weight_saturated;
-        OP_WEIGHT_Q: weight_q <= weight_saturated;
-        OP_VECTOR_I: vector_i[product_index[2][1:0]] <= vector_saturated;
-        OP_VECTOR_Q: vector_q[product_index[2][1:0]] <= vector_saturated;
+        OP_WEIGHT_I: weight_i <= sm_total[35:16];
+        OP_WEIGHT_Q: weight_q <= sm_total[35:16];
+        OP_VECTOR_I: vector_i[product_index[2][1:0]] <= sm_total[34:14];
+        OP_VECTOR_Q: vector_q[product_index[2][1:0]] <= sm_total[34:14];
         OP_CORRECT_I: corrected_i <= entry_saturated;
         default: begin
         end
@@ -927,27 +941,26 @@ module ptu_engine #(
 
   assign stage_index = load_entry;
   assign load_last_send = state == LOAD_SEND && load_entry == 4'd15;
-  assign read_last_write = state == READ_WRITE && write_entry == 4'd15;
+  assign read_last_write = state == READ_WRITE && decode_entry == 4'd15;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_entry <= '0;
-      write_entry <= '0;
       stage_we <= 1'b0;
+      stage_windex <= '0;
     end else begin
       if (state == LOAD_SEND) begin
         load_entry <= load_entry + 4'd1;
       end
-      if (state == READ_WRITE) begin
-        write_entry <= write_entry + 4'd1;
-      end
       stage_we <= state == READ_WRITE;
+      if (state == READ_WRITE) begin
+        stage_windex <= decode_entry;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (state == READ_WRITE) begin
-      stage_windex <= write_entry;
       stage_wdata <= target;
     end
   end
@@ -962,29 +975,37 @@ module ptu_engine #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cr_valid <= 1'b0;
+      cr_kind <= KIND_TERM;
+      cr_index <= '0;
+      cr_slot <= '0;
+      cr_probe <= '0;
     end else begin
       cr_valid <= term_valid || correct_send || state == LOAD_SEND;
+      if (term_valid) begin
+        cr_kind <= KIND_TERM;
+        cr_index <= {2'b00, term_row};
+        cr_slot <= term_slot;
+        cr_probe <= probe_code;
+      end else if (correct_send) begin
+        cr_kind <= product_zero[2] ? KIND_ZERO : KIND_LOAD;
+        cr_index <= product_index[2];
+        cr_slot <= fetch_slot;
+        cr_probe <= '0;
+      end else if (state == LOAD_SEND) begin
+        cr_kind <= KIND_LOAD;
+        cr_index <= load_entry;
+        cr_slot <= fetch_slot;
+        cr_probe <= '0;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (term_valid) begin
-      cr_kind <= KIND_TERM;
-      cr_index <= {2'b00, term_row};
-      cr_slot <= term_slot;
-      cr_probe <= probe_code;
       cr_data <= {term_word[1], term_word[0]};
     end else if (correct_send) begin
-      cr_kind <= product_zero[2] ? KIND_ZERO : KIND_LOAD;
-      cr_index <= product_index[2];
-      cr_slot <= fetch_slot;
-      cr_probe <= '0;
       cr_data <= product_zero[2] ? '0 : {corrected_i, entry_saturated};
     end else if (state == LOAD_SEND) begin
-      cr_kind <= KIND_LOAD;
-      cr_index <= load_entry;
-      cr_slot <= fetch_slot;
-      cr_probe <= '0;
       cr_data <= stage_rdata;
     end
   end
