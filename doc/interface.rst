@@ -4,9 +4,10 @@ Interface of chirripo-ptu
 ``ptu`` talks to the precoder datapath on its north edge, to the
 backchannel block on its south edge and to the register ring on its west
 edge. All core-side ports are timed on ``clk_core`` and all ring ports on
-``clk_ring``. The parameter ``LANES`` (1 to 3, default 2) sets the number of
-MAC lanes and changes nothing at the ports. The parameter ``RING_ID``
-(default 1) is the node's ring address.
+``clk_ring``. The parameter ``LANES`` (1 to 3, default and delivered value 1)
+sets the number of MAC lanes. It changes nothing at the ports except how
+long a pass takes. The parameter ``RING_ID`` (default 1) is the node's ring
+address.
 
 Ports
 -----
@@ -151,17 +152,26 @@ Ports
 Coefficient stream
 ------------------
 
-A stream starts eight cycles after the edge that samples ``pd_sym_strobe``
-and lasts exactly 1,024 cycles. Cycle c carries tone 2c in bits 511:0 and tone
-2c+1 in bits 1023:512. Within a tone, entry n = 4i + j (row i, column j) is at
-bits 32n+31:32n, I in the upper and Q in the lower half, each a 16-bit two's
-complement number with 14 fraction bits.
+A stream starts when ``pd_sym_strobe`` is sampled high (edge 0) while no
+stream runs and the core is out of reset. The first pair of tones is in the
+output registers after edge 8, and ``pd_coef_valid`` is high after edges 8
+to 1031, exactly 1,024 cycles. Cycle c carries tone 2c in bits 511:0 and tone
+2c+1 in bits 1023:512. Within a tone, entry n = 4i + j (row i, column j) is
+at bits 32n+31:32n, I in the upper and Q in the lower half, each a 16-bit
+two's complement number with 14 fraction bits. ``pd_coef_data`` is zero
+while ``pd_coef_valid`` is low.
+
+The strobe is sampled at every edge, so a strobe that is high for several
+cycles counts as several strobes. A strobe sampled during edges 1 to 1031 of
+a running stream is ignored and counted in ``STROBES_IGNORED``. A strobe
+sampled at edge 1032 or later starts the next stream.
 
 Error reports
 -------------
 
 A report is one header beat and 128 data beats. The last data beat carries
-``bc_err_last``, and no other beat does.
+``bc_err_last``, and no other beat does. A beat is taken at a rising edge
+at which ``bc_err_valid`` and ``bc_err_ready`` are both high.
 
 .. list-table::
    :header-rows: 1
@@ -186,38 +196,52 @@ anchor 2d+1 in bits 63:32, I in the upper and Q in the lower 16 bits of each
 word. The aligned errors are written to the error buffers as the beats
 arrive.
 
-A report is dropped and counted in ``REPORTS_DROPPED`` when its header has a
-wrong type or a nonzero reserved field, when its line is inactive, when
-``bc_err_last`` comes before beat 127 or on the header, or when beat 127
-lacks it. A header with a correct type and zero reserved fields, without
+A report is dropped and counted once in ``REPORTS_DROPPED`` when its header
+has a wrong type or a nonzero reserved field, when its line is inactive,
+when ``bc_err_last`` comes on the header or before beat 127, or when beat
+127 lacks it. A header with a correct type and zero reserved fields, without
 ``bc_err_last``, of an active line clears that line's complete flag, so a
 report that is then dropped leaves the flag clear. A header that fails those
-checks, or names an inactive line, changes no flag. Making a line inactive
-clears its complete flag. Beats after a failed header, an inactive line's
-header or a missing last are taken and discarded up to and including the
-next beat with ``bc_err_last``.
+checks, or names an inactive line, changes no flag. Beats after a failed
+header, an inactive line's header or a missing last are taken and discarded
+up to and including the next beat with ``bc_err_last``. After a last beat on
+the header, the next beat is taken as a header. A correct last beat sets the
+line's complete flag with the report's count.
 
-``bc_err_ready`` is low during a core reset, and from the cycle after a set
-is latched until the update pass of that set has read its last errors.
-Otherwise it is high.
+A line's complete flag is clear while the line is inactive, so making a line
+inactive clears it, and making it active again does not restore it. A report
+of a line that is made inactive before its last beat completes nothing and
+is not counted as dropped.
+
+A set is latched at the edge after the flags and the active mask first show
+every active line complete with one count N, with at least one line active.
+This happens after a correct last beat, after a ``LINES`` write and when a
+Sherman-Morrison pass makes its line inactive.
+
+``bc_err_ready`` is low during a core reset and up to the second edge after
+its release. It is also low after the edge that latches a set, until the
+update pass of that set has read its last errors. Otherwise it is high.
+Because the set latches one edge after the set-completing beat, the beat
+offered at that edge is still taken, and it can only be the header of the
+next report.
 
 Register ring
 -------------
 
-Packets are four words. A request is addressed to the node when the
-destination field equals ``RING_ID``. The node consumes it and later inserts
-its response. Every other packet passes through with one cycle of latency,
-or more while a response is being inserted.
+Packets are four words with no gaps, sop on word 0. A request is addressed
+to the node when the destination field equals ``RING_ID``. The node consumes
+it and answers it once. Every other packet passes through with one cycle of
+latency, and with up to three more while an answer goes out.
 
 .. list-table::
    :header-rows: 1
 
    * - word
      - request
-     - response
+     - answer
    * - 0 (sop)
      - destination[15:12], operation[11:8], tag[7:0]
-     - ``4'hF``, status[11:8], tag[7:0]
+     - ``4'hF``, ``2'b00``, status[9:8], tag[7:0]
    * - 1
      - address[15:0]
      - address[15:0]
@@ -241,38 +265,45 @@ ring master, and the node never consumes such a packet.
    * - 1 ``BUSY``
      - refused: an earlier request of the node is still pending
    * - 2 ``RESET``
-     - refused: the core is in reset
+     - refused: the core is in reset, or the access was cut by a core reset
    * - 3 ``ERROR``
-     - unknown operation or address, or a packet with a gap or a missing word
+     - unknown operation or address, a refused register access, or a
+       packet with a gap or a missing word
 
-The node answers every request addressed to it exactly once, unless a ring
-reset intervenes. ``BUSY``, ``RESET`` and ``ERROR`` answers and the answers of
-the node's own registers (from ``16'hFF00``) are written in place of the
-request as it passes, so they need no storage and are never refused. A
-refused request is counted in ``RING_REFUSED``. The one accepted request at a
-time is answered later: the node inserts that response when its input is
-idle outside a passing packet and its delay buffer is empty. Words that
-arrive during the insertion are delayed through a three-word buffer, so the
-node adds at most three cycles to passing traffic. The ring master must leave
-idle cycles between packets for a response to be inserted.
+``BUSY``, ``RESET`` and ``ERROR`` answers and the answers of the node's own
+registers (from ``16'hFF00``) are written in place of the request as it
+passes, so they need no storage, leave three cycles after the request would
+have passed, and are never refused. Refusals with ``BUSY`` or ``RESET`` are
+counted in ``RING_REFUSED``, also a ``RESET`` answer of an accepted access
+that a core reset cut. Data in a refusal is zero.
 
-A request is pending from its acceptance until its answer starts to go out,
-and ``NODE_STATUS[1]`` shows it. A request with a gap or a missing word can't
-be answered in place, because its answer is longer than what arrived. Its
-``ERROR`` answer is held in one entry and inserted like an accepted answer,
-with the echoed address taken from word 1 if it arrived and zero otherwise.
-Words after such a request, up to the next sop, are dropped with it. A second
-cut request that ends while the first one's answer waits gets no answer and
-is not counted. This is the only exception to the rule that every request is
-answered once.
+One accepted request at a time goes to the core. It is pending from its
+acceptance until its answer starts to go out, and for as long after that as
+the bridge is still busy. ``NODE_STATUS[1]`` shows it. The node inserts that
+answer when its input is idle, no passing packet is open (from its sop to its
+fourth word), its delay buffer is empty and no other answer is going out.
+Words that arrive while an answer goes out wait in a three-word buffer. The
+ring master must leave idle cycles between packets for an answer to be
+inserted.
+
+A request with a gap or a missing word can't be answered in place, because
+its answer is longer than what arrived. Its ``ERROR`` answer is held in one
+entry and inserted like an accepted answer, with the address taken from word
+1 if it arrived and zero otherwise. Words after such a request, up to the
+next sop, are dropped with it. A second cut request that ends while the first
+one's answer waits gets no answer and is not counted. This and a ring reset
+are the only cases in which a request is not answered.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Addresses from ``16'hFF00`` are in the ring node
-and answer while the core is in reset. All others are in the core and are
-answered through the bridge. Counters saturate at ``16'hFFFF`` and are
-cleared by any write.
+and answer also while the core is in reset and while a request is pending.
+All others are in the core and are answered through the bridge. Counters
+saturate at ``16'hFFFF``, and a write to a counter clears it and wins over an
+event in the same cycle. A write to a read-only register, a read of a
+write-only one or any other address is answered with ``ERROR`` and changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -296,20 +327,24 @@ cleared by any write.
      - ``LINES``
      - RW
      - ``F``
-     - [3:0] active line mask; a write changes it without a correction
+     - [3:0] active line mask. A write changes it without a correction. A
+       write and a pass start for a leaving line in one cycle give the
+       written mask without the leaving line.
    * - ``0003``
      - ``LEAVE``
      - WO
      -
      - [1:0] line k: queue a Sherman-Morrison pass for line k, which is
-       inactive from the start of the pass; answered when queued
+       inactive from the start of the pass. Answered when queued, and with
+       ``ERROR`` when line k is inactive or another ``LEAVE`` is queued.
    * - ``0004``
      - ``STATUS``
      - RO
      -
-     - [0] update pass running, [1] Sherman-Morrison pass running or
-       queued, [2] stream running, [3] set latched, [7:4] complete flags,
-       [11:8] active mask
+     - [0] update pass running, [1] Sherman-Morrison pass queued or
+       running, [2] stream running, [3] set latched and not yet taken by a
+       pass, [7:4] complete flags, [11:8] active mask. Bits 0 and 1 stay
+       high until the pass's last commit is written.
    * - ``0005``
      - ``LAST_COUNT``
      - RO
@@ -320,7 +355,8 @@ cleared by any write.
      - RW
      - ``80``
      - [7:0] sequence length L (1 to 128; 0 and values over 128 act as
-       128); the probe element of count N is element N mod L
+       128, and read back as written). The probe element of count N is
+       element N mod L.
    * - ``0008``
      - ``STROBES_IGNORED``
      - RO, clear on write
@@ -351,36 +387,72 @@ cleared by any write.
      - WO
      -
      - [7:0] first anchor a, [15:8] last offset c: write the staged entries
-       to anchors a to a + c; answered when the last is written, and with
+       to anchors a to a + c. Answered when the last is written, and with
        ``ERROR`` (nothing written) when a + c exceeds 255 or bits 31:16 are
-       not zero
+       not zero.
    * - ``0111``
      - ``READ``
      - WO
      -
-     - [7:0] anchor a: read its sixteen entries into ``STAGE``; answered
-       when they are there
+     - [7:0] anchor a: read its sixteen entries into ``STAGE``. Answered
+       when they are there.
    * - ``0200`` to ``021F``
      - ``PROBE[8l + w]``
      - RW
      - 0
      - elements 16w to 16w+15 of line l, element e in bits
-       2(e mod 16)+1:2(e mod 16); ``01`` is +1, ``11`` is -1, ``00`` and
-       ``10`` are 0
+       2(e mod 16)+1:2(e mod 16). ``01`` is +1, ``11`` is -1, ``00`` and
+       ``10`` are 0.
    * - ``FF00``
      - ``RING_REFUSED``
      - RO, clear on write
      - 0
-     - answers with ``BUSY`` or ``RESET``, including accepted accesses that a
-       core reset aborted
+     - answers with ``BUSY`` or ``RESET``
    * - ``FF01``
      - ``NODE_STATUS``
      - RO
      -
      - [0] core in reset, [1] a request pending
 
-A write to a read-only register, a read of a write-only one or any other
-address is answered with ``ERROR`` and changes nothing.
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. The
+minimum length of each reset, and what happens inside, are given in
+*Specification of chirripo-ptu*, section Clocks, resets and modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core ports
+     - ring ports
+   * - ``rst_core_n`` asserted
+     - ``bc_err_ready``, ``pd_coef_valid`` and ``pd_coef_data`` low at
+       once, strobes ignored and not counted
+     - after two ``clk_ring`` edges core addresses are answered ``RESET``
+       and an accepted access is answered ``RESET`` unless it had finished.
+       Node registers answer, and ``NODE_STATUS[0]`` is high.
+   * - ``rst_core_n`` released (E the first ``clk_core`` edge that samples
+       it high)
+     - ``bc_err_ready`` high after E+2, and a strobe sampled at E+5 or later
+       starts a stream
+     - ``RESET`` answers end one ``clk_core`` edge and two ``clk_ring``
+       edges after E+1
+   * - ``rst_ring_n`` asserted
+     - no effect
+     - ``ring_out_valid`` low at once, input words ignored, an unsent
+       answer lost
+   * - ``rst_ring_n`` released (R the first ``clk_ring`` edge that samples
+       it high)
+     - no effect
+     - the first word taken is the one sampled at R+2
+
+Counted from the release of ``rst_core_n``, a strobe at one of the first
+five rising edges of ``clk_core`` is ignored and not counted, and one at the
+seventh edge or later starts a stream. A core reset clears every register of
+the core, the staging entries, the probe store, the complete flags and a
+latched set. It keeps the coefficient banks and the error buffers.
 
 Where requests meet
 -------------------
@@ -392,29 +464,79 @@ Where requests meet
      - outcome
    * - commit burst against the stream's reads of one anchor
      - a burst captured at or before edge r_a - 2 is seen, one at or after
-       r_a is not, and one at r_a - 1 is held for a frame; the anchor is
-       never mixed
-   * - ring ``COMMIT`` or ``READ`` against a pass
-     - waits until the pass ends; the request stays pending and later
-       requests are answered ``BUSY``
-   * - report against a pass
-     - the set's errors are protected by ``bc_err_ready``, low from the set
-       latch until the pass has read its last errors
-   * - strobe during a stream
-     - ignored and counted in ``STROBES_IGNORED``
-   * - strobe during a core reset
-     - ignored, not counted
+       r_a is not, and one at r_a - 1 is held for a frame. The anchor is
+       never mixed, and every commit granted at or before edge 0 is seen.
+   * - two commits of one anchor before the stream reads it
+     - the symbol uses the last one written
+   * - stream overtaking a pass
+     - the symbol shows new values for a prefix of the anchors and old
+       values for the rest, each anchor whole
+   * - ring ``COMMIT`` or ``READ`` against a pass, or against a queued
+       ``LEAVE`` or a latched set
+     - a running job finishes first. Then a queued ``LEAVE`` goes first,
+       then a set latched at least 18 cycles earlier, then ring loads, then
+       ring reads. The request stays pending and is answered when its job
+       ends.
+   * - ring ``READ`` after a pass
+     - returns the pass's values, because the pass ends when its last
+       commit is written
+   * - ring request while another request of the node is pending or its
+       answer waits
+     - answered ``BUSY`` in place and counted, and the pending one is not
+       affected
+   * - node register access while a request is pending
+     - answered in place, never ``BUSY``
+   * - second cut request while a cut answer waits
+     - no answer, not counted
+   * - report beats against the pass of a latched set
+     - ``bc_err_ready`` is low from the latch until the pass has read its
+       last errors, so no beat overwrites the set's errors. One header can
+       be taken at the latch edge.
+   * - short or long report after a complete one
+     - the header clears the line's flag, so the set waits for a correct
+       report of that line
+   * - ``LINES`` write or a pass start that makes the last incomplete line
+       inactive
+     - the set of the remaining active lines is latched at the next edge
+   * - ``LINES`` write, ``CONTROL`` write during an update pass
+     - acts on the next pass, because the running pass uses the mask, step
+       size and probe elements latched at its start
+   * - ``PROBE_LENGTH`` write against a set latch
+     - a write executed before the latch edge acts on that set, a later one
+       on the next set
+   * - ``PROBE`` write while a set is latched and not yet taken
+     - may or may not act on that set
    * - ``LEAVE`` during an update pass
-     - the pass finishes with the line; the Sherman-Morrison pass follows
+     - the pass finishes with the line, and the Sherman-Morrison pass follows
+   * - ``LEAVE`` during a Sherman-Morrison pass of another line
+     - queued, and its pass follows
    * - ``LEAVE`` of an inactive line, or while one is queued
      - answered ``ERROR``
+   * - ``LEAVE`` against a set that waits for the leaving line
+     - the set of the other lines latches when the Sherman-Morrison pass
+       starts and is updated after it
+   * - strobe during a stream
+     - ignored and counted in ``STROBES_IGNORED``
+   * - strobe during a core reset, or in the first edges after it
+     - ignored, not counted
    * - ring access while the core is in reset
-     - answered ``RESET`` and counted; registers from ``FF00`` answer
-   * - ring reset during an access
-     - the response is lost; a command that the core has taken completes,
-       and the core takes the next request only after it
+     - answered ``RESET`` and counted, while registers from ``FF00`` answer
    * - core reset during an access
-     - the access is answered ``RESET`` or completes, never executed twice;
-       a ``COMMIT`` answered ``RESET`` may have written part of its range
-   * - two ring requests to the node
-     - the second, while the first is pending, is answered ``BUSY``
+     - the access is answered ``RESET`` or completes, never executed twice.
+       A ``COMMIT`` answered ``RESET`` has written a prefix of its range,
+       each anchor whole.
+   * - core reset during a pass
+     - the anchors committed so far keep their new values and the rest
+       their old ones, each whole. The latched set and the complete flags
+       are lost.
+   * - core reset during a commit burst
+     - the burst finishes, and a commit requested before the reset can
+       still be granted in its first cycle. The anchor is whole.
+   * - ring reset during an access
+     - the answer is lost. A command that the core has taken completes
+       with the command as sent, and the core takes the next request only
+       after it
+   * - both resets together
+     - both sides cleared, no answer for a request in flight
+   * - error-buffer write against the engine's error read
+     - never meet, because ready stays low until the last error read

@@ -11,10 +11,15 @@ reports of the backchannel block after each sync symbol. The block is
 macros, clocked at 83.3 MHz (12.0 ns) at the slow corner. It is built in two
 outlines, revision A and revision B, from one scan-inserted netlist.
 
-The ports, registers and packet formats are given in the interface
-description. This document gives the units, the number formats, the
-pipelines cycle by cycle, the resets and modes, the floorplan and the
-budgets.
+The parameter ``LANES`` sets the number of MAC lanes in the update engine.
+The block is delivered at ``LANES`` = 1, with a frame and an anchor update of
+16 cycles, because one lane comes nearest the cell estimate. The RTL also
+builds at two and three lanes, and the pipeline figures below are given for
+all three.
+
+The ports, registers and packet formats are given in *Interface of
+chirripo-ptu*, and the rules for the surrounding chip in *Integration notes
+for chirripo-ptu*.
 
 Units
 -----
@@ -24,52 +29,38 @@ Units
 
    * - module
      - function
-     - planned cells
    * - ``ptu``
-     - top: macro instances, column registers of the lengthwise buses,
-       parameter ``LANES`` (1 to 3, default 2)
-     -
+     - top: macro instances, column registers of the lengthwise buses, the
+       burst-path reset copy of every column, ``pd_coef_valid``
    * - ``ptu_ingress``
      - report intake, header check, scale alignment, error-buffer writes on
        port 0, complete flags, set latch and ``bc_err_ready``
-     - 1,500
    * - ``ptu_engine``
-     - pass sequencer, ``LANES`` x ``ptu_mac_lane``, term rounding, the
-       Sherman-Morrison datapath with ``ptu_reciprocal``, ring load and read
-       jobs
-     - 11,000 at two lanes
+     - job sequencer, ``LANES`` x ``ptu_mac_lane``, term rounding, the
+       Sherman-Morrison datapath with ``ptu_product_sum`` and
+       ``ptu_reciprocal``, ring load and read jobs, commit queue
    * - ``ptu_bank_port`` (x8)
      - port 0 of one coefficient bank: four-anchor buffer, correction
-       apply with saturation, operand output, commit burst
-     - 6,000 in all
+       apply with saturation, operand output, read and commit bursts
    * - ``ptu_hazard``
      - strobe register, frame counter, slot table, read and commit grants,
        stream start, hold rule, the broadcast to every column
-     - 500
    * - ``ptu_stream_sequencer`` (x8, one beside each bank)
      - port-1 read schedule, slice control
-     - 500 in all
    * - ``ptu_interp_slice`` (x8)
      - two entries of one bank for both tones of a pair, output registers
-     - 12,000 in all
    * - ``ptu_ring_node``
-     - 16-bit ring on ``clk_ring``, packet decode, response insertion,
-       refusal counter
-     - 1,500
+     - 16-bit ring on ``clk_ring``, packet decode, answers in place and by
+       insertion, refusal counter, node registers
    * - ``ptu_ring_bridge``
      - four-phase request and acknowledge between ``clk_ring`` and
        ``clk_core``, held command and response
-     - 500
    * - ``ptu_registers``
-     - control and status registers, counters, bank staging, probe store
-     - 3,500
+     - control and status registers, counters, bank staging, probe store,
+       probe remainder
    * - ``ptu_sram``, ``ptu_clock_gate``, ``ptu_sync``, ``ptu_reset_sync``
-     - wrappers of the SRAM macro, ``sky130_fd_sc_hd__sdlclkp``, a two-stage
-       synchronizer and a reset synchronizer
-     -
-
-The estimate is about 38,000 cells at two lanes, and each lane adds or
-removes about 4,500.
+     - wrappers of the SRAM macro, ``sky130_fd_sc_hd__sdlclkp_1``, a
+       two-stage synchronizer and a reset synchronizer
 
 Memories
 --------
@@ -91,19 +82,22 @@ therefore writes both buffers in one cycle.
      - port 0
      - port 1
    * - coefficient bank b
-     - ``u_bank_sram[b]``
+     - ``bank[b].u_bank_sram``
      - ``ptu_bank_port`` b: operand and ring reads, commit writes
      - ``ptu_stream_sequencer`` b: stream reads
    * - error buffer 0 and 1
-     - ``u_error_sram[0]``, ``u_error_sram[1]``
+     - ``ebuf[0].u_error_sram``, ``ebuf[1].u_error_sram``
      - ``ptu_ingress``: writes
      - ``ptu_engine``: error reads
 
 The macro registers its inputs on the rising edge and gives read data after
 the falling edge of the same cycle, so data read at edge e is captured by a
-register at edge e+1. A port-0 write and a port-1 read of one address in one
-cycle are never issued. The probe sequences (four lines, 128 elements of two
-bits) are flip-flops in ``ptu_registers``.
+register at edge e+1. This half-cycle read time comes from the macro's
+typical-only timing model and is an estimate. A port-0 write and a port-1
+read of one address in one cycle are never issued. The contents of every
+macro are undefined at power-up and are kept through both resets. The probe
+sequences (four lines, 128 elements of two bits) are flip-flops in
+``ptu_registers``.
 
 Number formats
 --------------
@@ -114,9 +108,8 @@ Every complex word is 32 bits, I in bits 31:16 and Q in bits 15:0, each a
 just under +1).
 
 Rounding is half up: round(x / 2^s) = (x + 2^(s-1)) >> s with an arithmetic
-shift, for s of at least 1. sat16 clamps to the signed range of 16
-bits. The I and Q parts are handled alike unless a formula says
-otherwise.
+shift, for s of at least 1. sat16 clamps to the signed range of 16 bits. The
+I and Q parts are handled alike unless a formula says otherwise.
 
 Scale alignment
 ~~~~~~~~~~~~~~~
@@ -141,8 +134,9 @@ the set's count N:
 The probe element of line j for count N is element N mod L of its sequence,
 with L the sequence length ``PROBE_LENGTH``. The remainder is formed once for
 each latched set by a sixteen-step division in ``ptu_registers``, which holds
-the set back from the engine for eighteen cycles, and the pass latches m, the line mask and the four s(j)
-when it starts, so that register writes during a pass act on the next pass.
+the set back from the engine for eighteen cycles. The pass latches m, the
+line mask and the four s(j) when it starts, so that register writes during a
+pass act on the next pass.
 
 A line that is inactive when the pass starts, or that is not in the set's
 line mask, has e(j) = 0 and s(j) = 0.
@@ -151,11 +145,11 @@ Sherman-Morrison pass
 ~~~~~~~~~~~~~~~~~~~~~
 
 When line k leaves, every anchor is corrected with P' = P - c, where
-c(i,j) = P(i,k) v(j), v(j) = P(k,j) w and w = conj(P(k,k)) / |P(k,k)|^2. With
+c(i,j) = P(i,k) v(j), v(j) = P(k,j) w and w = conj(P(k,k)) / \|P(k,k)\|^2. With
 a and b the integer I and Q parts of P(k,k):
 
 - d = a^2 + b^2,
-- Q = min(floor(2^44 / d), 2^24 - 1), and Q = 2^24 - 1 when d = 0; the
+- Q = min(floor(2^44 / d), 2^24 - 1), and Q = 2^24 - 1 when d = 0. The
   reciprocal overflows when d is at most 2^20, and each anchor whose
   reciprocal overflows is counted once,
 - w = (round(a Q / 2^16), round(-b Q / 2^16)), with 14 fraction bits,
@@ -169,11 +163,11 @@ Row k and column k are written as zero, because the rounded arithmetic
 leaves them within a few LSB of zero. Line k is inactive from the start of
 the pass.
 
-No intermediate needs saturation. Q is at most 2^24 - 1 and |a| Q is at most
+No intermediate needs saturation. Q is at most 2^24 - 1 and \|a\| Q is at most
 2^34, so each part of w fits in 20 bits and each part of v in 21 bits. Each
 part of c fits in 23 bits. The engine holds the anchor, forms P' itself and
-sends it to the bank ports as ``LOAD`` corrections, so the 16-bit correction
-bus never carries c.
+sends it to the bank ports as ``LOAD`` corrections, so the correction bus
+never carries c.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -187,17 +181,17 @@ advances each accumulator by 2 diff a cycle and outputs the truncated bits.
 Stream path
 -----------
 
-The strobe pin is registered in ``ptu_hazard``. In the cycle after that
-edge the hazard unit decides the stream start, and the start is captured by
-registers at every bank column at the next edge, in the same broadcast as
-the commit grants. The column registers drive the macro inputs directly.
+The strobe pin is registered in ``ptu_hazard``. In the following cycle the
+hazard unit decides the stream start, and every stream sequencer captures it
+at the next edge, in the same broadcast as the read and commit grants. The
+sequencer drives the port-1 inputs of its macro from registers, and each of
+its slice controls is registered one edge before the edge at which it acts.
 
-Each slice holds anchors a and a+1 of its bank's two entries, forms the
-step and two accumulators (even and odd tone) and loads the output
-registers. Cycle c of the stream carries tones 2c (``pd_coef_data[511:0]``)
-and 2c+1 (``pd_coef_data[1023:512]``), with entry n at bits 32n+31:32n
-within each tone. ``pd_coef_valid`` is high for exactly 1,024 consecutive
-cycles, and ``pd_coef_data`` is zero while it is low.
+Cycle c of the stream carries tones 2c (``pd_coef_data[511:0]``) and 2c+1
+(``pd_coef_data[1023:512]``), with entry n at bits 32n+31:32n within each
+tone. ``pd_coef_valid`` is high for exactly 1,024 consecutive cycles, and
+``pd_coef_data`` is zero while it is low, because the outputs are the
+accumulators themselves and these are cleared after every stream.
 
 Edges are counted from the edge that samples the strobe (edge 0).
 
@@ -209,34 +203,38 @@ Edges are counted from the edge that samples the strobe (edge 0).
    * - 0
      - strobe in the hazard register
    * - 1
-     - start captured at every column (address of anchor 0, word 0)
+     - start captured by every sequencer
    * - 2, 3
      - port-1 reads of anchor 0, words 0 and 1
    * - 4, 5
      - port-1 reads of anchor 1
-   * - 3 to 6
-     - read data captured beside the macro
+   * - 3, 4, 5, 6
+     - read data captured beside the macro, word 0 of the following anchor
+       moved to its own register at 4 and 6
+   * - 5
+     - anchor 0 in the anchor registers
    * - 7
      - step of interval 0 formed
    * - 8
-     - first pair in the output registers; ``pd_coef_valid`` high after
+     - first pair in the output registers, ``pd_coef_valid`` high after
        this edge
-   * - 4a, 4a+1 (a of 2 or more)
-     - port-1 reads of anchor a
+   * - 4a, 4a+1 (a from 2 to 255)
+     - port-1 reads of anchor a, captured at 4a+1 and 4a+2
+   * - 4a+4 (a from 1 to 255)
+     - anchor a in the anchor registers
    * - 4a+7
-     - step of interval a formed
-   * - 8+4a to 11+4a
-     - output of interval a (tones 8a to 8a+7)
+     - step of interval a formed (zero for a = 255)
+   * - 4a+8
+     - accumulators loaded for interval a, then advanced at 4a+9 to 4a+11
    * - 1031
      - last pair (tones 2046 and 2047) in the output registers
    * - 1032
-     - ``pd_coef_valid`` low
+     - accumulators cleared, ``pd_coef_valid`` low
 
-The first pair is therefore at edge 8, which the figure
-``first_pair_cycles`` reports. A commit burst in flight at the strobe does
-not move it (see the hazard rule). A stream is running from edge 1 to edge
-1031, and a strobe sampled while a stream runs is ignored and counted. A
-strobe sampled during a core reset is ignored and not counted.
+The first pair is at edge 8 in every case, also with a commit burst in
+flight (see the hazard rule). A stream runs from edge 1 to edge 1031. A
+strobe sampled at edge 1032 or later starts the next stream, and one sampled
+while a stream runs is ignored and counted.
 
 Update path
 -----------
@@ -244,141 +242,425 @@ Update path
 Frame
 ~~~~~
 
-All bank ports follow one frame of F cycles, F = ceil(16 / ``LANES``): 16 at
-one lane, 8 at two and 6 at three. The frame counter is in ``ptu_hazard``.
-Port 0 has fixed slots in it.
+All bank ports follow one frame of F = ceil(16 / ``LANES``) cycles, counted
+in ``ptu_hazard``. A broadcast is decided in one cycle and captured by every
+column at the edge that ends it (edge g). The bank port drives the macro
+from registers, so port 0 reads or writes word 0 at edge g+1 and word 1 at
+g+2. Read grants are decided in frame cycle 0 and commit grants in frame
+cycle C = F/2. Because C and F - C are at least 3, the two bursts of a frame
+never overlap.
 
 .. list-table::
    :header-rows: 1
 
-   * - frame cycle of the broadcast edge
-     - port-0 use
-   * - 0
-     - operand or ring read of an anchor: words 0 and 1 at the next two edges
-   * - C = F/2
-     - commit burst of an anchor: words 0 and 1 at the next two edges
+   * - ``LANES``
+     - F
+     - C
+     - update, cycles an anchor
+     - Sherman-Morrison, cycles an anchor
+     - ring load, cycles an anchor
+   * - 1 (delivered)
+     - 16
+     - 8
+     - 16
+     - 128
+     - 32
+   * - 2
+     - 8
+     - 4
+     - 8
+     - 112
+     - 24
+   * - 3
+     - 6
+     - 3
+     - 6
+     - 108
+     - 18
 
-A pass issues one anchor a frame, so the anchor update takes F cycles: 16,
-8 or 6.
+An update pass issues one anchor a frame. A Sherman-Morrison anchor takes
+the smallest multiple of F of at least 98 + F cycles, and a ring-load anchor
+the smallest multiple of F of at least 17 cycles, because both send sixteen
+corrections over a bus that carries one a cycle. No target limits those two
+jobs.
 
-Slots and the four-anchor buffer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hazard unit
+~~~~~~~~~~~
 
-Each bank port has a buffer of four slots, each with the bank's two words of
-one anchor. A word stays in its slot from its read to its commit and is
-updated in place. The slot table is in ``ptu_hazard``, the same for every
-bank. A read is granted only when a slot is free, and the engine issues an
-anchor only with the slot that the grant gives it. A slot is freed by its
-commit burst, or by the engine where no commit follows (ring read).
+No register of the hazard unit that feeds the broadcast has an asynchronous
+reset. They are cleared by ``sreset``, the hazard unit's register of the
+synchronized burst-path reset (see the core reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - content
+     - cleared by ``sreset``
+   * - ``sreset``
+     - burst-path reset, one edge after its synchronizer, sent to the
+       columns as ``bc_sreset``
+     - (is the reset)
+   * - ``strobe``
+     - ``pd_sym_strobe`` sampled at every edge
+     - yes
+   * - ``frame_cycle``
+     - 0 to F-1, free running
+     - held at 0
+   * - ``read_pending``, ``commit_pending``
+     - the engine's ``rd_req_valid`` and ``cm_req_valid`` sampled at every
+       edge
+     - yes
+   * - ``read_anchor``, ``read_noread``, ``commit_slot``, ``commit_anchor``
+     - the request fields sampled at every edge
+     - no
+   * - ``read_meets``
+     - a commit of the requested anchor, granted in the next cycle, would
+       be captured at edge r_a - 1 of the running stream
+     - no
+   * - ``stream_edge``
+     - 0 when idle, 1 to 1031 while a stream runs
+     - yes
+   * - ``slot_busy[3:0]``
+     - slot table
+     - yes
+   * - ``strobe_ignored``
+     - pulse, one edge after the decision
+     - asynchronous core reset
+
+Every decision is made from these registers in cycle X and captured by the
+columns at edge g = X+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - condition in cycle X
+   * - start
+     - ``strobe``, no stream running, ``sreset`` low
+   * - read grant
+     - ``read_pending``, frame cycle 0, a free slot, ``sreset`` low. The
+       lowest free slot is taken.
+   * - hold
+     - start with a commit of anchor 0, or ``read_meets``
+   * - commit grant
+     - ``commit_pending``, frame cycle C, no hold, ``sreset`` low
+   * - slot table at edge g
+     - a read grant takes its slot, a commit grant or the engine's release
+       frees one
+   * - ``strobe_ignored`` at edge g
+     - ``strobe`` while a stream runs, ``sreset`` low
+
+Because the requests are sampled, the engine must hold a request from the
+cycle before the grant cycle, and it holds every request until it is
+granted. A request raised in a grant cycle waits a frame.
+
+Bank port
+~~~~~~~~~
+
+Read burst, broadcast captured at edge g:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event in bank port b
+   * - g
+     - chip select, read, address {anchor, 0}
+   * - g+1
+     - macro reads word 0, address {anchor, 1}
+   * - g+2
+     - macro reads word 1, word 0 into the slot's buffer
+   * - g+3
+     - word 1 into the buffer, operand delay loaded with k_b + 1, where
+       k_b = 2b mod F
+   * - g+4+k_b
+     - word 0 in the operand output register
+   * - g+5+k_b
+     - word 1 in the output register, word 0 in the column register
+   * - g+6+k_b
+     - word 0 in the engine's input register
+
+Commit burst, broadcast captured at edge g:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event in every bank port
+   * - g
+     - chip select, write, address {anchor, 0}, write data from buffer word 0
+   * - g+1
+     - macro writes word 0, address {anchor, 1}, write data from word 1
+   * - g+2
+     - macro writes word 1, port idle
+
+Word 1 follows word 0 whatever the burst-path reset does, so a started
+burst always finishes. The buffers have no reset.
+
+A correction leaves the engine's output register at edge h, passes the
+column register at h+1 and the bank port's input register at h+2, and is
+written into the buffer at h+3. The read-modify-write takes one cycle, so
+corrections to one word in consecutive cycles are exact.
 
 Operand bus
 ~~~~~~~~~~~
 
-Entry n goes to lane l = n / F in frame cycle k = n mod F. Bank b sends
-entry 2b at cycle k_b = (2b) mod F and entry 2b+1 at k_b + 1. The bus is
-32 x ``LANES`` bits wide and runs lengthwise. Every bank's word passes through
-exactly three registers: the bank port's output register, one column
-register in ``ptu``, and the engine's input register. With a read broadcast
-captured at edge g, entry n is in the engine's input register after edge
-g + 6 + (n mod F).
+Entry n goes to lane l = n / F in frame cycle n mod F, so bank b sends entry
+2b in frame cycle k_b and entry 2b+1 in k_b + 1. At one lane every entry
+uses lane 0 and the bus is 32 bits wide. Each word passes exactly three
+registers: the bank port's output register, one column register in ``ptu``
+and the engine's input register. Entry n is in the engine's input register
+after edge g + 6 + (n mod F). The bus carries no valid bit, because the
+engine times the operands from its grant, and an idle bank port drives
+zero.
 
-Logical banks are mapped to bank places so that each lane's banks lie on
-its own side of the engine (see the floorplan). At two lanes, lane 0 takes
-rows 0 and 1 (banks 0 to 3) and lane 1 rows 2 and 3 (banks 4 to 7).
+Engine
+~~~~~~
+
+An update anchor runs through the engine as follows, with g the edge that
+captures its read grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - g
+     - slot taken, error address of line 0 registered
+   * - g+1 to g+3
+     - error addresses of lines 1 to 3
+   * - g+2 to g+5
+     - errors of lines 0 to 3 captured, zero for lines outside the mask
+   * - g+6
+     - the four errors loaded for the anchor, entries of frame cycle 0 in
+       the input registers
+   * - g+6+k
+     - entries l F + k in the input registers (k from 0 to F-1)
+   * - g+7+k, g+8+k
+     - first and second stage of the product tree for entry k
+   * - g+8+K(i)
+     - row i complete, K(i) being the frame cycle of its last entry
+   * - g+9+S(i)
+     - term stage 1: carries resolved
+   * - g+10+S(i)
+     - term stage 2 in the output register: shift by m, clamp, ``TERM``
+       correction of row i
+   * - g+13+S(i)
+     - correction in the bank buffers
+   * - g+13+S(last)
+     - commit request raised
+
+Every row starts from the rounding offset 2^(14 + m), so the shift of the
+resolved sum by 15 + m is round(y / 2^(15 + m)) exactly. S(i) equals K(i)
+for rows that finish in lane 0. Rows of other lanes finish in the same cycle
+as a lane-0 row and wait one cycle in a hold register. At three lanes row 1
+has two entries in lane 0 and two in lane 1, and lane 0 continues from the
+partial sum that lane 1 parks in its hold register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - rows in output order, S(i)
+     - commit request
+     - commit grant
+     - anchors in flight at the grant
+   * - 1
+     - 0 (3), 1 (7), 2 (11), 3 (15)
+     - g+28
+     - g+40
+     - 3
+   * - 2
+     - 0 (3), 2 (4), 1 (7), 3 (8)
+     - g+21
+     - g+28
+     - 4
+   * - 3
+     - 0 (3), 3 (4), 1 (5), 2 (6)
+     - g+19
+     - g+21
+     - 4
+
+With no hold, the commit grant frees the slot that the fifth read needs at
+g + 4F, so a pass issues one anchor a frame. At one lane the pass takes
+255 F = 4,080 cycles from its first to its last read grant and 40 more to its
+last commit grant. Commit requests wait in a queue of four in anchor order,
+and a held commit delays the next read by a frame once four slots are in
+use.
 
 Correction bus
 ~~~~~~~~~~~~~~
 
 The engine sends one correction a cycle over a 32-bit data bus with its
-control: kind, index, slot and the four probe elements. The bus passes the
-engine's output register, one column register in ``ptu`` and the bank
-port's input register, and the bank port writes the result into its buffer
-at the following edge. A correction sent from the engine's register at edge
-h is therefore in the buffer after edge h + 3.
+control: kind, index, slot and the four probe elements.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
+     - code
      - index
      - effect in the bank ports that hold the entries
    * - ``TERM``
+     - 0
      - row i
-     - both words of banks 2i and 2i+1: P = sat16(P - s(j) t)
-   * - ``ZERO``
-     - entry n
-     - P = 0
+     - both words of banks 2i and 2i+1: P = sat16(P - s(j) t), and no write
+       where s(j) = 0
    * - ``LOAD``
+     - 1
      - entry n
      - P = data
+   * - ``ZERO``
+     - 2
+     - entry n
+     - P = 0
 
-The kind codes are 0 for ``TERM``, 1 for ``LOAD`` and 2 for ``ZERO``. Code 3
-is not used and is ignored. An update pass sends four ``TERM`` corrections an
-anchor. A Sherman-Morrison pass sends sixteen ``LOAD`` or ``ZERO``
-corrections an anchor, and a ring load sixteen ``LOAD`` corrections. Those
-two jobs therefore need at least sixteen cycles an anchor, and issue their
-anchors more slowly than one a frame, which no target limits.
+Code 3 is not used and is ignored. An update pass sends four ``TERM``
+corrections an anchor. A Sherman-Morrison pass sends sixteen ``LOAD`` or
+``ZERO`` corrections an anchor, and a ring load sixteen ``LOAD``
+corrections.
 
 Commit
 ~~~~~~
 
-When the last correction of an anchor is in the buffers, the engine asks
-``ptu_hazard`` for its commit. The buffers have no reset, and the hazard unit
-grants only a request that the engine drives in that cycle, so a core reset
-stops new grants at once and never writes a cleared slot. The hazard unit grants it in the broadcast at
-frame cycle C, unless the hold rule applies, and every bank writes word 0
-and word 1 at the next two edges. A granted burst always finishes.
+The engine requests a commit three edges after the last correction of the
+anchor has left its output register, when that correction is in the
+buffers. The hazard unit grants it in the broadcast decided at frame cycle
+C, unless the hold rule applies, and every bank writes word 0 and word 1 at
+the next two edges. Commits are requested and granted in the order of the
+read grants, so a held commit also holds the ones behind it.
+
+Sherman-Morrison sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass takes one anchor at a time, with line k from ``LEAVE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - content
+   * - request and grant
+     - 1 to F
+     - read of the anchor, granted at frame cycle 0
+   * - fetch
+     - 6 + F
+     - the sixteen entries into the anchor register file
+   * - reciprocal
+     - 31
+     - d on the product tree, then 24 cycles of restoring division for Q,
+       with the overflow flag when d is at most 2^20
+   * - weight
+     - 8
+     - the two parts of w
+   * - vector
+     - 14
+     - the eight parts of v(0) to v(3)
+   * - corrections
+     - 38
+     - the 32 parts of P', sent as ``ZERO`` for row and column k and as
+       ``LOAD`` otherwise
+   * - commit
+     - overlapped
+     - requested three edges after the last correction, while the next
+       anchor is already requested
+
+Every operation passes a decode register, an issue register, the two tree
+stages, one carry resolve of 42 bits and the write of its result. The old
+entry rides in the addend row of a correction, so the tree forms P - c with
+its rounding offset directly. A pass takes 256 anchors of 128, 112 or 108
+cycles, about 32,800, 28,700 and 27,700 cycles at one, two and three lanes.
+
+Ring load and read
+~~~~~~~~~~~~~~~~~~
+
+A ring load (``COMMIT``) takes a slot for each anchor of its range without
+reading the bank, sends the sixteen staged entries as ``LOAD`` corrections
+at g+1 to g+16, requests the commit and requests the next anchor. A ring
+read (``READ``) fetches the anchor like a Sherman-Morrison anchor, writes the
+sixteen entries to the staging registers in sixteen cycles and then frees
+its slot through the release input of the hazard unit.
 
 Hazard rule
 -----------
 
 A symbol uses, for every anchor, the value of the last commit written before
 the stream's first read of that anchor. The stream reads each anchor once,
-word 0 at edge r_a and word 1 at edge r_a + 1 (r_0 = 2, r_1 = 4 and
-r_a = 4a for a of 2 or more). A burst whose broadcast is captured at edge g
-writes word 0 at g+1 and word 1 at g+2.
+word 0 at edge r_a and word 1 at r_a + 1 (r_0 = 2, r_1 = 4 and r_a = 4a for
+a of 2 or more). A burst captured at edge g writes word 0 at g+1 and word 1
+at g+2.
 
 - With g of r_a - 2 or less both words are new when read.
 - With g of r_a or more both words are old when read.
 - With g = r_a - 1, word 0 would be written in the cycle in which it is
-  read. The hazard unit never grants such a burst: it is held to the next
-  frame, and a held commit stalls the engine through the slot table.
+  read. The hazard unit never grants such a burst. It is held to the next
+  frame, and the held commit stalls the engine through the slot table.
 
 A commit granted at or before edge 0 therefore has g of 0 or less and is
-seen by the symbol, for every anchor including anchor 0. A grant decided in
-the same cycle as the stream start (captured at edge 1) for anchor 0 is the
-case g = r_0 - 1 and is held. Because no other burst can meet the stream's
-first reads, the first pair stays at edge 8 with a burst in flight.
+seen by the symbol, for every anchor including anchor 0. A grant of anchor
+0 decided in the start cycle is the case g = r_0 - 1 and is held. For anchors
+1 and up the hazard unit compares the commit request's anchor with the
+stream position one edge early, in ``read_meets``, to keep the broadcast
+path short. Because no other burst can meet the stream's first reads, the
+first pair stays at edge 8 with a burst in flight.
 
-The stream reads anchors four cycles apart and a pass commits one anchor a
-frame, so a stream overtakes a running pass at most once. Such a symbol
-sees the new values for a prefix of the anchors and the old values for the
-rest, and never a mixed anchor.
+A stream reads an anchor every four cycles and a pass commits one anchor a
+frame, so a stream overtakes a running pass at most once, and a commit is
+held at most once. Such a symbol sees the new values for a prefix of the
+anchors and the old values for the rest, and never a mixed anchor. Between
+anchors a and a+1 it interpolates from a new anchor a to an old anchor a+1,
+which is allowed. An anchor can be committed more than once before the
+stream reads it, for example by the last commits of a pass and then by a
+waiting ring ``COMMIT``, and the symbol then uses the last of them.
 
 Sets and passes
 ---------------
 
 A report for line l with count N clears line l's complete flag when its
-header is accepted. A correct last beat sets the flag with N. When every
-active line is complete with one count N, the ingress latches the set (N and
-the line mask) in one cycle, clears the flags and drives ``bc_err_ready``
-low. Ready stays low until the update pass of that set has read its last
-errors. The check runs in every cycle, so a set also completes when a line
-leaves or is made inactive.
+header is accepted. A correct last beat sets the flag with N. With E the
+edge that takes a beat:
 
-No set is latched while no line is active. A header that fails the checks
-changes no flag, and a header of an inactive line clears nothing.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E
+     - beat taken, complete flag set or cleared, first alignment register
+       loaded from the pins
+   * - E+1
+     - port-0 registers of both error buffers loaded. A set is latched here
+       if the flags after E complete it, and ``bc_err_ready`` is low after
+       this edge.
+   * - E+2
+     - both macros write the beat
+
+The latch condition is evaluated in every cycle from the flags, the counts
+and the active mask: at least one line is active and every active line is
+complete with the count of the lowest active line. When it holds, the set
+(N and the active mask) is latched in one cycle, every flag is cleared and
+``bc_err_ready`` falls. A set therefore also completes when a line leaves or
+a ``LINES`` write removes the last incomplete line. An inactive line's flag
+is held clear, so making a line active again does not restore it. No set is
+latched while no line is active. A header that fails the checks changes no
+flag, and a header of an inactive line clears nothing. Because ready falls
+one edge after the set-completing beat, one more beat can be taken at E+1,
+and it can only be the header of the next report, which writes nothing.
+
+Ready stays low until the update pass of that set has read its last errors.
+The engine flags the last error read of anchor 255 at the fifth edge after
+that anchor's read grant, and ready is high again after the sixth.
 
 The engine runs one job at a time, in this order of priority: a
-Sherman-Morrison pass, an update pass of the latched set, a ring load or
-read. A running job always finishes, and a job ends when its last commit is
-written and all four slots are free, so a ``READ`` after a pass returns the
-pass's values. The update pass uses the lines of the set's mask that are
-still active when it starts.
-
-A stream that overtakes a pass interpolates between a new anchor a and an
-old anchor a+1 in the tones 8a+1 to 8a+7. This is allowed: each anchor is
-whole, and the next symbol shows the new values throughout.
+Sherman-Morrison pass, an update pass of the latched set, a ring load, a
+ring read. It starts a job only when every slot is free. A job ends two
+edges after the edge that captures the grant of its last commit, when word 1
+of that burst has been written and every slot is free, or when a ring read has filled the staging
+registers. ``STATUS`` bits 0 and 1 are high until then, and a ``READ``
+after a pass returns the pass's values. The update pass uses the lines of
+the set's mask that are still active when it starts.
 
 Clocks, resets and modes
 ------------------------
@@ -408,69 +690,689 @@ Clocks, resets and modes
      - 50.0 ns
 
 The two clocks are asynchronous in every mode. Registers are rising-edge
-only.
+only. Each reset is asserted asynchronously and released through its own
+``ptu_reset_sync``, which ``test_mode`` bypasses.
 
 Core reset
 ~~~~~~~~~~
 
-``rst_core_n`` is asserted asynchronously and released through
-``ptu_reset_sync`` (two stages). Everything in the core domain that does
-not start or carry a burst is cleared at once. The burst path is the hazard
-unit's frame counter, slot table, pending grant and broadcast decision, the
-column registers, the bank ports' SRAM-side registers and burst counters,
-and the stream sequencers. It takes a synchronously asserted reset: the pin
-through a two-stage ``ptu_sync``, registered once more in the hazard unit
-and sent to every column in the broadcast, so that it takes effect at every
-column at the same edge. A burst that has started finishes, and no column
-starts a burst that another column does not. The synchronizers are bypassed
-by ``test_mode``.
+Most of the core domain takes the output of the core reset synchronizer as
+an asynchronous reset: the registers, counters, staging entries, probe store
+and remainder, the ingress, the engine's control, the core half of the
+bridge, the slices' accumulators and ``pd_coef_valid``. The coefficient banks
+and the error buffers keep their contents.
 
-The burst-path reset is taken from the output of the core reset
-synchronizer, not from the pin, so the burst path is always released after
-the rest of the core and never before it.
+The burst path takes a synchronously asserted reset instead. It is the
+hazard unit's broadcast registers, the column registers, the bank ports'
+SRAM-side registers and the stream sequencers. The source is the output of
+the core reset synchronizer, passed through a two-stage ``ptu_sync`` and
+registered in the hazard unit (``sreset``), and every column registers its
+own copy one edge later. The burst path is therefore always released after
+the rest of the core.
 
-During a core reset ``bc_err_ready`` and ``pd_coef_valid`` are low, the
-strobe is ignored and the ring node answers core requests with the status
-``RESET``. The coefficient banks and the error buffers keep their contents.
-The registers, counters, probe store, complete flags and set latch return to
-their reset values.
+With A the first edge after ``rst_core_n`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - at once
+     - engine, ingress, registers and bridge core half in reset. The engine
+       drops its requests, and ``bc_err_ready``, ``pd_coef_valid`` and
+       ``pd_coef_data`` go low.
+   * - A
+     - a grant decided from requests sampled before the fall is still
+       captured (also at A+1 when the fall is close to A), and its burst
+       completes
+   * - A+1
+     - burst-path synchronizer set
+   * - A+2
+     - ``sreset`` set, no start or grant is decided after this edge
+   * - A+3
+     - column copies set, sequencers and bank-port controls cleared at the
+       next edge
+
+A commit granted after the fall carries an anchor whose corrections were
+all in the buffers when it was requested, so it writes a whole anchor. A
+strobe sampled at A+1 or earlier can start the sequencers, but
+``pd_coef_valid`` and the outputs stay low, and the sequencers are cleared
+with the burst path. A strobe during a core reset is not counted.
+
+With E the first edge that samples ``rst_core_n`` high (the first edge after
+the release, or the second when the synchronizer's first stage misses it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E+1
+     - core released: registers, ingress, engine, bridge core half,
+       accumulators, which first change at E+2
+   * - E+2
+     - ``bc_err_ready`` high after this edge, so the first beat is taken at
+       E+3
+   * - E+3
+     - burst-path synchronizer clear
+   * - E+4
+     - ``sreset`` clear, with the strobe and request registers still clear at
+       this edge
+   * - E+5
+     - first strobe sample that starts a stream (first pair at E+13), column
+       copies clear
+   * - E+5+F
+     - earliest read grant captured, at the second frame cycle 0
+   * - one ``clk_core`` and two ``clk_ring`` edges after E+1
+     - the ring node stops answering core requests with ``RESET``
+
+Counted from the release of the pin, a strobe at one of the first five
+rising edges of ``clk_core`` is ignored and not counted, one at the seventh
+edge or later starts a stream, and one at the sixth edge does either (it
+starts one in RTL simulation).
 
 Ring reset
 ~~~~~~~~~~
 
-``rst_ring_n`` is asserted asynchronously and released through its own
-``ptu_reset_sync``. It clears the ring node and the ring half of the bridge.
-The core keeps running. A ring access in progress is lost, and any command
-that the core has already taken completes.
+``rst_ring_n`` clears the ring node and the ring half of the bridge at once,
+and ``ring_out_valid`` is low. An answer that has not yet been sent is lost.
+Within three ``clk_core`` edges of the assertion the core half marks an
+access in progress as orphan. The access completes, raises no acknowledge, and the
+core half takes a new request only after it. The core keeps running, and
+passes, streams and reports are not affected.
+
+With R the first ``clk_ring`` edge that samples ``rst_ring_n`` high, the
+node is released after R+1, and words that arrive at R+1 or earlier are
+lost. A request can start with a word sampled at R+2.
+
+Both resets together clear both halves of the bridge. They can be released
+in either order.
 
 Bridge
 ~~~~~~
 
-The bridge is a four-phase handshake: the ring half raises the request, the
-core half takes the command and raises the acknowledge when the access is
-done, the ring half takes the response and drops the request, and the core
-half drops the acknowledge. Request and acknowledge each pass a two-stage
-``ptu_sync``. Each reset is also synchronized into the other domain and
-clears the handshake flags of both halves. The held command, address and
-write data of the ring half and the held response of the core half have no
-reset. They change only when a new transfer starts, which needs both flags
-of both halves low.
+The ring half holds the request flag and the command (write, address, write
+data). The core half holds the acknowledge flag, a busy flag, an orphan flag
+and the response (read data, status). The held command and response have no
+reset. The command loads only when the node raises a request, which it does
+only while the request flag and the synchronized acknowledge are both low,
+and the response loads only at the end of an access. Request and
+acknowledge each pass a two-stage ``ptu_sync``, and each domain's reset
+reaches the other through a further ``ptu_sync`` of a flag that the reset
+clears.
+
+A register access without resets, with r0 the ``clk_ring`` edge that samples
+the request's fourth word, c1 the first ``clk_core`` edge after it, and r1
+the first ``clk_ring`` edge after c5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - r0
+     - node accepts, bridge loads the command and raises the request flag
+   * - c1, c2
+     - request through the core synchronizer
+   * - c3
+     - core half takes the access (busy set, ``acc_valid`` for one cycle)
+   * - c4
+     - ``ptu_registers`` executes the access, ``acc_done`` high after c4,
+       or after the job's done pulse for ``COMMIT`` and ``READ``
+   * - c5
+     - response held, acknowledge raised, busy cleared
+   * - r1, r2
+     - acknowledge through the ring synchronizer
+   * - r3
+     - response valid for one cycle, request flag dropped
+   * - r4
+     - node holds the answer, which goes out at the next opening (r5 at the
+       earliest)
+   * - three ``clk_core`` edges after r3
+     - acknowledge dropped
+   * - two ``clk_ring`` edges later
+     - bridge idle, a new transfer can start
+
+In ``func`` mode a register access takes about five ring cycles from the
+fourth request word to the response. ``ptu_registers`` uses the held address
+and write data only in the ``acc_valid`` cycle and copies what a job needs.
+
+A core reset drops the core half at once. The ring half sees it after two
+``clk_ring`` edges and at the next edge answers the open request with
+``RESET``, unless the acknowledge has already been seen, in which case the
+core's response is used. The core half never takes that request again,
+because the request flag is low before the core is released.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held for at least four cycles of the slower clock (160 ns
-in ``func`` mode, 200 ns in the test modes). That covers the other domain's
-two-stage synchronizer and one more edge, the two-stage synchronous reset of
-the burst path and the two edges of a burst.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what must complete
+     - time in ``func`` mode
+   * - core
+     - ring half sees the reset, answers ``RESET`` and drops the request
+     - 3 ``clk_ring`` edges, 120 ns
+   * - core
+     - burst-path reset reaches the hazard unit before the engine is
+       released
+     - the pin low across 2 ``clk_core`` edges
+   * - ring
+     - core half marks the access orphan, an unmarked acknowledge falls
+     - 3 ``clk_core`` edges, 36 ns
+
+Each reset must therefore be held for at least four cycles of the slower
+clock, 160 ns in ``func`` mode and 200 ns in the test modes, with both clocks
+running.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
 Scan is full, in eight chains. Chain 7 holds the ``clk_ring`` domain and
 chains 0 to 6 the ``clk_core`` domain, balanced and stitched by placement.
-No chain ends on the first stage of a synchronizer. The clock gates are
-``sky130_fd_sc_hd__sdlclkp`` cells behind ``ptu_clock_gate``, with the test
-enable driven by ``scan_en`` or ``test_mode``. They cover the engine, the
-bank ports, the slices and the probe store. The SRAM clock pins are not
+``scan_out`` is tied low in the RTL and connected by scan insertion. No
+chain ends on the first stage of a synchronizer. The clock gates are
+``sky130_fd_sc_hd__sdlclkp_1`` cells behind ``ptu_clock_gate``, with the test
+enable driven by ``scan_en`` or ``test_mode``. They cover the engine (one
+gate), every buffer word of the bank ports, the five register groups of
+each slice and every word of the probe store. The SRAM clock pins are not
 gated.
+
+Ring node
+---------
+
+The node decodes a request at the edge t+3 that samples its fourth word
+(word 0 at edge t). Refusals (``BUSY``, ``RESET``), ``ERROR`` answers and
+the answers of the node registers are written in place. Word 0 of the
+answer enters the output register at t+3 and words 1 to 3 follow at t+4 to
+t+6, so the answer and the traffic behind it leave three cycles later than
+the request would have passed. Passing words wait in a delay buffer of
+three entries. The backlog of buffered words and answer words still to go
+never exceeds three, because an answer starts with three words to go, every
+cycle removes one word and adds at most one, and the request's own words
+add none.
+
+An accepted request is pending from its acceptance until its answer starts
+to go out, and for as long as the bridge is still busy. The bridge's
+response is held at the edge after it arrives and inserted at an opening:
+an edge with the input idle, no passing packet open (from its sop to its
+fourth word), the delay buffer empty and no answer going out. A request cut
+by a gap or a new sop is decided when the cut is seen. Its ``ERROR`` answer
+is longer than what arrived, so it is held in one entry and inserted like
+an accepted answer. The accepted answer goes first when both wait.
+
+Model checking
+--------------
+
+The hazard check and the update pipeline form a memory-ordering protocol,
+and two Murphi models check it. ``make model`` generates each verifier with
+rumur, compiles it with ``-O2 -mcx16``, runs it with four threads and a limit
+of 300 s, and fails on an error or on a run that does not finish. It is not
+part of CI.
+
+The message model (``murphi/ptu_messages.m``) has one rule per message or
+step, interleaved freely: the ring node with one request at a time
+(``COMMIT`` of a range, ``READ``), the set latch and the job priority, the
+engine's slot requests, operands, corrections and commit requests, the
+hazard unit's slot table, grants, hold rule and release, the strobe and
+stream start, the two-word burst in every column, the stream reads, and the
+core reset with the burst-path reset following it. A message that a state
+does not expect is an assertion. It checks ownership (every owned slot
+belongs to one anchor in flight, no ring job during a pass), data (no split
+anchor, every commit granted before the strobe seen, both words of a burst
+or neither, banks agree, no lost update), order (commits of a job in anchor
+order, a symbol sees a prefix of new anchors) and deadlock (every request
+is granted, every pass ends, the ring is answered, every stream ends). It
+uses four anchors, four slots and two columns. Time is not modelled, so two
+rates are written in as guards: a burst granted before the stream reaches
+its anchor is written before the stream reads it, and the stream moves on
+by at least one anchor between two commit grants. It leaves out the
+Sherman-Morrison pass (taken as a job like the update pass), the correction
+values and the ingress.
+
+The pipeline model (``murphi/ptu_bank_pipeline.m``) has one rule per
+``clk_core`` edge and follows the tables of this specification: the frame,
+the four-slot buffers, the strobe register and start, the stream reads at
+r_a, the hold rule and the core reset through both synchronizers, with a
+first stage that may miss an edge and a pin that is low for at least 13
+edges. The engine reads anchors in turn whenever it chooses and finishes
+its corrections in order after both words are in every buffer. It checks
+that no port-0 write meets a port-1 read, no anchor is split, every commit
+granted at or before edge 0 is seen, no update is lost, both words of a
+burst are written or neither (also across a reset), the banks agree, the
+slot table matches the engine, every column follows the hazard unit's
+stream with the first pair at edge 8, no commit is held for more than one
+frame, and the engine's queue drains. It uses four anchors, of which the
+stream reads three, and two columns, and each stream ends one frame after
+its last modelled read. It leaves out the operand and correction buses,
+the engine's arithmetic, the ring jobs, the release and the
+Sherman-Morrison pass, which the message model covers.
+
+A reset is always enabled, and it lets every liveness property escape, so
+each model also runs without the core reset. The runs of ``make model`` for
+this revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - ``ptu_messages``
+     - 2,801,521
+     - 15,875,130
+     - 53 s
+   * - ``ptu_messages_without_reset``
+     - 2,548,944
+     - 11,208,672
+     - 59 s
+   * - ``ptu_bank_pipeline`` (F = 8)
+     - 1,940,530
+     - 5,690,531
+     - 30 s
+   * - ``ptu_bank_pipeline_without_reset``
+     - 235,438
+     - 574,254
+     - 4 s
+   * - ``ptu_bank_pipeline_frame6``
+     - 1,324,037
+     - 4,173,715
+     - 21 s
+   * - ``ptu_bank_pipeline_frame16`` (delivered frame)
+     - 4,791,902
+     - 12,740,629
+     - 65 s
+
+The whole target took 4 min 10 s. Every check was also seen to fail on a
+copy with a seeded fault.
+
+The models found three faults of the specification as first written, and
+each one settled a rule of the design.
+
+- P4, an anchor split across banks by a core reset. The grant was a
+  combinational decision from the engine's commit request, which the core
+  reset clears asynchronously, and each of the eight columns captured it.
+  A reset within the setup window of that edge stopped the grant at some
+  columns only, and every later symbol streamed the anchor new in one bank
+  and old in the other. The stream start raced the same way through the
+  strobe register. Rule: the hazard unit decides only from registers without
+  an asynchronous reset. It samples the engine's requests, and the samples
+  and the strobe register are cleared by the burst-path reset.
+- P5, a stream start lost at the release. The hazard unit was released one
+  edge before the columns' copy of the burst-path reset, so a strobe sampled
+  at that edge started a stream in the hazard unit that no column followed.
+  No coefficients came for that strobe, and the hazard unit counted a stream
+  for 1,031 edges. Rule: the strobe and request registers stay clear at the
+  edge that releases ``sreset``, so the first start or grant comes one edge
+  later, when the column copies are released too. This gives the strobe
+  rule after a core reset stated above.
+- P6, word 1 of a burst lost. The specification did not say at which edge a
+  column applies the burst-path reset. If it clears its registers at the
+  edge that captures the reset, a burst captured one edge earlier loses word
+  1. Rule: every column acts on its own registered copy, one edge after the
+  hazard unit, which decides nothing while its reset register is set, and
+  word 1 follows word 0 regardless of the reset.
+
+The models also fixed four smaller rules. A commit requested before a core
+reset can still be granted at the first or second edge after the fall, and
+writes a whole anchor, so a ring ``COMMIT`` cut by a core reset is answered
+``RESET`` with a prefix of its range written, each anchor whole. Commits are
+granted in the order of the read grants. The hold compares a commit only
+with the stream's reads of its own anchor, and a commit is held at most once
+because streams start at least 1,032 edges apart. The core side alone needs
+the pin low across two edges, so the minimum reset length is set by the ring
+side. One further trace was real behaviour and not a fault: an anchor can be
+committed twice before the stream reads it (the hazard rule covers it).
+
+Each counterexample is a testbench case: P4 and P6 in the run ``bursts`` (a
+core reset in every cycle of a frame during a pass, then both sides of the
+cut read back and the next symbol checked), and P5 in the run ``resets`` (a
+strobe at each of the first eight edges after a core reset). The run
+``transfer`` cuts a ``COMMIT`` of eight anchors by a core reset at twelve
+points and checks that a prefix of whole anchors was written. Zero-delay RTL
+simulation cannot show the race of P4, which rests on the model and on the
+rule above.
+
+Floorplan
+---------
+
+The sizes below are computed by the floorplan script from the synthesized
+netlist. The only netlist synthesized so far is the one at ``LANES`` = 2
+(119,111 cells, 768,273 um2 of standard cells), and the figures come from
+the floorplan stage on that netlist in both revisions. At one lane the engine
+loses about 9,800 cells, the core shrinks and the figures move, and the
+script recomputes them from the new netlist.
+
+Outline
+~~~~~~~
+
+Utilization is the synthesized standard-cell area C over the core area less
+the macro area M. Revision A starts at 42%:
+
+- M = 10 x 683.1 um x 416.54 um = 2,845,385 um2,
+- core area = M + C / 0.42 = 4,674,606 um2,
+- at 4:1 the height is 1,081.0 um, rounded to 397 rows of 2.72 um
+  (1,079.84 um), and the width is 4,329.06 um (9,411 sites),
+- the die adds 2.76 um at the west and east and one row at the north and
+  south, 4,334.58 um by 1,085.28 um.
+
+Revision B removes 11 rows (29.92 um, 2.8% of the height) at the south
+edge. The core is then 4,329.06 um by 1,049.92 um and the utilization 45.2%,
+not 47%. The cut gives 47% only when the macros fill about 72% of the core,
+and here they fill 61%. 47% would need a cut of 16.5 rows (45.0 um, 4.2% of
+the height).
+
+Macro places
+~~~~~~~~~~~~
+
+The macros stand in two rows of five, aligned in columns. Logical banks are
+mapped to places so that banks 0 to 3 lie west of the engine and banks 4 to
+7 east of it. At two lanes that puts each lane's banks on its own side. At
+one lane every bank feeds the one lane, and the mapping keeps the lengthwise
+operand traffic on each side to one 32-bit bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+     - column 4
+     - orientation
+   * - north
+     - B0: bank 0
+     - B1: bank 1
+     - B2: bank 3
+     - B3: bank 5
+     - B4: bank 6
+     - R0, port 1 north
+   * - south
+     - B5: bank 2
+     - E0: error buffer 0
+     - B6: bank 4
+     - E1: error buffer 1
+     - B7: bank 7
+     - banks MX (port 0 north), error buffers R0 (port 1 north)
+
+The top edge of every macro sits 0.8 um above a multiple of 6.9 um. Each
+macro has a keep-out of 2.76 um at its sides and 5.44 um at its pin faces.
+Every macro needs access on its west face (port-0 control) and its east face
+(port-1 control), so the width left by five macros is split into a west
+column, four channels and an east channel. The east channel carries only the
+port-1 controls of B4 and B7 and has no rows.
+
+Strips and regions
+~~~~~~~~~~~~~~~~~~
+
+Each unit is assigned to a region, and the regions are sized from the units'
+area with every flip-flop counted at the size of its scan twin:
+
+- north strip: the eight slices,
+- middle region, either side of column 2: six of the eight bank ports, the
+  sequencers and the column registers,
+- engine region, the channels beside column 2 at full height with column 2's
+  share of the middle region: the engine, the hazard unit and the bank ports
+  of B2 and B6,
+- west column at full height: ring node, bridge, registers and the
+  synchronizers,
+- south strip: the ingress, sized by its wiring (see below) at 36 um.
+
+The outer channels keep 50 um and the east channel 25 um. The north strip
+and the middle region share the height that the macros leave at one density,
+and the west column and the engine region share the width at a second
+density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - strips in all (um)
+     - 246.8
+     - 216.8
+   * - north strip (um)
+     - 88.4
+     - 75.7
+   * - middle region (um)
+     - 122.3
+     - 105.2
+   * - south strip (um)
+     - 36.0
+     - 36.0
+   * - west column (um)
+     - 194.1
+     - 192.7
+   * - engine channels (um each)
+     - 297.2
+     - 297.9
+   * - density of north strip and middle region
+     - 59.8%
+     - 70.7%
+   * - density of west column and engine region
+     - 53.2%
+     - 55.1%
+
+The floorplan check in CI holds every placed region to 65% at most, which
+leaves room for the repair buffers, taps and the placer's pin allowance.
+Revision A is within it at the floorplan, and the placement run reports the
+placed densities. Revision B's strips are over it
+before any repair, and a larger cut cannot help, because the strips shrink
+with it. Revision B needs smaller bank ports and slices, which are 5.7 and
+2.6 times their planned size. This is open.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+Routing over a macro is blocked on met1 to met4, so lengthwise wiring uses
+met1 (0.34 um pitch) and met3 (0.68 um pitch) in the strips. The supply
+counts 40% of the met1 tracks, which the cells' pins and rails share, and
+80% of the met3 tracks, 2.35 tracks for each micron of strip height.
+
+The widest lengthwise demand of each strip is at the column boundary next
+to the engine:
+
+- middle region: operand bus (32), correction bus (data 32, kind 2, index 4,
+  slot 2, probe 8, valid 1), broadcast (start, read and commit grants with
+  slot and anchor, burst-path reset, 24) and the error-buffer read port of
+  E0 or E1 (data 32, address 9, chip select 1), 147 wires,
+- south strip: the error-buffer write port from the ingress at the centre to
+  E0 or E1 (42 wires) and the read data of B6 (32) on its way to the channel
+  east of column 2, 74 wires,
+- north strip: the core reset, test mode and scan wiring, about 20 wires.
+  The slices' data and controls arrive upright.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - demand (wires)
+     - supply A (tracks)
+     - supply B (tracks)
+   * - north strip
+     - 20
+     - 208
+     - 178
+   * - middle region
+     - 147
+     - 288
+     - 247
+   * - south strip
+     - 74
+     - 85
+     - 85
+
+The south strip is therefore set by its wiring, not by its cells. Global
+routing has not been run, so no overflow figure exists yet.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the west edge at the height of the middle region. A
+trunk of buffers runs east along the middle region to the centre of column
+2 and splits there into two branches of equal length, west and east, that
+feed a tap at each column. The taps of columns 1 and 3 lie about 980 um from
+the centre and those of columns 0 and 4 about 1,710 um, and the nearer taps
+are delayed to the length of the farthest. Each tap drives a local tree over
+its column (north strip, middle region, south strip and the channel beside
+it). The west column hangs on the tap of column 0, and the SRAM clock pins
+hang on the register tree of their column. Port registers on the north,
+south and west edges must lie within 0.5 ns of the mean arrival, which the
+port budgets assume. ``clk_ring`` enters on the west edge and has a tree of
+its own in the west column. Clock routing uses met3 and met4. The tree has
+not been built yet.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+     - extent
+   * - met1
+     - rails on every row
+     - 0.48
+     - 2.72
+     - rows
+   * - met4
+     - upright straps
+     - 1.6
+     - 27.14
+     - outside the macros and their keep-outs
+   * - met5
+     - lengthwise straps, VDD and VSS alternating
+     - 1.6
+     - 27.2 for each net
+     - the whole width, from the west to the east die edge
+
+The first met5 strap (VDD) lies 6.8 um below the core's north edge and the
+first VSS strap 20.4 um below it. Offsets are counted from the north edge,
+so the revision B cut removes only the lowest straps. Revision A has 40 VDD
+and 39 VSS straps (grid stage on the ``LANES`` = 2 netlist). By the same
+offsets revision B keeps 39 and 38, which has not yet been run. The macros' vccd1 and vssd1 run upright on met4 at both
+sides of each macro and are joined to every met5 strap that crosses them.
+The block is fed at both ends of every met5 strap, where the chip's straps
+continue, and the grid stage checks that every supply shape is connected.
+
+The drop limit is 3% of 1.8 V, 54 mV for each rail, with every SRAM taken at
+6 mW (60 mW for the ten macros, an estimate from the macro's typical
+model). With P the block's total power, each of the 40 VDD straps carries
+P / (1.8 V x 40), spread along its length and fed at both ends, and drops
+I R / 8 at its middle. R = 0.0285 ohm/sq x 4,334.6 um / 1.6 um = 77.2 ohm.
+The met5 drop is therefore 0.134 mV for each milliwatt of block power, 8 mV
+for the SRAMs alone and 27 mV (half the budget) at 200 mW. The logic's power
+has not been measured, and no drop analysis has been run.
+
+Cell budget
+~~~~~~~~~~~
+
+The synthesized counts are from the first synthesis at ``LANES`` = 2,
+mapped for delay. The ``LANES`` = 1 column subtracts one lane (9,794 cells)
+from the engine. It is an estimate, because that netlist has not been
+synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - synthesized, two lanes
+     - ratio
+     - one lane (estimate)
+   * - ``ptu_bank_port`` (x8)
+     - 6,000
+     - 34,465
+     - 5.7
+     - 34,465
+   * - ``ptu_engine``
+     - 11,000 at two lanes
+     - 38,213
+     - 3.5
+     - 28,419
+   * - ``ptu_interp_slice`` (x8)
+     - 12,000
+     - 30,816
+     - 2.6
+     - 30,816
+   * - ``ptu_registers``
+     - 3,500
+     - 10,074
+     - 2.9
+     - 10,074
+   * - ``ptu_ingress``
+     - 1,500
+     - 2,025
+     - 1.4
+     - 2,025
+   * - ``ptu_ring_node``
+     - 1,500
+     - 1,128
+     - 0.8
+     - 1,128
+   * - ``ptu_stream_sequencer`` (x8)
+     - 500
+     - 1,488
+     - 3.0
+     - 1,488
+   * - ``ptu_ring_bridge``
+     - 500
+     - 124
+     - 0.2
+     - 124
+   * - ``ptu_hazard``
+     - 500
+     - 231
+     - 0.5
+     - 231
+   * - ``ptu`` and synchronizers
+     -
+     - 547
+     -
+     - 547
+   * - total
+     - 38,000
+     - 119,111
+     - 3.1
+     - 109,317
+
+No setting of ``LANES`` reaches the estimate of 38,000 cells or the ceiling
+of 76,000 cells, twice the estimate. One lane comes nearest.
+
+Pins
+~~~~
+
+The pin order and the pin rules of both revisions are given in *Integration
+notes for chirripo-ptu*, section Pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - stream
+     - 1,024 cycles without a gap
+   * - first pair
+     - edge 8 after the strobe edge (10 at most)
+   * - anchor update
+     - 16 cycles at one lane (8 at two, 6 at three)
+   * - SRAM read
+     - data after the falling edge, half a cycle, from the typical-only
+       model with a 10% derate (estimate)
+   * - slow-corner logic
+     - products in two carry-save tree stages with the carries resolved in
+       a later stage, the lengthwise buses registered at each column, the
+       broadcast captured directly by every column
+   * - IR drop
+     - 3% a rail, SRAMs at 6 mW each (estimate)

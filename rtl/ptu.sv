@@ -55,11 +55,10 @@ module ptu #(
   logic       bc_sreset;
   logic       stream_running;
   logic       strobe_ignored;
+  logic       slots_idle;
 
   // operand and correction buses
-  logic [7:0]          operand_valid;
   logic [31:0]         operand_data [8];
-  logic [LANES-1:0]    lane_valid;
   logic [32*LANES-1:0] lane_data;
   logic                cr_valid;
   logic [1:0]          cr_kind;
@@ -94,7 +93,6 @@ module ptu #(
   logic [3:0]  complete_flags;
   logic [3:0]  mu_shift;
   logic [3:0]  active_mask;
-  logic [6:0]  probe_index;
   logic [7:0]  probe_column;
   logic        probe_ready;
   logic        engine_set_valid;
@@ -192,20 +190,19 @@ module ptu #(
     .bc_sreset      (bc_sreset),
     .stream_running (stream_running),
     .strobe_ignored (strobe_ignored),
-    .slots_idle     ()
+    .slots_idle     (slots_idle)
   );
 
   // bank columns
   for (genvar b = 0; b < 8; b++) begin : bank
+    logic        column_sreset;
     logic        column_cr_valid;
     logic [1:0]  column_cr_kind;
     logic [3:0]  column_cr_index;
     logic [1:0]  column_cr_slot;
     logic [3:0]  column_cr_probe;
     logic [31:0] column_cr_data;
-    logic        op_valid;
     logic [31:0] op_data;
-    logic        column_op_valid;
     logic [31:0] column_op_data;
     logic        sram_csb0;
     logic        sram_web0;
@@ -226,9 +223,15 @@ module ptu #(
     logic        tone_step;
     logic [127:0] coef;
 
+    // The column applies the burst-path reset from its own copy, one edge
+    // after the hazard unit, which starts and grants nothing in that edge.
+    always_ff @(posedge clk_core) begin
+      column_sreset <= bc_sreset;
+    end
+
     // correction bus column register
     always_ff @(posedge clk_core) begin
-      if (bc_sreset)
+      if (column_sreset)
         column_cr_valid <= 1'b0;
       else
         column_cr_valid <= cr_valid;
@@ -249,7 +252,7 @@ module ptu #(
       .clk          (clk_core),
       .test_mode    (test_mode),
       .scan_en      (scan_en),
-      .bc_sreset    (bc_sreset),
+      .sreset       (column_sreset),
       .bc_rd_valid  (bc_rd_valid),
       .bc_rd_slot   (bc_rd_slot),
       .bc_rd_anchor (bc_rd_anchor),
@@ -262,7 +265,6 @@ module ptu #(
       .cr_slot      (column_cr_slot),
       .cr_probe     (column_cr_probe),
       .cr_data      (column_cr_data),
-      .op_valid     (op_valid),
       .op_data      (op_data),
       .sram_csb0    (sram_csb0),
       .sram_web0    (sram_web0),
@@ -274,11 +276,9 @@ module ptu #(
 
     // operand bus column register
     always_ff @(posedge clk_core) begin
-      column_op_valid <= op_valid;
       column_op_data <= op_data;
     end
 
-    assign operand_valid[b] = column_op_valid;
     assign operand_data[b] = column_op_data;
 
     ptu_sram u_bank_sram (
@@ -296,7 +296,7 @@ module ptu #(
 
     ptu_stream_sequencer u_sequencer (
       .clk          (clk_core),
-      .bc_sreset    (bc_sreset),
+      .sreset       (column_sreset),
       .bc_start     (bc_start),
       .sram_csb1    (sram_csb1),
       .sram_addr1   (sram_addr1),
@@ -342,10 +342,8 @@ module ptu #(
 
   // operand lanes, each the OR of its banks after the column registers
   always_comb begin
-    lane_valid = '0;
     lane_data = '0;
     for (int b = 0; b < 8; b++) begin
-      lane_valid[(2 * b) / FRAME] = lane_valid[(2 * b) / FRAME] | operand_valid[b];
       lane_data[32 * ((2 * b) / FRAME) +: 32] = lane_data[32 * ((2 * b) / FRAME) +: 32] | operand_data[b];
     end
   end
@@ -406,7 +404,6 @@ module ptu #(
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .set_valid      (engine_set_valid),
-    .set_count      (set_count),
     .set_mask       (set_mask),
     .set_take       (set_take),
     .errors_done    (errors_done),
@@ -418,7 +415,6 @@ module ptu #(
     .ebuf1_dout1    (ebuf1_dout1),
     .mu_shift       (mu_shift),
     .active_mask    (active_mask),
-    .probe_index    (probe_index),
     .probe_column   (probe_column),
     .leave_valid    (leave_valid),
     .leave_line     (leave_line),
@@ -446,7 +442,7 @@ module ptu #(
     .cm_req_ready   (cm_req_ready),
     .release_valid  (release_valid),
     .release_slot   (release_slot),
-    .op_valid       (lane_valid),
+    .slots_idle     (slots_idle),
     .op_data        (lane_data),
     .cr_valid       (cr_valid),
     .cr_kind        (cr_kind),

@@ -5,7 +5,7 @@ module ptu_bank_port #(
   input  logic        clk,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic        bc_sreset,
+  input  logic        sreset,
   input  logic        bc_rd_valid,
   input  logic [1:0]  bc_rd_slot,
   input  logic [7:0]  bc_rd_anchor,
@@ -18,7 +18,6 @@ module ptu_bank_port #(
   input  logic [1:0]  cr_slot,
   input  logic [3:0]  cr_probe,
   input  logic [31:0] cr_data,
-  output logic        op_valid,
   output logic [31:0] op_data,
   output logic        sram_csb0,
   output logic        sram_web0,
@@ -70,8 +69,8 @@ module ptu_bank_port #(
   endfunction
 
   // port-0 burst
-  assign read_start = bc_rd_valid && !bc_sreset;
-  assign commit_start = bc_cm_valid && !bc_sreset;
+  assign read_start = bc_rd_valid && !sreset;
+  assign commit_start = bc_cm_valid && !sreset;
 
   // word 1 follows word 0 whatever the reset does, so a started burst is
   // never split
@@ -127,7 +126,7 @@ module ptu_bank_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (bc_sreset)
+    if (sreset)
       operand_delay <= '0;
     else if (capture_second)
       operand_delay <= OPERAND_DELAY;
@@ -138,13 +137,10 @@ module ptu_bank_port #(
   assign operand_first = operand_delay == 4'd1;
 
   always_ff @(posedge clk) begin
-    if (bc_sreset) begin
-      op_valid <= 1'b0;
+    if (sreset)
       operand_second <= 1'b0;
-    end else begin
-      op_valid <= operand_first || operand_second;
+    else
       operand_second <= operand_first;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -168,7 +164,7 @@ module ptu_bank_port #(
 
   // one-hot slot for each word, so that the buffer read needs no decode
   always_ff @(posedge clk) begin
-    if (bc_sreset) begin
+    if (sreset) begin
       apply_select[0] <= '0;
       apply_select[1] <= '0;
     end else begin

@@ -6,7 +6,6 @@ module ptu_engine #(
   input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic                  set_valid,
-  input  logic [15:0]           set_count,
   input  logic [3:0]            set_mask,
   output logic                  set_take,
   output logic                  errors_done,
@@ -18,7 +17,6 @@ module ptu_engine #(
   input  logic [31:0]           ebuf1_dout1,
   input  logic [3:0]            mu_shift,
   input  logic [3:0]            active_mask,
-  output logic [6:0]            probe_index,
   input  logic [7:0]            probe_column,
   input  logic                  leave_valid,
   input  logic [1:0]            leave_line,
@@ -46,7 +44,7 @@ module ptu_engine #(
   input  logic                  cm_req_ready,
   output logic                  release_valid,
   output logic [1:0]            release_slot,
-  input  logic [LANES-1:0]      op_valid,
+  input  logic                  slots_idle,
   input  logic [32*LANES-1:0]   op_data,
   output logic                  cr_valid,
   output logic [1:0]            cr_kind,
@@ -99,6 +97,8 @@ module ptu_engine #(
 
   logic grant;
   logic final_commit;
+  logic commit_writing;
+  logic job_end;
   logic fetch_done;
   logic phase_done;
   logic load_last_send;
@@ -126,13 +126,17 @@ module ptu_engine #(
 
   assign grant = rd_req_valid && rd_req_ready;
   assign final_commit = cm_req_valid && cm_req_ready && cm_req_anchor == last_anchor;
-  assign probe_index = '0;
-  assign busy_update = state == UPDATE_RUN;
-  assign busy_sm = state inside {SM_REQUEST, SM_FETCH, SM_RECIPROCAL, SM_WEIGHT, SM_VECTOR, SM_CORRECT, SM_DRAIN};
+
+  // A job ends when its last burst has written word 1 and the hazard unit has
+  // freed every slot, so that a ring read after it sees the job's values.
+  assign job_end = slots_idle && !commit_writing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      busy_update <= 1'b0;
+      busy_sm <= 1'b0;
+      commit_writing <= 1'b0;
       pass_mask <= '0;
       pass_shift <= '0;
       probe_code <= '0;
@@ -154,35 +158,40 @@ module ptu_engine #(
       read_done <= 1'b0;
       release_valid <= 1'b0;
       pass_done <= 1'b0;
+      commit_writing <= cm_req_valid && cm_req_ready;
       case (state)
         IDLE: begin
           rd_req_anchor <= '0;
           rd_req_noread <= 1'b0;
           last_anchor <= 8'd255;
-          if (leave_valid) begin
-            state <= SM_REQUEST;
-            leave_k <= leave_line;
-            leave_start <= 1'b1;
-            rd_req_valid <= 1'b1;
-          end else if (set_valid) begin
-            state <= UPDATE_RUN;
-            pass_mask <= set_mask & active_mask;
-            pass_shift <= mu_shift;
-            for (int line = 0; line < 4; line++) begin
-              probe_code[2 * line +: 2] <= set_mask[line] && active_mask[line] ? probe_column[2 * line +: 2] : 2'b00;
+          if (slots_idle) begin
+            if (leave_valid) begin
+              state <= SM_REQUEST;
+              busy_sm <= 1'b1;
+              leave_k <= leave_line;
+              leave_start <= 1'b1;
+              rd_req_valid <= 1'b1;
+            end else if (set_valid) begin
+              state <= UPDATE_RUN;
+              busy_update <= 1'b1;
+              pass_mask <= set_mask & active_mask;
+              pass_shift <= mu_shift;
+              for (int line = 0; line < 4; line++) begin
+                probe_code[2 * line +: 2] <= set_mask[line] && active_mask[line] ? probe_column[2 * line +: 2] : 2'b00;
+              end
+              set_take <= 1'b1;
+              rd_req_valid <= 1'b1;
+            end else if (load_valid) begin
+              state <= LOAD_REQUEST;
+              last_anchor <= load_first + load_count;
+              rd_req_valid <= 1'b1;
+              rd_req_anchor <= load_first;
+              rd_req_noread <= 1'b1;
+            end else if (read_valid) begin
+              state <= READ_REQUEST;
+              rd_req_valid <= 1'b1;
+              rd_req_anchor <= read_anchor;
             end
-            set_take <= 1'b1;
-            rd_req_valid <= 1'b1;
-          end else if (load_valid) begin
-            state <= LOAD_REQUEST;
-            last_anchor <= load_first + load_count;
-            rd_req_valid <= 1'b1;
-            rd_req_anchor <= load_first;
-            rd_req_noread <= 1'b1;
-          end else if (read_valid) begin
-            state <= READ_REQUEST;
-            rd_req_valid <= 1'b1;
-            rd_req_anchor <= read_anchor;
           end
         end
         UPDATE_RUN: begin
@@ -273,8 +282,12 @@ module ptu_engine #(
             release_valid <= 1'b1;
           end
         end
-        default: begin
-          state <= IDLE;
+        FINISH: begin
+          if (job_end) begin
+            state <= IDLE;
+            busy_update <= 1'b0;
+            busy_sm <= 1'b0;
+          end
         end
       endcase
     end
@@ -369,7 +382,9 @@ module ptu_engine #(
       end
     end
     if (grant_delay[5] && fetch_update) begin
-      error_value <= error_stage;
+      for (int line = 0; line < 4; line++) begin
+        error_value[line] <= error_stage[line];
+      end
     end
   end
 
@@ -486,10 +501,8 @@ module ptu_engine #(
   logic [31:0]       lane_error [LANES];
   logic [4:0]        first_entry [LANES];
   logic              lane_restart [LANES];
-  logic              lane_resume [LANES];
   logic [4:0]        second_entry [LANES];
   logic              segment_end [LANES];
-  logic              segment_partial [LANES];
   logic [1:0][34:0]  lane_sum [LANES];
   logic [1:0][34:0]  lane_carry [LANES];
   logic [1:0][34:0]  lane_init_sum [LANES];
@@ -503,10 +516,8 @@ module ptu_engine #(
       lane_error[lane] = error_value[lane_entry[lane][1:0]];
       first_entry[lane] = 5'(lane * FRAME) + {1'b0, first_cycle};
       lane_restart[lane] = first_cycle == 0 || first_entry[lane][1:0] == 2'd0;
-      lane_resume[lane] = lane + 1 < LANES && first_entry[lane][1:0] == 2'd0 && first_entry[lane] + 5'd3 >= 5'((lane + 1) * FRAME);
       second_entry[lane] = 5'(lane * FRAME) + {1'b0, second_cycle};
       segment_end[lane] = second_valid && !second_entry[lane][4] && (second_entry[lane][1:0] == 2'd3 || second_cycle == 4'(FRAME - 1));
-      segment_partial[lane] = lane > 0 && (lane * FRAME) % 4 != 0 && second_entry[lane][4:2] == 3'((lane * FRAME) / 4);
     end
   end
 
@@ -518,8 +529,11 @@ module ptu_engine #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : mac
     if (lane + 1 < LANES) begin : resume
-      assign lane_init_sum[lane] = lane_resume[lane] ? hold_sum[lane + 1] : {round_bit, round_bit};
-      assign lane_init_carry[lane] = lane_resume[lane] ? hold_carry[lane + 1] : '0;
+      logic lane_resume;
+
+      assign lane_resume = first_entry[lane][1:0] == 2'd0 && first_entry[lane] + 5'd3 >= 5'((lane + 1) * FRAME);
+      assign lane_init_sum[lane] = lane_resume ? hold_sum[lane + 1] : {round_bit, round_bit};
+      assign lane_init_carry[lane] = lane_resume ? hold_carry[lane + 1] : '0;
     end else begin : fresh
       assign lane_init_sum[lane] = {round_bit, round_bit};
       assign lane_init_carry[lane] = '0;
@@ -553,23 +567,40 @@ module ptu_engine #(
   assign hold_slot[0] = '0;
 
   for (genvar lane = 1; lane < LANES; lane++) begin : hold
+    logic             segment_partial;
+    logic [1:0][34:0] sum;
+    logic [1:0][34:0] carry;
+    logic [1:0]       row;
+    logic [1:0]       slot;
+    logic             last;
+    logic             send;
+
+    assign segment_partial = (lane * FRAME) % 4 != 0 && second_entry[lane][4:2] == 3'((lane * FRAME) / 4);
+
     always_ff @(posedge gated_clk) begin
       if (segment_end[lane]) begin
-        hold_sum[lane] <= lane_sum[lane];
-        hold_carry[lane] <= lane_carry[lane];
-        hold_row[lane] <= second_entry[lane][3:2];
-        hold_slot[lane] <= second_slot;
-        hold_last[lane] <= lane == 1 && second_cycle == 4'(FRAME - 1);
+        sum <= lane_sum[lane];
+        carry <= lane_carry[lane];
+        row <= second_entry[lane][3:2];
+        slot <= second_slot;
+        last <= lane == 1 && second_cycle == 4'(FRAME - 1);
       end
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        hold_send[lane] <= 1'b0;
+        send <= 1'b0;
       end else begin
-        hold_send[lane] <= segment_end[lane] && !segment_partial[lane];
+        send <= segment_end[lane] && !segment_partial;
       end
     end
+
+    assign hold_sum[lane] = sum;
+    assign hold_carry[lane] = carry;
+    assign hold_row[lane] = row;
+    assign hold_slot[lane] = slot;
+    assign hold_last[lane] = last;
+    assign hold_send[lane] = send;
   end
 
   // term stage one: select a row and resolve the carries
@@ -652,6 +683,7 @@ module ptu_engine #(
   // Sherman-Morrison operation issue
   logic [5:0]  step;
   logic [5:0]  phase_length;
+  logic        computing;
   logic        issue;
   operation_t  issue_operation;
   logic [3:0]  issue_entry;
@@ -676,8 +708,9 @@ module ptu_engine #(
     endcase
   end
 
-  assign issue = state inside {SM_RECIPROCAL, SM_WEIGHT, SM_VECTOR, SM_CORRECT} && step != phase_length;
-  assign phase_done = state inside {SM_RECIPROCAL, SM_WEIGHT, SM_VECTOR, SM_CORRECT} && step == phase_length && !pipe_busy && !recip_busy;
+  assign computing = state == SM_RECIPROCAL || state == SM_WEIGHT || state == SM_VECTOR || state == SM_CORRECT;
+  assign issue = computing && step != phase_length;
+  assign phase_done = computing && step == phase_length && !pipe_busy && !recip_busy;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,15 +732,24 @@ module ptu_engine #(
         source_entry = {leave_k, leave_k};
       end
       SM_WEIGHT: begin
-        issue_operation = step[0] ? OP_WEIGHT_Q : OP_WEIGHT_I;
+        if (step[0])
+          issue_operation = OP_WEIGHT_Q;
+        else
+          issue_operation = OP_WEIGHT_I;
         source_entry = {leave_k, leave_k};
       end
       SM_VECTOR: begin
-        issue_operation = step[0] ? OP_VECTOR_Q : OP_VECTOR_I;
+        if (step[0])
+          issue_operation = OP_VECTOR_Q;
+        else
+          issue_operation = OP_VECTOR_I;
         source_entry = {leave_k, vector_index};
       end
       default: begin
-        issue_operation = step[0] ? OP_CORRECT_Q : OP_CORRECT_I;
+        if (step[0])
+          issue_operation = OP_CORRECT_Q;
+        else
+          issue_operation = OP_CORRECT_I;
         source_entry = {row_index, leave_k};
       end
     endcase
@@ -734,7 +776,7 @@ module ptu_engine #(
     if (issue) begin
       decode_op <= issue_operation;
       decode_source <= source_entry;
-      decode_entry <= issue_operation inside {OP_VECTOR_I, OP_VECTOR_Q} ? {2'b00, vector_index} : issue_entry;
+      decode_entry <= issue_operation == OP_VECTOR_I || issue_operation == OP_VECTOR_Q ? {2'b00, vector_index} : issue_entry;
       decode_zero <= issue_entry[3:2] == leave_k || issue_entry[1:0] == leave_k;
     end else if (state == READ_WRITE) begin
       decode_entry <= decode_entry + 4'd1;
@@ -777,8 +819,8 @@ module ptu_engine #(
       issue_zero <= decode_zero;
       issue_first_multiplier <= source[31:16];
       issue_second_multiplier <= source[15:0];
-      issue_negate_first <= decode_op inside {OP_CORRECT_I, OP_CORRECT_Q};
-      issue_negate_second <= decode_op inside {OP_WEIGHT_Q, OP_VECTOR_I, OP_CORRECT_Q};
+      issue_negate_first <= decode_op == OP_CORRECT_I || decode_op == OP_CORRECT_Q;
+      issue_negate_second <= decode_op == OP_WEIGHT_Q || decode_op == OP_VECTOR_I || decode_op == OP_CORRECT_Q;
       issue_target <= decode_op == OP_CORRECT_I ? target[31:16] : target[15:0];
       case (decode_op)
         OP_DIVISOR: begin

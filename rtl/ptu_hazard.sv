@@ -61,7 +61,13 @@ module ptu_hazard #(
   // sync reset and strobe register
   always_ff @(posedge clk) begin
     sreset <= sreset_raw;
-    strobe <= pd_sym_strobe;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sreset)
+      strobe <= 1'b0;
+    else
+      strobe <= pd_sym_strobe;
   end
 
   assign bc_sreset = sreset;
@@ -79,14 +85,24 @@ module ptu_hazard #(
     commit_cycle <= !sreset && frame_cycle == COMMIT_CYCLE - 1'b1;
   end
 
-  // engine requests are sampled first, so that no grant depends on a
+  // Engine requests are sampled first, so that no grant depends on a
   // register with an asynchronous reset and a core reset cannot split a grant
-  // between columns
+  // between columns. These and the strobe register are still clear at the
+  // edge that releases sreset, so the first start or grant after a reset
+  // comes one edge later, when the column copies of sreset are released too.
   always_ff @(posedge clk) begin
-    read_pending <= rd_req_valid;
+    if (sreset) begin
+      read_pending <= 1'b0;
+      commit_pending <= 1'b0;
+    end else begin
+      read_pending <= rd_req_valid;
+      commit_pending <= cm_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     read_anchor <= rd_req_anchor;
     read_noread <= rd_req_noread;
-    commit_pending <= cm_req_valid;
     commit_slot <= cm_req_slot;
     commit_anchor <= cm_req_anchor;
   end

@@ -115,7 +115,9 @@ module ptu_product_sum #(
   logic [RESULT_WIDTH-1:0] partial [4];
 
   always_ff @(posedge clk) begin
-    partial <= level4;
+    for (int index = 0; index < 4; index++) begin
+      partial[index] <= level4[index];
+    end
   end
 
   // addend rows join the second stage, six rows to 2

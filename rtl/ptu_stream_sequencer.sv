@@ -1,6 +1,6 @@
 module ptu_stream_sequencer (
   input  logic       clk,
-  input  logic       bc_sreset,
+  input  logic       sreset,
   input  logic       bc_start,
   output logic       sram_csb1,
   output logic [8:0] sram_addr1,
@@ -27,7 +27,7 @@ module ptu_stream_sequencer (
   assign running = stream_edge != '0;
 
   always_ff @(posedge clk) begin
-    if (bc_sreset)
+    if (sreset)
       stream_edge <= '0;
     else if (bc_start)
       stream_edge <= 11'd1;
@@ -39,7 +39,7 @@ module ptu_stream_sequencer (
 
   // every control is registered one edge before it acts, so the decode
   // looks two edges ahead
-  assign active = (bc_start || running) && !bc_sreset;
+  assign active = (bc_start || running) && !sreset;
   assign target = stream_edge + 11'd2;
   assign read_due = target[10:1] == 10'd1 || target >= 11'd4 && target <= 11'd1021 && !target[1];
 

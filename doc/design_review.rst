@@ -1,0 +1,367 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the statement of work and the plan. They worked concrete
+cases through it and reported only faults that they could show, each with
+its failing case. The plan was then fixed. Each later change of the
+architecture was reviewed the same way. The tables below keep the results,
+with the fix as built and the test or run that covers each fault.
+
+Testbench runs are the ``+test=`` runs of ``tb/ptu_tb.sv``, which CI runs
+through the sign-off configuration. ``make bench-lanes`` runs the testbench
+at two and three lanes, and ``make model`` runs the Murphi models.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A pass (2,048 cycles) always meets a strobe (every 1,733 cycles).
+       Holding every later commit of anchor k until the stream has read k
+       stalls the pass to 9 to 13 cycles an anchor.
+     - high
+     - A symbol uses the last commit written before the stream's first read
+       of each anchor. A burst is held only when it would meet that read,
+       by one frame.
+     - testbench runs workload (``anchor_update_cycles`` with streams over
+       every pass) and hazard, message model (make model)
+   * - R2
+     - A grant of anchor 0 in the strobe's own cycle writes at edges 2 and
+       3, the stream's first reads. Waiting for it moves the first pair to
+       edge 10 or 11.
+     - high
+     - Strobe registered in ``ptu_hazard``, start and grants in one
+       broadcast. A burst captured at r_a - 1 is held a frame, so the first
+       pair stays at edge 8.
+     - testbench run hazard (grant of anchor 0 swept across the strobe),
+       first pair checked in every run, pipeline model (make model)
+   * - R3
+     - With the operand bus full and a re-read for each correction, no two
+       cycles are free in all banks for the commit, and the frame grows
+       from 8 to 10 cycles.
+     - high
+     - One frame of 16/``LANES`` cycles with fixed read and commit slots.
+       The bank port keeps its words.
+     - testbench run workload (16 cycles an anchor at one lane), make
+       bench-lanes (8 and 6)
+   * - R4
+     - From operand read to commit decision takes about 19 cycles, so a
+       two-deep staging overflows when an anchor is held.
+     - high
+     - A four-anchor buffer in every bank port. The engine issues an anchor
+       only with a slot that the hazard unit has granted.
+     - pipeline and message models (make model), testbench run hazard (held
+       commit)
+   * - R5
+     - The middle region of revision B has about 90 met3 tracks against
+       about 175 lengthwise wires.
+     - medium
+     - Four rounded terms an anchor on the correction bus, each bank applies
+       its probe signs. Banks 0 to 3 lie west of the engine and 4 to 7 east.
+     - not yet covered. The demand table of the specification gives 147
+       wires against 247 tracks in revision B, and global routing has not
+       been run
+   * - R6
+     - The strips would hold 85% of the logic, at 76% to 91% density.
+     - high
+     - Engine in the channels beside column 2, bank ports and hazard unit
+       in the middle region. Strip heights and densities are derived from
+       the units' area.
+     - floorplan check in CI (65% a region) and the placement run of
+       revision A. Not yet covered for revision B, whose strips are at 71%
+       before placement
+   * - R7
+     - B4 and B7 have port-1 control pins on their east faces and no channel
+       east of column 4.
+     - high
+     - An east channel of 25 um. Every macro has access on both faces.
+     - floorplan check in CI (channel widths, keep-outs), testbench run ring
+       (banks 4 and 7 read back). Pin access by routing is not yet checked.
+   * - R8
+     - A trunk from the west pin with a tap at each column puts 1.4 to
+       2.0 ns between the taps of columns 0 and 4.
+     - high
+     - Trunk to the centre of column 2, then an equal-length tree to the
+       column taps.
+     - not yet covered, because no clock tree has been built
+   * - R9
+     - A toggle handshake replays the last ring write after a core reset, or
+       writes after a ring reset. The node accepts requests while the core
+       is in reset.
+     - high
+     - Four-phase handshake, each reset synchronized into the other domain,
+       core requests refused with ``RESET`` while the core is in reset.
+     - testbench runs resets and transfer
+   * - R10
+     - An asynchronous core reset between the two words of a commit burst
+       leaves a split anchor.
+     - high
+     - Synchronously asserted reset on the burst path, so a started burst
+       finishes.
+     - testbench run bursts, pipeline model (make model)
+   * - R11
+     - A short report for count N+1 overwrites half of a line's errors for
+       N, and the pass for N uses them.
+     - high
+     - A header clears its line's complete flag, only a correct last beat
+       sets it.
+     - testbench run reports
+   * - R12
+     - Between the report that completes a set and its pass, ready stays
+       high and the next report overwrites the set.
+     - medium
+     - ``bc_err_ready`` low from the set latch until the pass has read its
+       last errors.
+     - testbench runs sherman and reports
+   * - R13
+     - Strap offsets counted from the lower edge move every strap by 2.7 um
+       in revision B.
+     - medium
+     - Offsets counted from the north edge.
+     - grid stage of revision A. Not yet covered, because the pin comparison
+       of revision B, supply pins included, has not been run.
+   * - R14
+     - Rounded Sherman-Morrison arithmetic leaves row k and column k within
+       one LSB of zero.
+     - medium
+     - Row k and column k written as zero.
+     - testbench run sherman
+
+Review of the changed plan
+--------------------------
+
+The specification that followed the plan was reviewed in the same way. The
+changes that the review's findings led to are C1 to C14, each with the
+numbers of its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 8 29 20
+
+   * - change (findings)
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1 (1)
+     - A Sherman-Morrison correction c has up to 23 bits a part, but it was
+       sent as a subtraction over 16-bit parts, so large corrections wrap.
+     - high
+     - The engine forms P' and sends it as ``LOAD``, with ``ZERO`` for row
+       and column k. The subtraction kind is gone, and the
+       codes are ``TERM`` 0, ``LOAD`` 1 and ``ZERO`` 2.
+     - testbench run sherman
+   * - C2 (2)
+     - The buffer slots were cleared by the core reset while a granted or
+       grantable commit could still write them, so an anchor of zeros could
+       be committed.
+     - high
+     - The buffers have no reset. A commit is requested only when every
+       correction of the anchor is in the buffers, and a started burst
+       finishes.
+     - testbench run bursts, pipeline model (make model)
+   * - C3 (3)
+     - After a ring reset the core half could take a new request while the
+       older access still ran, and answer the new request with the old
+       acknowledge.
+     - high
+     - The core half finishes the access, raises no acknowledge for it and
+       takes the next request only after it. The registers read the held
+       address and data only in the ``acc_valid`` cycle.
+     - testbench runs transfer and resets
+   * - C4 (4)
+     - The burst path and the rest of the core were released by separate
+       synchronizers, in either order, and the first live edges after a
+       reset were not defined.
+     - high
+     - The burst-path reset is taken from the core reset synchronizer's
+       output, so the burst path is always released last. The live edges
+       are stated.
+     - testbench run resets (an access of each kind in the first cycle, a
+       strobe at each of the first eight edges), pipeline model (make model)
+   * - C5 (5, 11)
+     - Refusals were inserted like accepted answers, so requests that
+       arrived while answers waited needed storage without bound, and the
+       node's own registers could be refused.
+     - medium
+     - ``BUSY``, ``RESET``, ``ERROR`` and node-register answers are written
+       in place of the request. Only the accepted request's answer is
+       inserted. The node registers are never refused.
+     - testbench run ring
+   * - C6 (6)
+     - With no active line every line counts as complete, so sets with an
+       empty mask latch and hold ready low.
+     - medium
+     - No set latches with an empty mask.
+     - testbench run sherman (the last active line leaves and reports again)
+   * - C7 (7)
+     - The probe element was taken as N[6:0], which is right only for
+       sequences of 128 elements.
+     - medium
+     - ``PROBE_LENGTH`` register and element N mod L, formed by a sequential
+       remainder before the set reaches the engine.
+     - testbench run reports (length 12)
+   * - C8 (8)
+     - A job ended before its last burst was written, so ``STATUS`` showed
+       it idle early and a ``READ`` right after it could return old values.
+     - medium
+     - A job starts only with all four slots free and ends when its last
+       commit is written.
+     - testbench runs hazard (a ``READ`` behind every pass) and ring
+   * - C9 (12)
+     - ``MU_SHIFT`` and the probe elements were read during the pass, so a
+       register write in a pass gave its anchors different updates.
+     - medium
+     - The pass latches the step size, the line mask and the four s(j) at
+       its start.
+     - not yet covered, because no testbench run writes ``CONTROL`` or ``PROBE``
+       during a pass
+   * - C10 (13)
+     - A header that failed its checks, or named an inactive line, cleared
+       a complete flag and withdrew a finished report.
+     - medium
+     - Such headers change no flag. Beats up to the next last are discarded.
+     - testbench run reports
+   * - C11 (14)
+     - w and v were clamped to 24 bits, a clamp that can never act because
+       they fit in 20 and 21 bits.
+     - low
+     - Exact w and v without a clamp, ranges derived in the specification.
+     - testbench run sherman (pivots at the overflow limit and zero)
+   * - C12 (15)
+     - ``COMMIT`` took a count that was clipped at anchor 255, so a range
+       past the end was written in part without notice.
+     - medium
+     - [15:8] is the last offset, the range is inclusive, and a range past
+       255 or nonzero bits 31:16 is answered ``ERROR`` with nothing written.
+     - testbench run ring
+   * - C13 (10, 18)
+     - Sixteen corrections an anchor on a bus that carries one a cycle can't
+       go one anchor a frame at two or three lanes. At three lanes row 1
+       straddles lanes 0 and 1.
+     - medium
+     - Sherman-Morrison and ring-load anchors take whole frames, at the
+       rates stated. At three lanes lane 0 continues row 1 from lane 1's
+       partial sum.
+     - testbench runs sherman and ring, make bench-lanes (three lanes)
+   * - C14 (16, 17, 19)
+     - wording of the specification
+     - low
+     - text changed, no design change
+     - none needed
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the statement of work found four
+cases. Nothing was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Set completion and ``bc_err_ready`` followed different events. A set
+       completed by a line being declared gone left ready high, so a new
+       report mixed error sets. A set completed during a Sherman-Morrison
+       pass could be withdrawn by activating another line, so its pass
+       never started and ready never rose.
+     - high
+     - The set is latched with its line mask in one cycle whenever every
+       active line is complete. Ready is low from the latch until the pass
+       has read its last errors.
+     - testbench runs reports (a set completed by a ``LINES`` write) and
+       sherman (reports held during a Sherman-Morrison pass)
+   * - 2
+     - A core reset during a commit grant could leave an anchor half
+       written. Only the bank ports' SRAM side had a synchronous reset, the
+       grant register cleared asynchronously, and columns far from the
+       hazard unit could still capture the grant.
+     - high
+     - The whole burst path takes the synchronously asserted reset that is
+       distributed with the broadcast, and the hazard unit samples the
+       engine's requests.
+     - pipeline model, make model (a reset that reaches one column only is
+       a seeded fault that it catches), testbench run bursts. RTL
+       simulation has no wire delay and cannot show the original failure.
+   * - 3
+     - Ring requests that arrived while a ``COMMIT`` waited for a pass were
+       lost or corrupted the staged anchor.
+     - high
+     - A ``COMMIT`` is answered only after it is written. A request to the
+       node while another is pending is answered ``BUSY`` in place and
+       counted.
+     - testbench run ring
+   * - 4
+     - A ring reset alone could make the running core execute a cleared or
+       mixed command.
+     - high
+     - The bridge's held command, data and response registers have no reset
+       and load only for a new transfer. The core half finishes an access
+       across a ring reset and discards its answer.
+     - testbench run transfer (each reset at each of 24 ring cycles of a
+       write)
+
+Model-checking counterexamples
+------------------------------
+
+The Murphi models found three faults of the specification as first written.
+The specification, section Model checking, gives the traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P4
+     - A core reset in the setup window of a commit grant, which was decided
+       from the engine's asynchronously cleared request, reaches some
+       columns only. The anchor is new in one bank and old in the other.
+     - high
+     - The hazard unit decides only from registers without an asynchronous
+       reset. It samples the engine's requests, and the samples and the
+       strobe register are cleared by the burst-path reset.
+     - pipeline model (make model), testbench run bursts. The race needs
+       wire delay, which RTL simulation lacks.
+   * - P5
+     - At the release of a core reset, a strobe sampled one edge before the
+       columns leave reset starts a stream in the hazard unit only. No
+       coefficients come for that symbol.
+     - medium
+     - The strobe and request registers stay clear at the edge that
+       releases the hazard unit, so the first start comes when the columns
+       are released too.
+     - pipeline model (make model), testbench run resets (a strobe at each
+       of the first eight edges after a core reset)
+   * - P6
+     - A column that applies the burst-path reset at the edge that captures
+       it loses word 1 of a burst captured one edge earlier.
+     - high
+     - Every column acts on its own registered copy, one edge after the
+       hazard unit, and word 1 follows word 0 regardless of the reset.
+     - pipeline model (make model), testbench run bursts
+
+Not yet covered
+---------------
+
+R5, R8 and R13, revision B for R6, and C9 have no covering test or run yet.
+Global routing, clock tree synthesis, placement of revision B and the pin
+comparison of the two revisions have not been run.

@@ -1,0 +1,305 @@
+Integration notes for chirripo-ptu
+==================================
+
+``ptu`` sits between the precoder datapath on its north edge and the
+backchannel block on its south edge, with the register ring, the clocks,
+the resets and scan on its west edge and nothing on its east edge. It is
+delivered at ``LANES`` = 1. This note gives what the chip must provide and
+observe. The ports and registers are specified in *Interface of
+chirripo-ptu*, and the internal behaviour in *Specification of
+chirripo-ptu*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift`` and ``capture``
+     - relation
+   * - ``clk_core``
+     - 12.0 ns (83.3 MHz)
+     - 50.0 ns
+     - asynchronous to ``clk_ring``
+   * - ``clk_ring``
+     - 40.0 ns (25 MHz)
+     - 50.0 ns
+     - asynchronous to ``clk_core``
+
+The two clocks need no phase or frequency relation. ``scan_en`` and
+``test_mode`` must be held low in functional use.
+
+The port budgets below are taken from the mean arrival of the clock at the
+block's port registers, which lie within 0.5 ns of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``pd_coef_data``, ``pd_coef_valid`` (out)
+     - ``clk_core``
+     - 5.4 ns output delay
+   * - ``pd_sym_strobe`` (in)
+     - ``clk_core``
+     - 6.0 ns input delay
+   * - ``bc_err_data``, ``bc_err_valid``, ``bc_err_last`` (in),
+       ``bc_err_ready`` (out)
+     - ``clk_core``
+     - 4.8 ns
+   * - ``ring_*``
+     - ``clk_ring``
+     - 16 ns
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each may be asserted at
+any time, asynchronously, alone or together with the other, and they may be
+released in either order. Each must be held low for at least four cycles of
+the slower clock, 160 ns in ``func`` mode and 200 ns in the test modes, with
+both clocks running, because each reset must reach the other domain's
+synchronizers. At power-up both resets should be held until both clocks run
+and then for at least that length.
+
+A core reset keeps the coefficient banks and the error buffers. It clears
+every register, the staging entries, the probe store, the complete flags and
+a latched set. Reports of an unfinished set must therefore be sent again
+after a core reset. A ring reset leaves the core running.
+
+The first live edges after a release are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - port
+     - first live edge
+   * - ``rst_core_n`` rises (E the first ``clk_core`` edge that samples it
+       high)
+     - ``bc_err_ready``
+     - high after E+2, first beat taken at E+3
+   * - ``rst_core_n`` rises
+     - ``pd_sym_strobe``
+     - a strobe at the seventh rising edge after the release or later
+       starts a stream, the first five are ignored, and the sixth may be
+       either
+   * - ``rst_core_n`` rises
+     - ring requests to core registers
+     - answered ``RESET`` until one ``clk_core`` edge and two ``clk_ring``
+       edges after E+1
+   * - ``rst_ring_n`` rises (R the first ``clk_ring`` edge that samples it
+       high)
+     - ``ring_in_*``
+     - the first word taken is the one sampled at R+2
+
+Symbol strobe
+-------------
+
+``pd_sym_strobe`` must be high for exactly one ``clk_core`` cycle per
+symbol, because every edge that samples it high counts as a strobe. The
+first pair of tones is in the output registers after the eighth edge
+following the edge that samples the strobe, and ``pd_coef_valid`` stays high
+for 1,024 cycles. Strobes must be at least 1,032 cycles apart. The 20.8 us
+symbol is 1,733 cycles. A strobe during a stream is ignored and counted in
+``STROBES_IGNORED``. A strobe during a core reset, or at the first edges
+after its release, is ignored and not counted.
+
+Report source
+-------------
+
+The backchannel block sends, for each sync symbol, one report per active
+line, all with the same sync-symbol count N. A report is a header and 128
+data beats with ``bc_err_last`` on the last beat only. The source holds a
+beat until ``bc_err_ready`` takes it.
+
+``bc_err_ready`` falls one edge after the beat that completes a set, and it
+stays low until the set's update pass has read its last errors. At one lane
+that is most of a pass, about 4,100 cycles (49 us), and longer when a
+Sherman-Morrison pass runs first (about 32,800 cycles, 394 us). The source
+must hold the next reports for that time. A report that is dropped
+(``REPORTS_DROPPED`` counts it) must be sent again, because the set waits
+for a correct report of every active line. Reports of inactive lines are
+dropped.
+
+Register ring
+-------------
+
+The ring master must:
+
+- send four-word packets, with sop on word 0 and no idle cycle inside a
+  packet,
+- have at most one request to the node outstanding. A second one is
+  answered ``BUSY``. The node registers (``FF00``, ``FF01``) can be read at
+  any time, so ``NODE_STATUS`` can be polled while a request is pending,
+- leave idle cycles between packets, because the node inserts the answer of
+  an accepted request only at an idle input cycle outside a packet,
+- expect every request to the node to be answered once, except after a
+  ring reset, and allow one to four cycles of latency on packets that pass,
+- repeat a request answered ``RESET`` after the core reset, and re-read after
+  a ring reset, because a write that the core had taken completes although
+  its answer is lost.
+
+Ring loads and reads wait behind the passes and have the lowest priority. A
+``COMMIT`` or ``READ`` can wait for a Sherman-Morrison pass and an update
+pass, and a ``COMMIT`` of all 256 anchors takes 8,192 cycles (98 us) at one
+lane. The master's time-out must allow for about 0.6 ms, and a job waits
+longer while sets keep arriving. A ``COMMIT`` answered ``RESET`` may have
+written a prefix of its range and must be repeated.
+
+Initial loading
+---------------
+
+The SRAM contents are undefined at power-up, and no reset clears them. The
+coefficient banks must be loaded through the ring before the first strobe
+whose coefficients are used. The sixteen entries of an anchor are written to
+``STAGE[0]`` to ``STAGE[15]``, and ``COMMIT`` writes them to a range of
+anchors. One ``COMMIT`` with first anchor 0 and last offset 255 loads the
+same matrix everywhere, for example the identity (``4000_0000`` on the
+diagonal, zero elsewhere). Anchors with their own values need one ``COMMIT``
+each. ``READ`` returns an anchor into ``STAGE`` for a check. The error
+buffers need no loading, because a pass reads only errors that complete
+reports have written.
+
+The other registers come out of reset as ``CONTROL`` = 0 (step size 1),
+``LINES`` = ``F``, ``PROBE_LENGTH`` = 128 and every ``PROBE`` word zero. With
+the probe store at zero every s(j) is zero, so update passes change nothing
+until the probe sequences are written.
+
+Probe length
+------------
+
+The probe element of line j for count N is element N mod L of its sequence,
+with L = ``PROBE_LENGTH`` (1 to 128, and 0 or any value above 128 acts as
+128). The remainder is formed when a set is latched, so a ``PROBE_LENGTH``
+write acts on every set latched after it. The sequences should be written
+while ``STATUS[3]`` is low, because a ``PROBE`` write while a set waits may
+or may not act on that set.
+
+Pins
+----
+
+Signal pins are on met2 on the north and south edges and on met3 on the
+west edge. There are none on the east edge. The order is the same in both
+revisions.
+
+North edge, west to east, at a pitch of 2.76 um. Each slice's 128 pins (its
+even tone, then its odd tone) are centred over the place where its bank's
+read data arrives, which is the port-1 data pins of a north macro or the
+channel that carries a south macro's data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - centred over
+   * - slice 0
+     - ``pd_coef_data`` bits 0 to 63, then 512 to 575
+     - B0 (bank 0)
+   * - slice 2
+     - ``pd_coef_data`` bits 128 to 191, then 640 to 703
+     - channel east of column 0 (B5, bank 2)
+   * - slice 1
+     - ``pd_coef_data`` bits 64 to 127, then 576 to 639
+     - B1 (bank 1)
+   * - strobe
+     - ``pd_sym_strobe``, ``pd_coef_valid``
+     - engine channel west of column 2
+   * - slice 3
+     - ``pd_coef_data`` bits 192 to 255, then 704 to 767
+     - B2 (bank 3)
+   * - slice 4
+     - ``pd_coef_data`` bits 256 to 319, then 768 to 831
+     - engine channel east of column 2 (B6, bank 4)
+   * - slice 5
+     - ``pd_coef_data`` bits 320 to 383, then 832 to 895
+     - B3 (bank 5)
+   * - slice 7
+     - ``pd_coef_data`` bits 448 to 511, then 960 to 1023
+     - channel east of column 3 (B7, bank 7)
+   * - slice 6
+     - ``pd_coef_data`` bits 384 to 447, then 896 to 959
+     - B4 (bank 6)
+
+South edge, west to east, at a pitch of 2.76 um and centred on the edge:
+``bc_err_data[0]`` to ``bc_err_data[63]``, ``bc_err_valid``,
+``bc_err_last``, ``bc_err_ready``.
+
+West edge, at a pitch of 2.72 um. ``clk_core`` is at the height of the
+middle region, where its trunk starts, with ``rst_core_n`` one pitch below
+it. The other pins run from half the north strip's height below the core's
+north edge downwards: ``clk_ring``, ``rst_ring_n``, ``ring_in_data[0]`` to
+``ring_in_data[15]``, ``ring_in_valid``, ``ring_in_sop``,
+``ring_out_data[0]`` to ``ring_out_data[15]``, ``ring_out_valid``,
+``ring_out_sop``, ``scan_en``, ``test_mode``, then ``scan_in[k]`` and
+``scan_out[k]`` in turn for k from 0 to 7. No west pin lies in the lowest 10%
+of revision A's edge, so the revision B cut removes none.
+
+The coordinates follow from the floorplan of the synthesized netlist. The
+only floorplan so far is on the ``LANES`` = 2 netlist, and the positions will
+move with the ``LANES`` = 1 netlist. Revision B must keep the north and west
+pins of revision A at their positions and the south pins in their order and
+x positions. This is not yet enforced, and the pin comparison of the two
+revisions has not been run.
+
+Supplies
+--------
+
+``ptu`` has one supply pair, VDD and VSS at 1.8 V, with pins on met5 at both
+ends of its lengthwise straps on the west and east edges, where the chip's
+straps continue through the block. The straps are 1.6 um wide. The first VDD
+strap lies 6.8 um below the core's north edge and the first VSS strap 20.4 um
+below it, and each net repeats every 27.2 um. Offsets are counted from the
+north edge in both revisions, so the chip's straps must be aligned from the
+north edge as well. Revision A has 40 VDD and 39 VSS straps.
+
+The block's static drop limit is 3% a rail (54 mV), measured from its own
+feed points, with every SRAM taken at 6 mW (an estimate from the macro's
+typical model). The chip's drop up to those feed points adds to it, so the
+chip's share of its total drop must be planned with the block's.
+
+Outlines
+--------
+
+Both revisions are 4:1 rectangles from one scan-inserted netlist.
+Revision B moves the south edge north by 11 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - core (um)
+     - 4,329.06 x 1,079.84
+     - 4,329.06 x 1,049.92
+   * - die (um)
+     - 4,334.58 x 1,085.28
+     - 4,334.58 x 1,055.36
+   * - utilization
+     - 42.0%
+     - 45.2%
+
+These sizes are from the floorplan on the ``LANES`` = 2 netlist and will
+shrink with the ``LANES`` = 1 netlist, which the floorplan script sizes in
+the same way. The cut of 11 rows gives 45.2% rather than 47%, because the
+macros fill only 61% of the core.
+
+Not yet signed off
+------------------
+
+Nothing of ``ptu`` is signed off yet. In particular:
+
+- the ``LANES`` = 1 netlist has not been synthesized, and the cell count
+  (about 109,000 estimated) is above the ceiling of 76,000,
+- placement has been run on revision A at ``LANES`` = 2 only, and revision
+  B's strips are above the 65% region density at the floorplan,
+- clock tree synthesis, routing, the drop analysis, timing sign-off and the
+  hand-off views (GDS, LEF, Liberty) do not exist yet,
+- the pin comparison of the two revisions has not been run,
+- every SRAM timing and power figure rests on the macro's typical-only model
+  and is an estimate.
