@@ -20,9 +20,9 @@ $(BENCH_MODELS)/.done: tb/kit_models.py
 	python3 tb/kit_models.py $(BENCH_MODELS)
 	touch $@
 
-# the full bench at one and three lanes: 16 and 6 cycles an anchor
+# the other configurations: two and three lanes, 8 and 6 cycles an anchor
 bench-lanes: $(BENCH_MODELS)/.done
-	set -e; for lanes in 1 3; do \
+	set -e; for lanes in 2 3; do \
 	  $(VERILATOR_BENCH) --top-module ptu_lanes_tb -GLANES=$$lanes --Mdir $(BENCH_BUILD)/lanes$$lanes -o bench \
 	    $(BENCH_MODELS)/*.v $(BENCH_RTL) tb/ptu_lanes_tb.sv > $(BENCH_BUILD)/lanes$$lanes.build.log 2>&1; \
 	  $(BENCH_BUILD)/lanes$$lanes/bench +period_ns=12 | tee $(BENCH_BUILD)/lanes$$lanes.log | grep -v "^\[" ; \

@@ -6,9 +6,6 @@
   localparam int STREAM_RUN_EDGES = 1032;
   localparam int MAX_ERRORS = 20;
 
-  // the pipeline from the last error read to the last commit is far shorter than this
-  localparam int DRAIN_CYCLES = 64;
-
   // minimum reset length: four cycles of the slower clock
   localparam real RESET_MIN_NS = 160.0;
 
@@ -43,6 +40,7 @@
   longint watchdog_ns;
   string  test_name;
   int     seed;
+  int     frame_cycles;
 
   // figures
   int  figure_stream_cycles;
@@ -66,6 +64,26 @@
     core_release_edge = 0;
     core_resets = 0;
   end
+
+  // frame length F = ceil(16 / LANES): 16 for the delivered top at one lane, 8 at two, 6 at three
+  initial begin
+    frame_cycles = 16;
+    void'($value$plusargs("frame_cycles=%d", frame_cycles));
+  end
+
+  // a pass with its four reports, in core cycles
+  function automatic int pass_cycles();
+    return ANCHORS * frame_cycles + 600;
+  endfunction
+
+  // from the last error read to the last commit: four slots in flight and one held frame
+  function automatic int drain_cycles();
+    return 5 * frame_cycles + 16;
+  endfunction
+
+  function automatic void set_watchdog(input longint cycles);
+    watchdog_ns = longint'(real'(cycles) * core_ns);
+  endfunction
 
   // clocks
   initial begin

@@ -17,13 +17,13 @@
   logic [71:0] beat_mem [MAX_BEATS];
   int          record_start [MAX_RECORDS];
   int          records;
-  int          frame_cycles;
 
   int     ready_mode;
   longint set_edge;
   int     set_transition;
   int     set_strobes;
   int     passes_timed;
+  int     pass_length_last;
   bit     align_set_beat;
   int     align_phase;
   bit     pass_timing;
@@ -31,12 +31,12 @@
 
   initial begin
     records = 0;
-    frame_cycles = 8;
     ready_mode = READY_ANY;
     set_edge = 0;
     set_transition = -1;
     set_strobes = 0;
     passes_timed = 0;
+    pass_length_last = 0;
     align_set_beat = 1'b0;
     align_phase = 0;
     pass_timing = 1'b1;
@@ -84,9 +84,9 @@
         #1;
       end
 
-      // a set-completing beat may be placed at one phase of the frame
+      // a set-completing beat may be placed at one phase of the frame, which restarts with every core reset
       if (final_beat && beat[64 + FLAG_SET] && align_set_beat) begin
-        while (cycle % frame_cycles != align_phase) begin
+        while ((cycle - core_release_edge) % frame_cycles != align_phase) begin
           bc_err_valid = 1'b0;
           bc_err_last = 1'b0;
           @(posedge clk_core);
@@ -157,6 +157,7 @@
     per_anchor = real'(length) / real'(ANCHORS);
     limit = ANCHORS * frame_cycles + frame_cycles * set_strobes + PASS_FILL;
     pass_end_time = $realtime;
+    pass_length_last = length;
     passes_timed = passes_timed + 1;
     note($sformatf("ready back %0d cycles after the set-completing beat, %0.3f an anchor, %0d streams started meanwhile",
                    length, per_anchor, set_strobes));
@@ -165,7 +166,7 @@
       fail($sformatf("pass took %0d cycles, over %0d for %0d-cycle frames", length, limit, frame_cycles));
     if (pass_timing && length < (ANCHORS - 1) * frame_cycles)
       fail($sformatf("pass took %0d cycles, under one %0d-cycle frame an anchor", length, frame_cycles));
-    if (set_transition >= 0) transition_done(set_transition, cycle + DRAIN_CYCLES);
+    if (set_transition >= 0) transition_done(set_transition, cycle + drain_cycles());
     set_transition = -1;
   endfunction
 

@@ -36,6 +36,7 @@
   logic [3:0]  response_status [256];
   logic [31:0] response_data [256];
   realtime     response_time [256];
+  longint      response_cycle [256];
   logic [7:0]  next_tag;
   bit          ring_busy;
 
@@ -107,8 +108,8 @@
     ring_busy = 1'b0;
   endtask
 
-  task automatic ring_issue(input logic [3:0] op, input logic [15:0] address, input logic [31:0] data,
-                            input int words, input int gap_at, output logic [7:0] tag);
+  function automatic logic [7:0] open_request(input logic [3:0] op, input logic [15:0] address);
+    logic [7:0] tag;
     tag = next_tag;
     next_tag = (next_tag + 8'd1) & 8'h7F;
     request_open[tag] = 1'b1;
@@ -116,7 +117,39 @@
     response_count[tag] = 0;
     request_op[tag] = op;
     request_address[tag] = address;
+    return tag;
+  endfunction
+
+  task automatic ring_issue(input logic [3:0] op, input logic [15:0] address, input logic [31:0] data,
+                            input int words, input int gap_at, output logic [7:0] tag);
+    tag = open_request(op, address);
     ring_send({NODE_ID, op, tag, address, data}, words, gap_at, 1'b0);
+  endtask
+
+  // two packets with no idle cycle between them
+  task automatic ring_send_pair(input logic [63:0] first, input logic [63:0] second, input bit second_passing);
+    while (ring_busy) @(posedge clk_ring);
+    ring_busy = 1'b1;
+    @(posedge clk_ring);
+    #1;
+    for (int w = 0; w < 8; w++) begin
+      logic [63:0] packet;
+      packet = w < 4 ? first : second;
+      ring_in_valid = 1'b1;
+      ring_in_sop = (w % 4 == 0);
+      ring_in_data = packet[63 - 16 * (w % 4) -: 16];
+      if (w == 4 && second_passing) begin
+        pass_packet[pass_tail % 256] = packet;
+        pass_edge[pass_tail % 256] = ring_cycle - 1;
+        pass_tail = pass_tail + 1;
+      end
+      @(posedge clk_ring);
+      #1;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_sop = 1'b0;
+    ring_in_data = 16'h0;
+    ring_busy = 1'b0;
   endtask
 
   // waits for the answer; a request that gets none fails
@@ -208,6 +241,7 @@
     response_status[tag] = status;
     response_data[tag] = packet[31:0];
     response_time[tag] = $realtime;
+    response_cycle[tag] = cycle;
     if (packet[47:32] != request_address[tag])
       fail($sformatf("response %0d carries address %04h, request was %04h", tag, packet[47:32], request_address[tag]));
     if ((request_op[tag] != OP_READ || status != ST_OK) && packet[31:0] != 32'h0)

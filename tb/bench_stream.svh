@@ -4,6 +4,11 @@
   localparam int MAX_SYMBOLS = 512;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // A strobe at the seventh rising edge after rst_core_n rises, or later, must start a stream,
+  // because the core and burst-path resets have both been released by then. One at an earlier
+  // edge either starts a whole stream or is ignored and not counted.
+  localparam int STROBE_START_EDGE = 7;
+
   // expected anchor states: word 0 holds the count, state k anchor a entry n at 1 + 4096k + 16a + n
   logic [31:0]   state_mem [1 + MAX_STATES * STATE_WORDS];
   int            state_count;
@@ -35,6 +40,7 @@
   int     streams_started;
   int     streams_checked;
   int     strobes_ignored_expected;
+  int     early_strobes_started;
   int     new_prefix_last;
   bit     anchor_zero_new;
 
@@ -57,6 +63,7 @@
     streams_started = 0;
     streams_checked = 0;
     strobes_ignored_expected = 0;
+    early_strobes_started = 0;
     new_prefix_last = 0;
     anchor_zero_new = 1'b0;
     for (int a = 0; a < ANCHORS; a++) begin
@@ -277,7 +284,7 @@
   endfunction
 
   function automatic void take_strobe();
-    if (cycle <= core_release_edge + RELEASE_EDGES) begin
+    if (cycle - core_release_edge + 1 < STROBE_START_EDGE) begin
       strobe_edge = cycle;
       stream_maybe = 1'b1;
     end else if (stream_running(cycle)) begin
@@ -318,7 +325,10 @@
             if (first != FIRST_PAIR_EDGE)
               fail($sformatf("first pair of the strobe at edge %0d valid after edge %0d, expected %0d", strobe_edge, first, FIRST_PAIR_EDGE));
             if (first > figure_first_pair) figure_first_pair = first;
-            if (stream_maybe) last_start_edge = strobe_edge;
+            if (stream_maybe) begin
+              last_start_edge = strobe_edge;
+              early_strobes_started = early_strobes_started + 1;
+            end
             stream_on = 1'b1;
             stream_length = 0;
             stream_strobe = strobe_edge;
@@ -379,6 +389,7 @@
 
   function automatic void core_reset_started();
     core_resets = core_resets + 1;
+    strobes_ignored_expected = 0;
     transitions_abort();
     ring_mark_core_reset();
     set_transition = -1;

@@ -1,13 +1,22 @@
   localparam int MAX_PROGRAM_LINES = 4096;
   localparam int MAX_PROGRAMS = 32;
   localparam int SYMBOL_CYCLES = 1733;
-  localparam int PASS_WAIT = 20000;
 
   logic [55:0] program_mem [MAX_PROGRAM_LINES];
   int          program_start [MAX_PROGRAMS];
   int          programs;
   bit          symbols_on;
   bit          symbol_clock_busy;
+
+  // a check gives up on a pass after twice its length
+  function automatic int pass_wait();
+    return 2 * pass_cycles();
+  endfunction
+
+  // a Sherman-Morrison pass issues sixteen corrections an anchor and runs about eight frames an anchor
+  function automatic int sherman_wait();
+    return 16 * ANCHORS * frame_cycles;
+  endfunction
 
   initial begin
     programs = 0;
@@ -105,13 +114,24 @@
   // one symbol that starts after everything in flight has settled
   task automatic settled_symbol();
     wait_stream_idle();
-    wait_cycles(DRAIN_CYCLES + 8);
+    wait_cycles(drain_cycles() + 8);
     strobe();
     wait_streams(1);
   endtask
 
   task automatic check_stage(input int state, input int anchor);
     ring_write(A_READ, anchor);
+    for (int n = 0; n < ENTRIES; n++) ring_check(A_STAGE + n, 32'hFFFF_FFFF, state_word(state, anchor, n));
+  endtask
+
+  // a READ that waited behind the pass that left every anchor at the given state
+  task automatic read_after_pass(input logic [7:0] tag, input int state, input int anchor);
+    logic [3:0] status;
+    logic [31:0] data;
+    ring_collect(tag, RESPONSE_WAIT, status, data);
+    if (status != ST_OK) fail($sformatf("READ of anchor %0d behind a pass answered %s", anchor, status_name(status)));
+    if (response_time[tag] < pass_end_time)
+      fail($sformatf("READ of anchor %0d answered before the pass had read its last errors", anchor));
     for (int n = 0; n < ENTRIES; n++) ring_check(A_STAGE + n, 32'hFFFF_FFFF, state_word(state, anchor, n));
   endtask
 
@@ -132,24 +152,23 @@
     longint fell;
     longint rose;
     wait_ready_level(1'b0, 2000, fell);
-    wait_ready_level(1'b1, 4 * PASS_WAIT, rose);
+    wait_ready_level(1'b1, sherman_wait(), rose);
     note($sformatf("set latched by the ring: ready low from edge %0d to %0d", fell, rose));
-    transition_done(id, rose + DRAIN_CYCLES);
+    transition_done(id, rose + drain_cycles());
     ready_mode = READY_HIGH;
   endtask
 
   task automatic wait_leave_done(input int id);
     logic [31:0] status;
-    int polls;
-    polls = 0;
+    longint started;
+    started = cycle;
     status = 32'h2;
-    while (status[1] && polls < 400) begin
+    while (status[1] && cycle < started + sherman_wait()) begin
       wait_ring_cycles(40);
       ring_read(A_STATUS, status);
-      polls = polls + 1;
     end
     if (status[1]) fail("the Sherman-Morrison pass never finished");
-    transition_done(id, cycle + DRAIN_CYCLES);
+    transition_done(id, cycle + drain_cycles());
   endtask
 
   // row and column k of the last stream are zero in every tone
@@ -174,7 +193,7 @@
   // sustained operation: sets back to back, symbols at their own rate
   task automatic test_workload();
     figures_wanted = 1'b1;
-    watchdog_ns = 1_500_000;
+    set_watchdog(16 * pass_cycles());
     load_case("workload");
     run_program(0);
     scoreboard_start(0);
@@ -183,8 +202,8 @@
     ready_mode = READY_HIGH;
     start_symbols(SYMBOL_CYCLES);
     send_reports(0, 16, 0);
-    wait_pass_done(PASS_WAIT);
-    wait_cycles(DRAIN_CYCLES);
+    wait_pass_done(pass_wait());
+    wait_cycles(drain_cycles());
     wait_streams(2);
     stop_symbols();
     run_program(1);
@@ -194,61 +213,152 @@
     note($sformatf("%0d streams checked, %0d passes timed", streams_checked, passes_timed));
   endtask
 
+  // first edge of the stream's reads of anchor a, counted from the strobe edge
+  function automatic int stream_read_edge(input int anchor);
+    return anchor == 0 ? 2 : 4 * anchor;
+  endfunction
+
+  // New anchors of three streams over a pass whose commits are captured one a frame from the first
+  // grant. A commit captured one edge before a stream reads its anchor is held, and moves the rest
+  // of the pass by a frame. Edges are counted from the set-completing beat.
+  function automatic void expected_prefixes(input int first_grant, input int strobes [3], output int prefixes [3]);
+    int grant;
+    int shift;
+    bit open [3];
+    bit held;
+    shift = 0;
+    for (int k = 0; k < 3; k++) begin
+      prefixes[k] = 0;
+      open[k] = 1'b1;
+    end
+    for (int a = 0; a < ANCHORS; a++) begin
+      grant = first_grant + frame_cycles * a + shift;
+      held = 1'b1;
+      while (held) begin
+        held = 1'b0;
+        for (int k = 0; k < 3; k++) held = held || grant == strobes[k] + stream_read_edge(a) - 1;
+        if (held) begin
+          grant = grant + frame_cycles;
+          shift = shift + frame_cycles;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (open[k] && grant <= strobes[k] + stream_read_edge(a) - 2) prefixes[k] = a + 1;
+        else open[k] = 1'b0;
+      end
+    end
+  endfunction
+
   // commit bursts around the strobe: the grant of anchor 0 is swept across the stream start
   task automatic test_hazard();
     longint set_at;
-    int calibration;
-    int latency_low;
-    int seen_old;
-    int seen_new;
-    watchdog_ns = 1_500_000;
+    int calibrations;
+    int grant_low;
+    int grant_high;
+    int passes;
+    int steps;
+    int first_grant;
+    int sweep_strobes [64][3];
+    int sweep_symbol [64];
+    set_watchdog(48 * pass_cycles());
     load_case("chain");
     run_program(0);
     scoreboard_start(0);
     ready_mode = READY_HIGH;
     align_set_beat = 1'b1;
     align_phase = 0;
+    passes = 0;
 
-    // one stream overtakes the pass: where it turns old gives the grant time of anchor 0
-    calibration = 400;
-    send_reports(0, 4, 0);
-    set_at = set_edge;
-    strobe_at(set_at + calibration);
-    wait_pass_done(PASS_WAIT);
-    wait_stream_idle();
-    latency_low = calibration - 4 * new_prefix_last - 1;
-    if (new_prefix_last < 2) begin
-      fail($sformatf("the stream at set + %0d saw only %0d new anchors", calibration, new_prefix_last));
-      latency_low = 32;
+    // A stream that overtakes the pass at anchor p bounds the first grant to F - 4 values,
+    // because the stream gains F - 4 cycles an anchor on the pass. Strobes four cycles apart
+    // in successive passes narrow the bound to four values.
+    calibrations = (frame_cycles - 1) / 4;
+    if (calibrations < 1) calibrations = 1;
+    grant_low = -1000000;
+    grant_high = 1000000;
+    for (int pass = 0; pass < calibrations; pass++) begin
+      int strobe_offset;
+      int low;
+      strobe_offset = 400 + 4 * pass;
+      send_reports(0, 4, 0);
+      set_at = set_edge;
+      strobe_at(set_at + strobe_offset);
+      wait_pass_done(pass_wait());
+      wait_stream_idle();
+      passes = passes + 1;
+      if (new_prefix_last < 2) begin
+        fail($sformatf("the stream at set + %0d saw only %0d new anchors", strobe_offset, new_prefix_last));
+      end else begin
+        low = strobe_offset - (frame_cycles - 4) * new_prefix_last - 1;
+        if (low > grant_low) grant_low = low;
+        if (low + frame_cycles - 5 < grant_high) grant_high = low + frame_cycles - 5;
+      end
     end
-    note($sformatf("first grant of a pass estimated at set + %0d to %0d", latency_low, latency_low + 3));
+    if (grant_low > grant_high) begin
+      fail($sformatf("the calibration streams disagree on the first grant (%0d to %0d)", grant_low, grant_high));
+      grant_high = grant_low;
+    end
+    note($sformatf("first grant of a pass estimated at set + %0d to %0d", grant_low, grant_high));
 
-    // strobes from six cycles before to six after that grant; the second stream of each pass
-    // starts at or just after the edge where the first one ends
-    seen_old = 0;
-    seen_new = 0;
-    for (int step = 0; step < 16; step++) begin
-      int offset;
+    // Strobes from six cycles before to six after that grant, each followed by two streams that start
+    // at or one cycle after the edge where the one before ends. Their prefixes show every commit that
+    // was held. A READ arrives in another cycle around the end of each pass and must return the pass's
+    // value of the last anchors.
+    steps = 0;
+    for (int offset = grant_low - 6; offset <= grant_high + 6; offset++) begin
       int symbol;
-      offset = latency_low - 6 + step;
+      int anchor;
+      logic [7:0] tag;
+      anchor = ANCHORS - 1 - steps % 2;
+      sweep_strobes[steps][0] = offset;
+      sweep_strobes[steps][1] = offset + STREAM_RUN_EDGES + (steps >= 8 ? 1 : 0);
+      sweep_strobes[steps][2] = sweep_strobes[steps][1] + STREAM_RUN_EDGES;
       send_reports(0, 4, 0);
       set_at = set_edge;
       symbol = streams_checked;
-      strobe_at(set_at + offset);
-      strobe_at(set_at + offset + STREAM_RUN_EDGES + step % 8);
-      wait_pass_done(PASS_WAIT);
+      fork
+        for (int k = 0; k < 3; k++) strobe_at(set_at + sweep_strobes[steps][k]);
+        begin
+          while (cycle < set_at + (ANCHORS - 2) * frame_cycles + 5 * steps) @(posedge clk_core);
+          ring_issue(OP_WRITE, A_READ, anchor, 4, -1, tag);
+        end
+      join
+      wait_pass_done(pass_wait());
+      passes = passes + 1;
+      read_after_pass(tag, passes, anchor);
       wait_stream_idle();
-      if (streams_checked < symbol + 2 || symbol_prefix[symbol] < 0) begin
-        fail($sformatf("the symbol of the strobe at set + %0d was not checked whole", offset));
+      sweep_symbol[steps] = symbol;
+      if (streams_checked < symbol + 3 || symbol_prefix[symbol] < 0 || symbol_prefix[symbol + 1] < 0 || symbol_prefix[symbol + 2] < 0) begin
+        fail($sformatf("the symbols of the strobes at set + %0d, %0d and %0d were not checked whole",
+                       sweep_strobes[steps][0], sweep_strobes[steps][1], sweep_strobes[steps][2]));
+        sweep_symbol[steps] = -1;
       end else begin
-        note($sformatf("strobe at set + %0d: anchor 0 %s, %0d anchors new", offset,
-                       symbol_zero_new[symbol] ? "new" : "old", symbol_prefix[symbol]));
-        if (symbol_zero_new[symbol]) seen_new = seen_new + 1;
-        else seen_old = seen_old + 1;
+        note($sformatf("strobes at set + %0d, %0d and %0d: anchor 0 %s, %0d, %0d and %0d anchors new", sweep_strobes[steps][0],
+                       sweep_strobes[steps][1], sweep_strobes[steps][2], symbol_zero_new[symbol] ? "new" : "old",
+                       symbol_prefix[symbol], symbol_prefix[symbol + 1], symbol_prefix[symbol + 2]));
+      end
+      steps = steps + 1;
+    end
+
+    // the first grant is the earliest strobe that sees anchor 0 new; every other boundary follows from it
+    first_grant = -1;
+    for (int step = 0; step < steps; step++)
+      if (sweep_symbol[step] >= 0 && first_grant < 0 && symbol_zero_new[sweep_symbol[step]]) first_grant = sweep_strobes[step][0];
+    if (first_grant < 0 || first_grant == sweep_strobes[0][0]) begin
+      fail($sformatf("the sweep from set + %0d to %0d never crossed the first grant", sweep_strobes[0][0], sweep_strobes[steps - 1][0]));
+    end else begin
+      note($sformatf("first grant of a pass at set + %0d", first_grant));
+      for (int step = 0; step < steps; step++) begin
+        int expected [3];
+        if (sweep_symbol[step] < 0) continue;
+        expected_prefixes(first_grant, sweep_strobes[step], expected);
+        for (int k = 0; k < 3; k++)
+          if (symbol_prefix[sweep_symbol[step] + k] != expected[k])
+            fail($sformatf("strobe at set + %0d with the first grant at set + %0d and the pass's earlier strobes at %0d and %0d: %0d anchors new, expected %0d",
+                           sweep_strobes[step][k], first_grant, sweep_strobes[step][0], sweep_strobes[step][1],
+                           symbol_prefix[sweep_symbol[step] + k], expected[k]));
       end
     end
-    if (seen_old == 0 || seen_new == 0)
-      fail($sformatf("the sweep never crossed the first grant: anchor 0 old %0d times, new %0d times", seen_old, seen_new));
 
     // streams back to back over three passes, one cycle more than a stream apart so that
     // the point where each overtakes the pass moves through every phase of the frame
@@ -257,7 +367,7 @@
       begin
         longint next;
         next = cycle + 16;
-        for (int symbol = 0; symbol < 9; symbol++) begin
+        for (int symbol = 0; symbol < 3 * pass_cycles() / (STREAM_RUN_EDGES + 1); symbol++) begin
           strobe_at(next);
           if (symbol % 2 == 1) strobe_at(next + 500 + symbol);
           next = next + STREAM_RUN_EDGES + 1;
@@ -265,7 +375,7 @@
       end
       for (int pass = 0; pass < 3; pass++) send_reports(0, 4, 0);
     join
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
     wait_stream_idle();
     settled_symbol();
     ring_check(A_STROBES_IGNORED, 32'hFFFF, strobes_ignored_expected);
@@ -275,15 +385,16 @@
 
   // core reset in every cycle of the frame while a pass commits, then the next symbol
   task automatic test_bursts();
-    watchdog_ns = 1_500_000;
+    set_watchdog(32 * pass_cycles());
     load_case("chain");
     run_program(0);
     scoreboard_start(0);
     ready_mode = READY_HIGH;
     align_set_beat = 1'b1;
     align_phase = 0;
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < frame_cycles; step++) begin
       longint set_at;
+      int boundary;
       send_reports(0, 4, 0);
       set_at = set_edge;
       while (cycle < set_at + 600 + step) @(posedge clk_core);
@@ -293,6 +404,11 @@
       run_program(1);
       settled_symbol();
       note($sformatf("core reset at set + %0d: anchors 0..%0d one pass further", 600 + step, new_prefix_last - 1));
+
+      // both sides of the last anchor that the cut pass committed, through port 0
+      boundary = new_prefix_last > 0 ? new_prefix_last - 1 : 0;
+      check_stage(seen_state[boundary], boundary);
+      if (boundary < ANCHORS - 1) check_stage(seen_state[boundary + 1], boundary + 1);
     end
   endtask
 
@@ -349,7 +465,7 @@
   task automatic test_resets();
     logic [7:0] tag;
     int kind;
-    watchdog_ns = 2_000_000;
+    set_watchdog(40 * pass_cycles());
     load_case("chain");
     run_program(0);
     scoreboard_start(0);
@@ -372,7 +488,7 @@
     wait_stream_idle();
     core_recovery();
     send_reports(1, 3, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
     settled_symbol();
 
     // ring reset alone: the core goes on, the stream and the pass are untouched
@@ -384,7 +500,7 @@
     first_ring_request(A_ID, 1'b0);
     ring_check(A_RING_REFUSED, 32'hFFFF, 32'h0);
     ring_check(A_CONTROL, 32'hF, 32'h4);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
     settled_symbol();
 
     // both at once
@@ -403,7 +519,7 @@
     wait_stream_idle();
     core_recovery();
     send_reports(1, 3, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
     settled_symbol();
 
     // random start states and random reset kinds, each at its minimum length
@@ -418,7 +534,7 @@
       if (pass_on) send_reports(0, 4, 10);
       if (stream_on_now) strobe();
       if (request_on) ring_issue(OP_READ, A_PASSES, 32'h0, 4, -1, tag);
-      wait_cycles(random_below(1500));
+      wait_cycles(random_below(ANCHORS * frame_cycles));
       #(0.1 + 0.37 * real'(random_below(32)));
       note($sformatf("random round %0d: pass %0d, stream %0d, request %0d, reset kind %0d", round, pass_on, stream_on_now, request_on, kind));
       case (kind)
@@ -433,12 +549,39 @@
         core_recovery();
       end else begin
         ring_check(A_RING_REFUSED, 32'hFFFF, 32'h0);
-        if (pass_on) wait_pass_done(PASS_WAIT);
+        if (pass_on) wait_pass_done(pass_wait());
       end
       send_reports(0, 4, 0);
-      wait_pass_done(PASS_WAIT);
+      wait_pass_done(pass_wait());
       settled_symbol();
     end
+
+    // a strobe at each of the first eight edges after a core reset, and another one 41 edges later,
+    // which must start a stream exactly when the first did not
+    for (int edge_after = 1; edge_after <= 8; edge_after++) begin
+      int started;
+      wait_stream_idle();
+      wait_cycles(20);
+      #(0.7 + 0.75 * real'(edge_after));
+      core_reset_pulse(RESET_MIN_NS);
+      started = early_strobes_started;
+      #1;
+      repeat (edge_after - 1) begin
+        @(posedge clk_core);
+        #1;
+      end
+      pd_sym_strobe = 1'b1;
+      @(posedge clk_core);
+      #1;
+      pd_sym_strobe = 1'b0;
+      strobe_at(cycle + 40);
+      wait_stream_idle();
+      ring_check(A_STROBES_IGNORED, 32'hFFFF, strobes_ignored_expected);
+      if (edge_after < STROBE_START_EDGE)
+        note($sformatf("strobe at edge %0d after the core reset %s", edge_after,
+                       early_strobes_started != started ? "started a stream" : "was ignored"));
+    end
+    settled_symbol();
   endtask
 
   // each reset in each ring cycle of a register write across the bridge
@@ -446,7 +589,7 @@
     logic [31:0] control;
     logic [3:0] status;
     logic [31:0] data;
-    watchdog_ns = 2_000_000;
+    set_watchdog(128000);
     load_case("idle");
     run_program(0);
     control = 32'h1;
@@ -504,6 +647,66 @@
       end
     end
     ring_check(A_CONTROL, 32'hF, 32'h1);
+    cut_commits();
+  endtask
+
+  // A COMMIT of anchors 120 to 127 cut by a core reset at twelve points from its request to its
+  // answer. After each cut the same entries are staged and committed again, so that every job
+  // starts from one state.
+  task automatic cut_commits();
+    localparam logic [31:0] CUT_RANGE = {16'h0, 8'd7, 8'd120};
+    logic [7:0] tag;
+    logic [3:0] status;
+    logic [31:0] data;
+    longint job_start;
+    int job_cycles;
+    int id;
+    load_case("cut");
+    run_program(0);
+    scoreboard_start(0);
+    run_program(1);
+    id = transition_begin();
+    job_start = cycle;
+    ring_access(OP_WRITE, A_COMMIT, CUT_RANGE, status, data);
+    transition_done(id, cycle);
+    job_cycles = int'(cycle - job_start);
+    if (status != ST_OK) fail($sformatf("COMMIT of anchors 120 to 127 answered %s", status_name(status)));
+    note($sformatf("COMMIT of anchors 120 to 127 answered %0d core cycles after its request started", job_cycles));
+
+    for (int job = 2; job < programs; job++) begin
+      int delay;
+      int written;
+      delay = (job - 2) * (job_cycles + 24) / (programs - 3);
+      run_program(job);
+      id = transition_begin();
+      job_start = cycle;
+      fork
+        ring_issue(OP_WRITE, A_COMMIT, CUT_RANGE, 4, -1, tag);
+        begin
+          while (cycle < job_start + delay) @(posedge clk_core);
+          #(1.3 + 2.9 * real'(job % 4));
+          core_reset_pulse(RESET_MIN_NS);
+        end
+      join
+      ring_collect(tag, RESPONSE_WAIT, status, data);
+      if (status == ST_OK) begin
+        tr_aborted[id] = 1'b0;
+        tr_done[id] = response_cycle[tag];
+      end else if (status != ST_RESET) begin
+        fail($sformatf("COMMIT cut by a core reset answered %s", status_name(status)));
+      end
+      wait_cycles(RELEASE_EDGES + 2);
+      settled_symbol();
+      written = 0;
+      for (int a = 120; a < 128; a++) if (seen_state[a] == job) written = written + 1;
+      note($sformatf("core reset %0d cycles into a COMMIT: answered %s, %0d of its 8 anchors written", delay,
+                     status_name(status), written));
+
+      run_program(job);
+      ring_write(A_COMMIT, CUT_RANGE);
+      scoreboard_start(job);
+    end
+    settled_symbol();
   endtask
 
   task automatic test_ring();
@@ -512,7 +715,7 @@
     logic [3:0] status;
     logic [31:0] data;
     int id;
-    watchdog_ns = 2_000_000;
+    set_watchdog(24 * pass_cycles());
     load_case("ring");
     ready_mode = READY_HIGH;
 
@@ -573,6 +776,28 @@
     ring_collect(commit_tag, RESPONSE_WAIT, status, data);
     if (status != ST_OK && status != ST_BUSY) fail($sformatf("second of two requests answered %s", status_name(status)));
     ring_check(A_CONTROL, 32'hF, status == ST_OK ? 32'h3 : 32'hA);
+
+    // A write followed with no idle cycle by a read of the node or by a passing packet, in each phase
+    // of the core clock. The second packet must not change the access that the core takes.
+    for (int round = 0; round < 6; round++) begin
+      logic [7:0] second_tag;
+      logic [31:0] value;
+      value = 32'(6 + round);
+      while (ring_cycle % 3 != round % 3) @(posedge clk_ring);
+      tag = open_request(OP_WRITE, A_CONTROL);
+      if (round < 3) begin
+        second_tag = open_request(OP_READ, A_ID);
+        ring_send_pair({NODE_ID, OP_WRITE, tag, A_CONTROL, value}, {NODE_ID, OP_READ, second_tag, A_ID, 32'h0}, 1'b0);
+        ring_collect(second_tag, RESPONSE_WAIT, status, data);
+        if (status != ST_BUSY && !(status == ST_OK && data == 32'h5054_0100))
+          fail($sformatf("read right behind a write answered %s with %08h", status_name(status), data));
+      end else begin
+        ring_send_pair({NODE_ID, OP_WRITE, tag, A_CONTROL, value}, {4'h6, OP_WRITE, 8'h30 + 8'(round), A_LINES, 32'h0}, 1'b1);
+      end
+      ring_collect(tag, RESPONSE_WAIT, status, data);
+      if (status != ST_OK) fail($sformatf("write with a packet right behind it answered %s", status_name(status)));
+      ring_check(A_CONTROL, 32'hF, value);
+    end
     ring_write(A_CONTROL, 32'h5);
 
     // packets with a gap or a missing word
@@ -604,11 +829,15 @@
     check_stage(2, 250);
     check_stage(2, 7);
 
-    // a commit waits for the pass; a second request meanwhile is refused
+    // A commit waits for the pass, and a second request meanwhile is refused. The stream starts
+    // before the pass reaches anchor 250 and reads it after both commits.
     send_reports(0, 4, 0);
+    fork
+      strobe_at(set_edge + (ANCHORS - 36) * frame_cycles);
+    join_none
     run_program(2);
     id = transition_begin();
-    ring_issue(OP_WRITE, A_COMMIT, {16'h0, 8'd3, 8'd100}, 4, -1, commit_tag);
+    ring_issue(OP_WRITE, A_COMMIT, {16'h0, 8'd3, 8'd250}, 4, -1, commit_tag);
     wait_ring_cycles(20);
     ring_expect(OP_READ, A_ID, 32'h0, ST_BUSY);
     ring_check(A_NODE_STATUS, 32'h2, 32'h2);
@@ -620,6 +849,8 @@
     if (response_time[commit_tag] < pass_end_time || pass_end_time == 0)
       fail("COMMIT answered before the pass had read its last errors");
     run_program(3);
+    wait_stream_idle();
+    note($sformatf("anchor 250 streamed at state %0d (3 after the pass, 4 after the COMMIT)", seen_state[250]));
 
     // every anchor loaded while streams run
     run_program(4);
@@ -666,7 +897,7 @@
   task automatic test_sherman();
     int leave;
     int update;
-    watchdog_ns = 2_000_000;
+    set_watchdog(5 * sherman_wait());
     load_case("sherman");
     run_program(0);
     scoreboard_start(0);
@@ -677,7 +908,7 @@
     start_symbols(SYMBOL_CYCLES);
 
     send_reports(0, 4, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // line 1 leaves while the pass of count 31 runs; a second leave is refused while it waits
     send_reports(4, 4, 0);
@@ -686,14 +917,14 @@
     ring_write(A_LEAVE, 32'h1);
     ring_expect(OP_WRITE, A_LEAVE, 32'h2, ST_ERROR);
     ring_check(A_STATUS, 32'h2, 32'h2);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // count 32 completes during the Sherman-Morrison pass, count 33 waits behind it
     fork
       send_reports(8, 6, 0);
       wait_leave_done(leave);
     join
-    wait_pass_done(4 * PASS_WAIT);
+    wait_pass_done(sherman_wait());
     ring_expect(OP_WRITE, A_LEAVE, 32'h1, ST_ERROR);
 
     // line 3 leaves and so completes the set of count 34
@@ -714,7 +945,7 @@
     ring_write(A_LEAVE, 32'h2);
     wait_leave_done(leave);
     send_report(16, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
     leave = transition_begin();
     ring_write(A_LEAVE, 32'h0);
     wait_leave_done(leave);
@@ -730,7 +961,7 @@
 
   task automatic test_reports();
     int id;
-    watchdog_ns = 1_500_000;
+    set_watchdog(24 * pass_cycles());
     load_case("reports");
     run_program(0);
     scoreboard_start(0);
@@ -739,20 +970,20 @@
 
     // complete set with bubbles
     send_reports(0, 4, 20);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // a short report clears the flag of a line that was complete
     send_reports(4, 5, 10);
     wait_cycles(50);
     run_program(1);
     send_report(9, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // a long report, then the line again
     send_reports(10, 4, 0);
     wait_cycles(50);
     send_report(14, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // wrong headers and a last beat on the header
     send_reports(15, 4, 5);
@@ -760,13 +991,13 @@
     // an inactive line's report is dropped and the set has three lines
     run_program(2);
     send_reports(19, 4, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // counts that differ make no set
     send_reports(23, 3, 0);
     wait_cycles(50);
     send_report(26, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     // a write of LINES completes a set
     run_program(3);
@@ -780,10 +1011,10 @@
     // sets whose lowest active line is 2, then 1
     run_program(5);
     send_reports(30, 2, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
     run_program(6);
     send_reports(32, 3, 0);
-    wait_pass_done(PASS_WAIT);
+    wait_pass_done(pass_wait());
 
     wait_streams(1);
     stop_symbols();

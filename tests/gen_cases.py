@@ -252,7 +252,7 @@ def workload():
 
 
 CHAIN_COUNT = 50
-CHAIN_PASSES = 22
+CHAIN_PASSES = 26
 
 
 def chain():
@@ -484,7 +484,7 @@ def ring():
     for anchor in (9, 10, 11, 249, 250, 255):
         case.check_anchor(anchor)
 
-    # a commit that waits for the pass of count 40
+    # a commit that waits for the pass of count 40, so that its anchors are granted twice before a stream reads them
     for line in range(m.LINES):
         case.send(case.add_record(report(generator, line, 40, 0)))
     case.begin_program()
@@ -492,10 +492,10 @@ def ring():
         case.write(m.ADDRESS_STAGE + n, value)
     case.ptu.run_jobs()
     case.snapshot()
-    case.ptu.commit(100, 3)
+    case.ptu.commit(250, 3)
     case.snapshot()
     case.begin_program()
-    for anchor in (99, 100, 103, 104):
+    for anchor in (249, 250, 253, 254):
         case.check_anchor(anchor)
 
     # every anchor, loaded while a stream runs
@@ -507,6 +507,27 @@ def ring():
     case.begin_program()
     for anchor in (0, 128, 255):
         case.check_anchor(anchor)
+    case.write_files()
+
+
+CUT_FIRST = 120
+CUT_OFFSET = 7
+CUT_JOBS = 13
+
+
+def cut():
+    """COMMIT jobs of one range, each with its own entries; the testbench may cut any of them with a core reset."""
+    case = Case("cut", 71)
+    generator = case.random
+    case.begin_program()
+    load_segments(case, [near_identity(generator) for _ in range(4)])
+    case.snapshot()
+    for _ in range(CUT_JOBS):
+        case.begin_program()
+        for n, value in enumerate(near_identity(generator)):
+            case.write(m.ADDRESS_STAGE + n, value)
+        case.ptu.commit(CUT_FIRST, CUT_OFFSET)
+        case.snapshot()
     case.write_files()
 
 
@@ -525,6 +546,7 @@ def main():
     reports()
     sherman()
     ring()
+    cut()
     idle()
 
 

@@ -1,3 +1,4 @@
+# check: floorplan
 # expect: inside macro keep-outs
 set macro [[$block findInst [dict get $plan_placed B2]] getBBox]
 foreach inst [$block getInsts] {

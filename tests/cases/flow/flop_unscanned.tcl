@@ -1,3 +1,4 @@
+# check: floorplan
 # expect: not a scan flop
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdfxtp_1"} {

@@ -1,2 +1,5 @@
+# check: floorplan
 # expect: MX planned
-[$block findInst [dict get $plan_placed B6]] setOrient R0
+set turned [$block findInst [dict get $plan_placed B6]]
+$turned setPlacementStatus PLACED
+$turned setOrient R0

@@ -1,3 +1,4 @@
+# check: floorplan
 # expect: on the 'east' edge
 set pin [lindex [[$block findBTerm pd_sym_strobe] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]

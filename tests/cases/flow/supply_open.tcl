@@ -1,3 +1,4 @@
+# check: place
 # expect: supply
 foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {

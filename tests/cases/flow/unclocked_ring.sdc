@@ -1,3 +1,4 @@
+# check: place
 # expect: unconstrained endpoints
 set core_period 12.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
