@@ -1,0 +1,40 @@
+PTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PTU_BUILD ?= $(PTU_ROOT)/build/flow
+LANES ?= 1
+
+# design
+export DESIGN_NAME = ptu
+export DESIGN_NICKNAME = ptu
+export PLATFORM = sky130hd
+export FLOW_VARIANT = lanes$(LANES)
+export WORK_HOME = $(PTU_BUILD)/orfs
+
+# sources
+PTU_RTL ?= $(sort $(wildcard $(PTU_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(PTU_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PTU_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+
+# views: the slow corner maps the logic, and the SRAM view is the run-time
+# copy without its 0.04 ns pin limit
+PDK_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+export SRAM_LIB = $(PTU_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+
+# the platform sets the typical view for synthesis, so this must override it
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,281 @@
+set flow_dir $::env(PTU_FLOW_DIR)
+set revision [expr {[info exists ::env(PTU_REVISION)] ? $::env(PTU_REVISION) : "A"}]
+read_db $flow_dir/1_synth.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell and macro area, the cells by the plan's region of their unit. Regions
+# are sized on the area after scan replacement, which grows each flop by the
+# difference to its scan twin.
+source flow/units.tcl
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set region_area [dict create north 0.0 middle 0.0 engine 0.0 south 0.0 west 0.0 "" 0.0]
+set region_scan $region_area
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set region [lindex [cell_region [$inst getName]] 0]
+    dict set region_area $region [expr {[dict get $region_area $region] + $area}]
+    if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> flop]} {
+        set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
+        if {$twin eq "NULL"} {
+            set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s[string map {rbp rtp} $flop]]
+        }
+        if {$twin ne "NULL"} {
+            set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+        }
+    }
+    dict set region_scan $region [expr {[dict get $region_scan $region] + $area}]
+}
+if {[llength $macros] != 10} {
+    error "expected ten $sram_master macros, found [llength $macros]"
+}
+dict for {region area} $region_area {
+    puts [format "cells of region %-7s %9.0f um2, %9.0f um2 with scan flops" \
+        [expr {$region eq "" ? "free" : $region}] $area [dict get $region_scan $region]]
+}
+
+# outline: cell area over core area less macro area is 42% in revision A, at 4:1.
+# Revision B cuts 11 rows (about 3% of the height) off the south edge.
+set row_height 2.72
+set site_width 0.46
+set utilization 0.42
+set core_area_target [expr {$macro_area + $cell_area / $utilization}]
+set core_rows [expr {int(round(sqrt($core_area_target / 4.0) / $row_height))}]
+set core_height_a [expr {$core_rows * $row_height}]
+set core_width [expr {round($core_area_target / $core_height_a / $site_width) * $site_width}]
+set cut_rows 11
+set cut [expr {$revision eq "B" ? $cut_rows * $row_height : 0.0}]
+set core_height [expr {$core_height_a - $cut}]
+set margin_x [expr {6 * $site_width}]
+set margin_y $row_height
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+
+# strips and columns are sized from the units' area after scan replacement, at
+# revision A's height. The west column (ring, bridge, registers) and the
+# engine's region (the engine, the hazard unit and the bank ports of B2 and B6
+# in column 2, two of eight) span the full height and are given one density.
+# The north strip (slices) and the middle region either side of column 2 (the
+# other bank ports, sequencers and column registers) share what the macros
+# leave of the height at a second density. The south strip is sized by its
+# wiring instead: beside the ingress it carries about 74 wires lengthwise
+# (error-buffer writes one way, B6's read data the other), which need 36 um of
+# met1 and met3.
+set macro_width 683.1
+set macro_height 416.54
+set core_top [expr {$margin_y + $core_height}]
+set core_left $margin_x
+set south_strip 36.0
+set outer_channel 50.0
+set east_channel 25.0
+set halo_x 2.76
+set halo_y 5.44
+set mouth 20.0
+set middle_cells [expr {[dict get $region_scan middle] + [dict get $region_scan ""]}]
+set north_cells [dict get $region_scan north]
+set side_cells [expr {0.75 * $middle_cells}]
+set engine_cells [expr {[dict get $region_scan engine] + 0.25 * $middle_cells}]
+set west_cells [dict get $region_scan west]
+set span [expr {$core_width - 4 * $macro_width - 2 * $outer_channel - $east_channel - 2 * $halo_x}]
+set north_strip 90.0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set engine_height [expr {$core_height_a - $north_strip - $south_strip - 2 * $mouth}]
+    set west_column [expr {$site_width * round($west_cells * ($span * $engine_height - 2 * $macro_width * $macro_height)
+        / ($engine_cells * $core_height_a + $west_cells * $engine_height) / $site_width)}]
+    set engine_channel [expr {($core_width - 5 * $macro_width - $west_column - 2 * $outer_channel - $east_channel) / 2.0}]
+    set strip_width [expr {$core_width - $west_column}]
+    set side_width [expr {$strip_width - 2 * $engine_channel - $macro_width}]
+    set density [expr {($north_cells / $strip_width + $side_cells / $side_width)
+        / ($core_height_a - 2 * $macro_height - $south_strip - 3 * $halo_y)}]
+    set north_strip [expr {$north_cells / ($density * $strip_width) + $halo_y}]
+    set middle_region [expr {$side_cells / ($density * $side_width) + 2 * $halo_y}]
+}
+set column_density [expr {$west_cells / ($west_column * $core_height_a)}]
+
+# pins keep revision A's distance from the north edge in both revisions
+set west_pin_depth [expr {$north_strip / 2.0}]
+set clock_pin_depth [expr {$north_strip + $macro_height + $middle_region / 2.0}]
+
+# revision B keeps the columns and shares its shorter strips at a new density
+if {$revision eq "B"} {
+    set density [expr {($north_cells / $strip_width + $side_cells / $side_width)
+        / ($core_height - 2 * $macro_height - $south_strip - 3 * $halo_y)}]
+    set north_strip [expr {$north_cells / ($density * $strip_width) + $halo_y}]
+    set middle_region [expr {$side_cells / ($density * $side_width) + 2 * $halo_y}]
+}
+puts [format "strips: north %.1f um, middle %.1f um, south %.1f um, density %.1f%%" \
+    $north_strip $middle_region $south_strip [expr {100 * $density}]]
+puts [format "west column and engine region: density %.1f%%" [expr {100 * $column_density}]]
+puts [format "columns: west %.1f um, outer %.1f um, engine %.1f um, east %.1f um" \
+    $west_column $outer_channel $engine_channel $east_channel]
+
+set column_x {}
+set x [expr {$core_left + $west_column}]
+foreach gap [list $outer_channel $engine_channel $engine_channel $outer_channel 0] {
+    lappend column_x [expr {round($x / $site_width) * $site_width}]
+    set x [expr {$x + $macro_width + $gap}]
+}
+
+# macro top edges sit 0.8 um above a multiple of 6.9 um, where their pins route cleanly
+proc snap_top {y} {
+    return [expr {round((6.9 * round(($y - 0.8) / 6.9) + 0.8) * 200) / 200.0}]
+}
+set north_top [snap_top [expr {$core_top - $north_strip}]]
+set north_y [expr {round(($north_top - $macro_height) * 200) / 200.0}]
+set south_top [snap_top [expr {$north_y - $middle_region}]]
+set south_y [expr {round(($south_top - $macro_height) * 200) / 200.0}]
+
+# places: B0 to B4 north, B5 E0 B6 E1 B7 south. Lane 0 takes banks 0 to 3 west of
+# the engine and lane 1 banks 4 to 7 east of it.
+set bank_place {0 B0 1 B1 2 B5 3 B2 4 B6 5 B3 6 B4 7 B7}
+set error_place {0 E0 1 E1}
+set place_site {
+    B0 {0 north R0} B1 {1 north R0} B2 {2 north R0} B3 {3 north R0} B4 {4 north R0}
+    B5 {0 south MX} E0 {1 south R0} B6 {2 south MX} E1 {3 south R0} B7 {4 south MX}
+}
+set placed {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[regexp {bank_sram\\?\[(\d)\\?\]} $name -> index] || [regexp {\[(\d)\\?\][^/]*bank_sram} $name -> index]} {
+        set place [dict get $bank_place $index]
+    } elseif {[regexp {error_sram\\?\[?(\d)} $name -> index] || [regexp {\[(\d)\\?\][^/]*error_sram} $name -> index]} {
+        set place [dict get $error_place $index]
+    } else {
+        error "macro $name is neither a coefficient bank nor an error buffer"
+    }
+    if {[dict exists $placed $place]} {
+        error "macros [dict get $placed $place] and $name both map to place $place"
+    }
+    dict set placed $place $name
+    lassign [dict get $place_site $place] column row orientation
+    set y [expr {$row eq "north" ? $north_y : $south_y}]
+    place_macro -macro_name $name -location [list [lindex $column_x $column] $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts "macro $place $name [lindex $column_x $column] $y $orientation"
+}
+
+# keep-outs: rows stop 5.44 um from the pin faces and 2.76 um from the sides
+set halo_dbu_x [expr {round($halo_x * $dbu)}]
+set halo_dbu_y [expr {round($halo_y * $dbu)}]
+foreach inst $macros {
+    odb::dbBox_create $inst $halo_dbu_x $halo_dbu_y $halo_dbu_x $halo_dbu_y
+}
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# the east channel carries port-1 control of B4 and B7 only, so it has no rows
+set east_x [expr {[lindex $column_x 4] + $macro_width}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round(($east_x - 1.0) * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# pins: layer met2 on the north and south edges, met3 on the west edge
+set pin_pitch [expr {6 * $site_width}]
+proc pin_x {x} {
+    return [expr {0.23 + 0.46 * round(($x - 0.23) / 0.46)}]
+}
+proc pin_y {y} {
+    return [expr {0.34 + 0.68 * round(($y - 0.34) / 0.68)}]
+}
+proc place_row {names x0 pitch layer edge die_height} {
+    set x $x0
+    foreach name $names {
+        if {$edge eq "north"} {
+            place_pin -pin_name $name -layer $layer -location [list [pin_x $x] [expr {$die_height - 0.7}]] -pin_size {0.28 1.4} -force_to_die_boundary
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list [pin_x $x] 0.7] -pin_size {0.28 1.4} -force_to_die_boundary
+        }
+        set x [expr {$x + $pitch}]
+    }
+}
+
+# north: the 128 outputs of each slice above where its bank's read data arrives,
+# the even tone first; strobe and valid above the channel west of column 2
+set dout1_centre [expr {(143.48 + 530.78) / 2.0}]
+set arrival {}
+foreach place {B0 B1 B2 B3 B4} column {0 1 2 3 4} {
+    dict set arrival $place [expr {[lindex $column_x $column] + $dout1_centre}]
+}
+dict set arrival B5 [expr {[lindex $column_x 0] + $macro_width + $outer_channel / 2.0}]
+dict set arrival B6 [expr {[lindex $column_x 2] + $macro_width + $engine_channel / 2.0}]
+dict set arrival B7 [expr {[lindex $column_x 3] + $macro_width + $outer_channel / 2.0}]
+foreach {bank place} $bank_place {
+    set names {}
+    foreach tone {0 1} {
+        for {set bit 0} {$bit < 64} {incr bit} {
+            lappend names "pd_coef_data\[[expr {512 * $tone + 64 * $bank + $bit}]\]"
+        }
+    }
+    set x0 [expr {[dict get $arrival $place] - $pin_pitch * 63.5}]
+    place_row $names $x0 $pin_pitch met2 north $die_height
+    puts "pins slice $bank over $place from [format %.2f $x0]"
+}
+set strobe_x [expr {[lindex $column_x 1] + $macro_width + $engine_channel / 2.0}]
+place_row {pd_sym_strobe pd_coef_valid} $strobe_x $pin_pitch met2 north $die_height
+
+# south: the error reports centred on the edge
+set names {}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names "bc_err_data\[$bit\]"
+}
+lappend names bc_err_valid bc_err_last bc_err_ready
+set x0 [expr {$die_width / 2.0 - $pin_pitch * ([llength $names] - 1) / 2.0}]
+place_row $names $x0 $pin_pitch met2 south $die_height
+
+# west: clk_core at the middle region, where its trunk starts; the rest from the
+# north down, clear of the lowest 10% of revision A's edge
+set west_pitch [expr {4 * 0.68}]
+set clock_y [expr {$core_top - $clock_pin_depth}]
+place_pin -pin_name clk_core -layer met3 -location [list 0.7 [pin_y $clock_y]] -pin_size {1.4 0.3} -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer met3 -location [list 0.7 [pin_y [expr {$clock_y - $west_pitch}]]] -pin_size {1.4 0.3} -force_to_die_boundary
+set names {clk_ring rst_ring_n}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "ring_in_data\[$bit\]"
+}
+lappend names ring_in_valid ring_in_sop
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend names "ring_out_data\[$bit\]"
+}
+lappend names ring_out_valid ring_out_sop scan_en test_mode
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set y [expr {$core_top - $west_pin_depth}]
+foreach name $names {
+    place_pin -pin_name $name -layer met3 -location [list 0.7 [pin_y $y]] -pin_size {1.4 0.3} -force_to_die_boundary
+    set y [expr {$y - $west_pitch}]
+}
+
+# plan record for the later stages and the floorplan check
+set plan [open $flow_dir/floorplan.tcl w]
+foreach var {revision cell_area macro_area core_area_target core_width core_height core_height_a cut
+             core_left core_top margin_x margin_y die_width die_height north_strip middle_region
+             north_top north_y south_top south_y west_column outer_channel engine_channel east_channel
+             column_x halo_x halo_y utilization bank_place density column_density south_strip region_area region_scan} {
+    puts $plan [list set plan_$var [set $var]]
+}
+puts $plan [list set plan_placed $placed]
+close $plan
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+write_db $flow_dir/2_floorplan.odb
