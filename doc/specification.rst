@@ -1040,11 +1040,12 @@ Floorplan
 ---------
 
 The sizes below are computed by the floorplan script from the synthesized
-netlist. The only netlist synthesized so far is the one at ``LANES`` = 2
-(119,111 cells, 768,273 um2 of standard cells), and the figures come from
-the floorplan stage on that netlist in both revisions. At one lane the engine
-loses about 9,800 cells, the core shrinks and the figures move, and the
-script recomputes them from the new netlist.
+netlist. The outline is given for the delivered netlist at ``LANES`` = 1
+(106,667 cells, 700,070 um2 of standard cells, placement run of
+*Runs: First placements*). The strip, track and budget figures further down
+come from the floorplan stage on the earlier two-lane netlist (119,111 cells,
+768,273 um2) and move by a few micrometres at one lane, where the script
+recomputes them.
 
 Outline
 ~~~~~~~
@@ -1053,17 +1054,17 @@ Utilization is the synthesized standard-cell area C over the core area less
 the macro area M. Revision A starts at 42%:
 
 - M = 10 x 683.1 um x 416.54 um = 2,845,385 um2,
-- core area = M + C / 0.42 = 4,674,606 um2,
-- at 4:1 the height is 1,081.0 um, rounded to 397 rows of 2.72 um
-  (1,079.84 um), and the width is 4,329.06 um (9,411 sites),
+- core area = M + C / 0.42 = 4,512,218 um2,
+- at 4:1 the height is 1,062.1 um, rounded to 390 rows of 2.72 um
+  (1,060.80 um), and the width is 4,253.62 um,
 - the die adds 2.76 um at the west and east and one row at the north and
-  south, 4,334.58 um by 1,085.28 um.
+  south, 4,259.14 um by 1,066.24 um (4,541,280 um2).
 
 Revision B removes 11 rows (29.92 um, 2.8% of the height) at the south
-edge. The core is then 4,329.06 um by 1,049.92 um and the utilization 45.2%,
-not 47%. The cut gives 47% only when the macros fill about 72% of the core,
-and here they fill 61%. 47% would need a cut of 16.5 rows (45.0 um, 4.2% of
-the height).
+edge. At the two-lane netlist the utilization is then 45.2%, not 47%,
+because the cut gives 47% only when the macros fill about 72% of the core
+and here they fill 61% to 63%. 47% would need a cut of about 16 rows (4% of
+the height). The revision B outline is settled at RTL freeze.
 
 Macro places
 ~~~~~~~~~~~~

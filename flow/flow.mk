@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place ci-flow check-place check-floorplan check-cases early
+.PHONY: synth floorplan grid scan place groute ci-flow check-place check-floorplan check-cases early
 
 $(SRAM_VIEW): $(SRAM_KIT_LIB)
 	mkdir -p $(dir $@)
@@ -39,6 +39,11 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/views.tcl
 place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl flow/units.tcl flow/views.tcl $(wildcard constraints/*.sdc)
 	$(OPENROAD_STAGE) 8 flow/place.tcl > $(FLOW_DIR)/5_place.log 2>&1 || { tail -40 $(FLOW_DIR)/5_place.log; exit 1; }
+
+# global-route trial on the placed design, outside CI
+groute: $(FLOW_DIR)/6_groute.odb
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_place.odb flow/route_global.tcl flow/views.tcl $(wildcard constraints/*.sdc)
+	$(OPENROAD_STAGE) 8 flow/route_global.tcl > $(FLOW_DIR)/6_groute.log 2>&1 || { tail -40 $(FLOW_DIR)/6_groute.log; exit 1; }
 
 # checks on the placed design
 check-place: $(FLOW_DIR)/5_place.odb flow/check_place.tcl

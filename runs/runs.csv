@@ -7,3 +7,4 @@ global placement,delay mapping; south strip 36 um; setup repair; legalized,4eb37
 global placement,same scripts on later RTL,38c30b4-dirty,2,116563,953998,-0.185,-0.665,0.084,,
 synthesis,delay mapping,38c30b4-dirty,1,106667,700070,,,,,
 global placement,delay mapping; LANES 1; setup repair; legalized,38c30b4-dirty,1,106667,891546,-0.189,-0.436,0.099,,
+global route,LANES 1; met1-met4 adjustments 0.6 0.45 0.2 0.15; no clock tree,0b5405d,1,106667,891546,-2.192,-141.779,0.103,386206,

@@ -19,9 +19,9 @@ the middle region and the engine in the channels beside column 2.
 
 ## Status
 
-The figures below come from commit `38c30b4` (RTL) and the runs recorded in
-`runs/`. The design is not signed off: it has been taken through global
-placement only. RTL freeze has not been declared.
+The figures below come from the RTL of commit `38c30b4` and the runs recorded
+in `runs/`. The design is not signed off: it has been taken through global
+placement, with one global-route trial. RTL freeze has not been declared.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
@@ -31,7 +31,7 @@ placement only. RTL freeze has not been declared.
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | constrained through at_mean_arrival; early sign-off passes | CI | open: no clock tree |
 | outline | 4:1 at 42% | core 4,253.6 x 1,060.8 um, die 4,259.1 x 1,066.2 um; 42.0% synthesized, 51.9% placed | runs/placement.rst | revision B not built |
 | pins by edge | north, south, west; none east | held by the CI floorplan check | CI | met |
-| layers | met1 to met4 signals, met5 straps | set in the flow; not routed | | open |
+| layers | met1 to met4 signals, met5 straps | global route on met1 to met4: 386,206 overflow, demand 120% of supply | runs/global_route.rst | open: does not route |
 | static IR drop | 3% a rail, SRAMs at 6 mW | not run | | open |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met |
@@ -52,6 +52,15 @@ Open items stand in `signoff/pending`:
   the fill cannot reach, so this limit misstates the requirement at one lane.
 - `floorplan_regions`: the middle region places at 81.1% and 80.1% either
   side of the engine and the north strip at 67.9%, against 65% at most.
+
+The global-route trial on the placed revision A ends with 386,206 overflow,
+with demand at 120% of the block's met1 to met4 supply and the middle region
+at 128% to 158% (runs/global_route.rst). The strips hold bank ports and
+slices that are 5.7 and 2.6 times their planned size, and the lengthwise
+demand there needs about 200 um of middle region, 122 um of north strip and
+79 um of south strip, 173 um more height than the 4:1 outline at 42% gives.
+The design needs fewer cells in the strips before it can route, and this is
+the next work.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover (doc/design_review.rst), the
