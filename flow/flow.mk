@@ -11,38 +11,61 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place groute ci-flow check-place check-floorplan check-cases early
+.PHONY: synth floorplan grid scan place groute ci-flow check-place check-floorplan check-cases early FORCE
+
+# input stamps are rewritten only when the content of their inputs changes, so
+# a fresh checkout with new file dates reuses the stages already in build/
+define stamp_inputs
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+$(FLOW_DIR)/stamps/synth: flow/config.mk $(PTU_RTL) FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/floorplan: flow/floorplan.tcl flow/units.tcl FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/grid: flow/grid.tcl FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/scan: flow/scan.tcl flow/views.tcl FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/place: flow/place.tcl flow/units.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+	$(stamp_inputs)
 
 $(SRAM_VIEW): $(SRAM_KIT_LIB)
 	mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 synth: $(FLOW_DIR)/1_synth.odb
-$(FLOW_DIR)/1_synth.odb: $(SRAM_VIEW) flow/config.mk $(PTU_RTL)
+$(FLOW_DIR)/1_synth.odb: $(SRAM_VIEW) $(FLOW_DIR)/stamps/synth
 	mkdir -p $(FLOW_DIR)
 	$(ORFS) synth > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/
 	cp build/flow/orfs/reports/sky130hd/ptu/$(VARIANT)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb flow/floorplan.tcl flow/units.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/stamps/floorplan
 	$(OPENROAD_STAGE) 4 flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -40 $(FLOW_DIR)/2_floorplan.log; exit 1; }
 
 grid: $(FLOW_DIR)/3_grid.odb
-$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_floorplan.odb flow/grid.tcl
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/stamps/grid
 	$(OPENROAD_STAGE) 4 flow/grid.tcl > $(FLOW_DIR)/3_grid.log 2>&1 || { tail -40 $(FLOW_DIR)/3_grid.log; exit 1; }
 
 scan: $(FLOW_DIR)/4_scan.odb
-$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/views.tcl
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/stamps/scan
 	$(OPENROAD_STAGE) 4 flow/scan.tcl > $(FLOW_DIR)/4_scan.log 2>&1 || { tail -40 $(FLOW_DIR)/4_scan.log; exit 1; }
 
 place: $(FLOW_DIR)/5_place.odb
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl flow/units.tcl flow/views.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/stamps/place
 	$(OPENROAD_STAGE) 8 flow/place.tcl > $(FLOW_DIR)/5_place.log 2>&1 || { tail -40 $(FLOW_DIR)/5_place.log; exit 1; }
 
 # global-route trial on the placed design, outside CI
 groute: $(FLOW_DIR)/6_groute.odb
-$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_place.odb flow/route_global.tcl flow/views.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/stamps/groute
 	$(OPENROAD_STAGE) 8 flow/route_global.tcl > $(FLOW_DIR)/6_groute.log 2>&1 || { tail -40 $(FLOW_DIR)/6_groute.log; exit 1; }
 
 # checks on the placed design
