@@ -7,13 +7,17 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # One pass of the search only. Global routing leaves demand at 101% of the
 # met1 to met4 supply, with overflow in most of the strips, so the search
 # cannot converge, and the database is written with its violations listed.
-set passes 1
+# The router counts its passes from zero and stops after pass N of
+# -droute_end_iter N: asked for 1, the first full pass ran two (130 min).
+set passes 0
 if {[info exists ::env(PTU_ROUTE_PASSES)]} {
     set passes $::env(PTU_ROUTE_PASSES)
 }
 detailed_route \
     -output_drc $flow_dir/9_route_drc.rpt -output_maze $flow_dir/9_route_maze.log \
     -droute_end_iter $passes -or_seed 1 -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after the search"
 
 # The database is saved before antenna repair, whose second route can take
 # as long as the first on this layout. It goes under a name of its own, since
@@ -21,11 +25,20 @@ detailed_route \
 global_connect
 write_db $flow_dir/9_route_before_antenna.odb
 
-# antenna faults found on the routed wires get diodes and another route
-for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
-    repair_antennas
-    detailed_route \
-        -output_drc $flow_dir/9_route_drc.rpt -droute_end_iter $passes -or_seed 1 -verbose 1
+# Antenna faults found on the routed wires get diodes and another route.
+# Diodes are only worth placing on wires that are otherwise legal: with more
+# than 10,000 violations left (shorts, mostly) the wires that the antenna
+# check measures are not the ones a clean route would have, and the second
+# route takes as long as the first. The round is then skipped, and the
+# report below lists every antenna fault that stays.
+if {$violations > 10000} {
+    puts "route: antenna repair skipped, $violations violations left by the search"
+} else {
+    for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
+        repair_antennas
+        detailed_route \
+            -output_drc $flow_dir/9_route_drc.rpt -droute_end_iter $passes -or_seed 1 -verbose 1
+    }
 }
 check_antennas -report_file $flow_dir/9_route_antennas.rpt
 global_connect
