@@ -38,7 +38,7 @@ set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set driver_net $root_net
 for {set stage 1} {$stage <= $trunk_buffers} {incr stage} {
     set x [expr {$trunk_start + $stage * $trunk_step - 5.0}]
-    set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$stage]
+    set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_buffer_$stage]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($trunk_y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driver_net
@@ -200,7 +200,7 @@ if {$extra > 0 && $free_root ne ""} {
     set root_box [[$free_root getInst] getBBox]
     set driver_net $centre_net
     for {set stage 1} {$stage <= $extra} {incr stage} {
-        set buffer [odb::dbInst_create $block $trunk_master clk_core_free_delay_$stage]
+        set buffer [odb::dbInst_create $block $trunk_master clk_core_free_delay_buffer_$stage]
         $buffer setLocation [$root_box xMin] [$root_box yMin]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $driver_net
