@@ -19,3 +19,11 @@ set_output_delay {*}$ring_scan -min 0.0 [get_ports {scan_out[7]}]
 set control_budget [expr {0.2 * $core_period}]
 set_input_delay {*}$core_scan -max $control_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_scan -min 0.0 [get_ports {scan_en test_mode}]
+
+# Case analysis holds scan_en in every mode. The flow's repair view leaves it
+# free, and there its path through the chain output gates to scan_out[7] would
+# fall under the crossing bound between the two clocks, which is meant for the
+# ring bridge. In that view the path is cut.
+if {[info exists ::ptu_test_pins_free]} {
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}

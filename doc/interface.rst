@@ -146,8 +146,9 @@ Ports
      - 8
      -
      - west
-     - scan chain outputs, tied low in the RTL and connected by scan
-       insertion
+     - scan chain outputs, tied low in the RTL; after scan insertion the
+       last flop of each chain, gated by ``scan_en`` so that they stay low
+       outside shift
 
 Coefficient stream
 ------------------

@@ -872,7 +872,9 @@ Scan and clock gating
 
 Scan is full, in eight chains. Chain 7 holds the ``clk_ring`` domain and
 chains 0 to 6 the ``clk_core`` domain, balanced and stitched by placement.
-``scan_out`` is tied low in the RTL and connected by scan insertion. No
+``scan_out`` is tied low in the RTL. Scan insertion drives each from the
+last flop of its chain through an AND gate with ``scan_en``, so the ports
+stay low in functional and capture mode, as in the RTL. No
 chain ends on the first stage of a synchronizer. The clock gates are
 ``sky130_fd_sc_hd__sdlclkp_1`` cells behind ``ptu_clock_gate``, with the test
 enable driven by ``scan_en`` or ``test_mode``. They cover the engine (one

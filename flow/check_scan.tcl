@@ -15,7 +15,16 @@ proc is_buffer {inst} {
     return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w+|clkdlybuf\w+|dlymetal\w+)_\d+$} [[$inst getMaster] getName]]
 }
 
-# SCD pins and scan_out ports that a net reaches through buffers
+# the gate that holds a chain's output low while scan_en is low
+proc is_output_gate {inst} {
+    if {![regexp {^sky130_fd_sc_hd__and2_\d+$} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    return [expr {[source_port [[$inst findITerm B] getNet]] eq "scan_en"}]
+}
+
+# SCD pins and scan_out ports that a net reaches through buffers and the
+# output gate
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
@@ -31,7 +40,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {$pin eq "A" && [is_buffer $inst]} {
+            } elseif {$pin eq "A" && ([is_buffer $inst] || [is_output_gate $inst])} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output

@@ -193,8 +193,11 @@ proc distance {first second} {
 }
 
 # chain links: scan_in to the first SCD, each Q to the next SCD, and the last
-# Q through a buffer to scan_out
+# Q through a gate and a buffer to scan_out. The RTL ties scan_out low, and
+# the gate holds it low while scan_en is low, so that the netlist behaves as
+# the RTL in functional and capture mode and the port does not toggle.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
 set enables {}
 set listing [open $flow_dir/6_scan_chains.txt w]
 puts $listing "chain position flop"
@@ -220,8 +223,15 @@ foreach flops $chains {
         puts $listing "$chain $position [$inst getName]"
         incr position
     }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $from
+    lappend enables [$gate findITerm B]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}[$previous getLocation]
+    $gate setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $from
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect [[$block findBTerm "scan_out\[$chain\]"] getNet]
     $buffer setLocation {*}[$previous getLocation]
     $buffer setPlacementStatus PLACED

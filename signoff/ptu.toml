@@ -52,6 +52,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_ring_n"]
+reason = "test_mode bypasses both reset synchronizers in capture mode, so the reset pins reach their registers directly; the tester changes them only between patterns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset pin, asserted at once and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "ring reset pin, asserted at once and released through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request", "u_ring_bridge.ack"]
+reason = "four-phase request and acknowledge of the register bridge, two stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.core_up", "u_ring_bridge.ring_up"]
+reason = "each half of the bridge sees the other domain's reset as a flag that the reset clears, through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.acc_addr", "u_ring_bridge.acc_wdata", "u_ring_bridge.acc_write"]
+reason = "command held by the ring half from the request until the acknowledge; the core half reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.held_status", "u_ring_bridge.rsp_rdata"]
+reason = "response held by the core half from the end of an access until the next request; the ring half loads it only after the synchronized acknowledge"
+
 [[coverage.exclude]]
 module = "ptu_engine"
 text = ["if (slots_idle) begin"]
