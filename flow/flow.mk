@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff ci-flow check-place check-floorplan check-cases early FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -166,11 +166,12 @@ check-cases: $(FLOW_DIR)/5_place.odb
 # command in every mode and corner, and the project's own scripts. Each part
 # runs to its verdict, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-scan scan-shift check-clock fourstate
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/ptu.toml --out $(SIGNOFF_OUT)/command > $(SIGNOFF_OUT)/command.log 2>&1 || status=1; \
+	signoff run signoff/ptu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/command > $(SIGNOFF_OUT)/command.log 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_OUT)/command.log; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
@@ -180,3 +181,9 @@ signoff: views
 	    fi; \
 	done; \
 	exit $$status
+
+# static IR-drop map from the voltage files of the sign-off run
+IR_DIR := $(SIGNOFF_OUT)/command/ir
+drop-map:
+	python3 flow/drop_map.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv \
+	    --out $(SIGNOFF_OUT)/drop_map.png
