@@ -469,3 +469,28 @@ selects and write enables come from scan flops, so the macros are read and
 written at random during shift (the model reports simultaneous accesses on
 one address). No gating by ``test_mode`` or ``scan_en`` exists, and no test
 covers it.
+
+Two faults of the scan and clock stages were found by the sign-off command's
+own checks on the global-routed database, before detailed routing, and are
+fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Every testbench run on the scan-inserted netlist ends with
+       ``scan_out not low in functional mode``: the RTL ties ``scan_out``
+       low, and scan insertion drove the ports from the chains' last flops.
+     - high
+     - An AND gate with ``scan_en`` ahead of each port buffer.
+     - sign-off gatesim (18 of 18 pass), ``make check-scan`` and its bad
+       input scan_gate_enable
+   * - The written netlist cannot be read: the clock trunk's buffers had
+       their output nets' names.
+     - high
+     - The buffers are named ``*_buffer_N``.
+     - sign-off power and IR drop, which read the final netlist

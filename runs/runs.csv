@@ -16,3 +16,10 @@ global route,30 congestion passes; tree rules kept (stopped at the 6th round),38
 global route,30 congestion passes; tree rules taken off; antenna rounds not finished,78e2587,1,,,,,,285782,
 global route,5 congestion passes; no antenna repair before detailed routing,1a8d856,1,,,-4.682,-1190.904,-0.189,253797,
 detailed route,two passes; 1567945 violations after the first; database lost when the stage was stopped,4132afd,1,,,,,,,1567945
+global route trial,placed database; flow regions; nets over 500 pins left out,fcef335,1,,,-2.306,-223.748,0.059,177860,
+global route trial,placement without regions; nets over 500 pins left out,fcef335,1,,,-9.088,-116.098,0.052,283347,
+scan stitching,chain outputs gated by scan_en,fcef335,1,,,-0.287,-1.533,0.025,,
+clock tree,same tree; buffers renamed,fcef335,1,,,-1.457,-275.273,0.092,,
+global route,5 congestion passes,fcef335,1,,,-5.811,-1287.143,-0.216,254708,
+detailed route,one pass; antenna repair skipped at 1580030 violations,fcef335,1,,,,,,,1580030
+sign-off,make signoff: setup in func at slow and hold at fast with extracted parasitics; DRC count from the kit's deck,fcef335,1,101753,864499,-8.107,-3086,-0.152,,270804

@@ -11,40 +11,46 @@ with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 83.3 MHz
 (12.0 ns) at the slow corner, and is delivered in two outlines (revision A
 and revision B) from one scan-inserted netlist.
 
-![routing congestion of revision A](runs/first_pass_congestion.png)
+![routed layout of revision A](runs/signoff_pass_layout.png)
 
-Global-routing congestion of revision A in the first full pass (one lane,
-red over 100%): eight coefficient banks and two error buffers in two rows, the slices in the north strip, the bank ports
-in the middle region and the engine in the channels beside column 2.
+Revision A after the first `make signoff` (one lane): eight coefficient banks
+and two error buffers in two rows, the slices in the north strip, the bank
+ports in the middle region, the engine in the channels beside column 2, and
+the ring, bridge and registers in the west column. The layout does not route.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared: the RTL has not
-changed since commit `38c30b4`, and the testbench last changed in `7ca8121`. The first full pass ran every stage to GDS and the
-hand-off views on revision A from the scripts of commit `1a8d856` to
-`4132afd` (runs/first_pass.rst), and it does not route: global routing
-leaves the met1 to met4 demand at 101% of the supply, and one detailed-route
-pass ends with more than 1.5 million violations. The detailed-routed database
-was lost before the finishing stage (make deleted the stopped stage's
-target), so the finishing stage, the GDS and the full `signoff run` have not
-been run on a routed layout. The finishing stage ran once on the
-global-routed database (no signal wires) to exercise its script.
+The design is not signed off. The figures below come from `make signoff` on
+a clean checkout of commit `fcef335` (runs/signoff_pass.rst), which ran every
+stage from scan stitching to GDS and the hand-off views, `signoff run` in
+`func`, `shift` and `capture` at the slow, typical and fast corners, and the
+own checks. Synthesis, floorplan, grid, scan and placement were reused from
+the first full pass, whose inputs had not changed. The command's verdict:
 
-RTL freeze. The synthesized standard-cell area is 640,278 um2 (91,992
-cells, ABC mapping). At 42% of the core less the macros (2,845,385 um2) it
-gives revision A a core of 4,183.70 x 1,044.48 um and a die of
-4,189.22 x 1,049.92 um (4,398,346 um2), a 4:1 outline for the limits.
+    SIGNOFF FAIL ptu-reva (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The own checks: `check-floorplan`, `check-scan`, `scan-shift` and
+`fourstate` pass; `check-clock` fails at the slow corner. The `record` check
+failed for want of runs/signoff.csv, which a second run with `--record` on
+the same database then wrote. Every other miss stands in `signoff/pending`
+with its figure.
+
+RTL freeze is declared: the RTL has not changed since commit `38c30b4`. The
+synthesized standard-cell area is 640,278 um2 (91,992 cells, ABC mapping).
+At 42% of the core less the macros (2,845,385 um2) it gives revision A a core
+of 4,183.70 x 1,044.48 um and a die of 4,189.22 x 1,049.92 um
+(4,398,346 um2), a 4:1 outline for the limits.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | WNS -1.529 ns, TNS -289.2 ns after the clock tree (placement parasitics); -4.682 ns on the overflowed global routes | runs/first_pass.rst | open: misses |
-| hold, fast corner | no violation | +0.092 ns after the clock tree, -0.189 ns on global routes | runs/first_pass.rst | open |
-| ring clock, scan shift | 25 MHz, 20 MHz | ring paths meet after the tree; shift passes its SDC checks | runs/first_pass.rst, CI | open: routed timing |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers -0.554 to +0.542 ns from the mean at slow (0.5 ns planned), inside it at typical and fast | `make check-clock` | open |
+| core clock, slow corner with OCV | 12.0 ns | setup -8.107 ns in `func` (1,104 of 25,005 endpoints) on the failed route; -1.457 ns after the clock tree | runs/signoff_pass.rst | open: misses |
+| hold, fast corner | no violation | -0.152 ns at fast, -0.406 ns at slow, at SRAM pins and scan links (SRAM views typical only) | runs/signoff_pass.rst | open: misses |
+| ring clock, scan shift | 25 MHz, 20 MHz | ring paths meet; `shift` and `capture` setup -1.924 ns at a clock-gate enable | runs/signoff_pass.rst | open: misses |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | budgets read by the sdc check; port registers 0.943 ns from the mean at slow (sign-off) and -0.656 to +0.511 ns (`make check-clock`) against 0.5 ns; typical and fast inside | runs/signoff_pass.rst | open: misses at slow |
 | outline | 4:1 at 42% | core 4,183.70 x 1,044.48 um; 42.0% synthesized, 52.9% placed | `make check-floorplan` | revision B not built |
 | pins by edge | north, south, west; none east | held by the CI floorplan check | CI | met |
-| layers | met1 to met4 signals, met5 straps | 253,797 global-route overflow, demand 101% of supply; 1.5 million detailed-route violations | runs/first_pass.rst | open: does not route |
-| static IR drop | 3% a rail, SRAMs at 6 mW | not run | | open |
+| layers | met1 to met4 signals, met5 straps | no signal wire on met5; 254,708 global-route overflow, 1,580,030 detailed-route violations, 348,088 shorts, 270,804 DRC violations | runs/signoff_pass.rst | open: does not route |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.86% (15.5 mV) at 165.9 mW, fed at the met5 strap ends | runs/signoff_pass.rst | met on the failed route (estimate: SRAM power) |
 | full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` | met |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met |
@@ -56,23 +62,33 @@ costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
 count reaches it. The bank ports and slices come out several times their
 planned sizes (runs/synthesis.rst).
 
-Open items stand in `signoff/pending`, each with its figure. The limit
-`bench_anchor_update_cycles` (max 16) misstates the requirement at one lane:
-each anchor takes exactly 16 cycles, and the figure counts about 25 cycles
-of set latch, probe division and pipeline fill over 256 anchors.
+The limit `bench_anchor_update_cycles` (max 16) misstates the requirement at
+one lane: each anchor takes exactly 16 cycles, and the figure counts about 25
+cycles of set latch, probe division and pipeline fill over 256 anchors.
 
-The next work is routability: every strip is over its supply, and the bank
-ports are spread over about 1,000 um each of the 104 um middle region, which
-also makes their add-and-saturate paths miss setup by 1.5 ns. The clock tree
-review (doc/design_review.rst, K1 to K10) lists the tree's faults.
+The SDC sets no slew limit on clock paths (`set_max_transition
+-clock_path`), so the own clock-path slew script that such a limit calls for
+does not apply. The sign-off clocks check reads clock-pin slew at the typical
+corner (34 pins over 150 ps).
+
+The next work is routability. After placement, met1 and met3, the
+horizontal layers, carry 94% of their supply, and the clock tree, its hold
+buffers and the scan-enable tree take the demand over it; the flow's regions
+already cut overflow by 37% against a placement without them, and fewer
+than 3,000 of 102,000 nets join two regions (runs/signoff_pass.rst). Then
+the port buffers that no stage inserts, hold repair at every corner, and
+the clock-tree faults (doc/design_review.rst, K1 to K10).
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
 (`make model`), the bit-exact reference model (model/), the RTL, the
 self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
-control logic; coverage 100% of lines and 99.8% of branches, in CI), the
-four-state run, constraints for `func`, `shift` and `capture`, and every
-flow stage. Open: routing, timing, the clock-tree faults, revision B.
+control logic; coverage 100% of lines and 99.8% of branches, in CI), gate-level
+simulation, equivalence, crossings, power and IR drop on the final netlist,
+the four-state run, constraints for `func`, `shift` and `capture`, and every
+flow stage through the hand-off views. Open: routing and everything that
+rests on it (DRC, LVS, antennas, timing, electrical), the clock tree's
+spread at slow, revision B.
 
 ## Tools
 
@@ -121,4 +137,5 @@ Every result lands under `build/`.
 | `make check-cases` | each own flow check on its bad input |
 | `make check-scan scan-shift scan-shift-case` | chain check and gate-level shift simulation of every chain, and the simulation's bad input |
 | `make check-clock check-clock-case` | latency, skew and port-register spread at each corner in each mode, and its bad input |
-| `make signoff` | every stage from synthesis, the views, `signoff run` in every mode and corner, and the own checks |
+| `make signoff` | every stage from synthesis, the views, `signoff run` in every mode and corner, and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make drop-map` | static IR-drop picture from the sign-off run's voltage files |
