@@ -83,3 +83,8 @@ max = 10
 [[goal]]
 figure = "bench_anchor_update_cycles"
 max = 16
+
+# outline at the RTL freeze: 42% of the core less the macros, 4,189.22 x 1,049.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 4398346
