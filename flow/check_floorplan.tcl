@@ -82,7 +82,7 @@ if {[lindex [dict get $row_y south] 0] >= [lindex [dict get $row_y north] 0]} {
     fault floorplan_macros "the south row is not below the north row"
 }
 
-# channels: west column, outer channels, engine channels beside column 2, east channel
+# channels: west column, outer channels, the engine west of column 2, the channel east of it, east channel
 set macro_width 683.1
 set edges [list [um [$core xMin]]]
 foreach column {0 1 2 3 4} {
@@ -94,16 +94,18 @@ set widths {}
 foreach {left right} $edges {
     lappend widths [expr {$right - $left}]
 }
-foreach width $widths least {110 50 150 150 50 25} name {west outer engine engine outer east} {
+foreach width $widths least {110 50 150 50 50 25} name {west outer engine centre outer east} {
     if {$width < $least - 0.5} {
         fault floorplan_channels [format "%s channel %.1f um wide, %d planned" $name $width $least]
     }
 }
 puts "channels: [lmap width $widths {format %.1f $width}] um"
 
-# each lane's banks on its own side of the engine
-set engine_centre [expr {[lindex [dict get $column_x 2] 0] + $macro_width / 2.0}]
+# with two lanes or more, each lane's banks on its own side of the engine
+set engine_centre [expr {[lindex [dict get $column_x 1] 0] + $macro_width + [lindex $widths 2] / 2.0}]
+set lanes [expr {[info exists ::env(PTU_LANES)] ? $::env(PTU_LANES) : 1}]
 dict for {bank place} $plan_bank_place {
+    if {$lanes < 2} break
     set x [expr {[lindex [dict get $column_x [lindex [dict get $expected $place] 0]] 0] + $macro_width / 2.0}]
     if {($bank < 4 && $x > $engine_centre) || ($bank >= 4 && $x < $engine_centre)} {
         fault floorplan_lanes "bank $bank at $place lies on the other lane's side"

@@ -33,12 +33,14 @@ export FAST_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 # the platform sets the typical view for synthesis, so this must override it
 override export LIB_FILES = $(SLOW_LIB_FILES)
 
-# synthesis. ABC maps the logic with its delay script; without the adder map
-# no full-adder ripple chains are built. Yosys's own mapping (-noabc) met
-# timing 0.47 ns better at placement, but with 16% more cells and 10% more
-# area, and the strips did not route.
-export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+# synthesis. ABC maps the logic with its speed script, which builds the
+# carry-save trees from maj3, xor and mux4 cells: 63,301 cells against 91,982
+# from the area script at about the same area. The platform's adder map is left
+# out. It cut the count to 56,614, but ABC then maps each stretch between two
+# full- or half-adder cells on its own, and the bank port's subtract became a
+# ripple chain that missed setup by 4.1 ns at placement.
 export ADDER_MAP_FILE :=
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 0
 export SYNTH_ARGS =
 export SKIP_REPORT_METRICS = 1

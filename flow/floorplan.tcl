@@ -45,10 +45,11 @@ dict for {region area} $region_area {
 }
 
 # outline: cell area over core area less macro area is 42% in revision A, at 4:1.
-# Revision B cuts 11 rows (about 3% of the height) off the south edge.
+# Revision B cuts 11 rows (about 3% of the height) off the south edge. A
+# closure outline at a lower utilization keeps the same rules and pin order.
 set row_height 2.72
 set site_width 0.46
-set utilization 0.42
+set utilization [expr {[info exists ::env(PTU_UTILIZATION)] ? $::env(PTU_UTILIZATION) : 0.42}]
 set core_area_target [expr {$macro_area + $cell_area / $utilization}]
 set core_rows [expr {int(round(sqrt($core_area_target / 4.0) / $row_height))}]
 set core_height_a [expr {$core_rows * $row_height}]
@@ -67,12 +68,14 @@ source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # strips and columns are sized from the units' area after scan replacement, at
 # revision A's height. The west column (ring, bridge, registers) and the
-# engine's region (the engine, the hazard unit and the bank ports of B2 and B6
-# in column 2, two of eight) span the full height and are given one density.
-# The north strip (slices) and the middle region either side of column 2 (the
-# other bank ports, sequencers and column registers) share what the macros
-# leave of the height at a second density. The south strip is sized by its
-# wiring instead: beside the ingress it carries about 74 wires lengthwise
+# engine's channel west of column 2 (the engine and the hazard unit) span the
+# full height and are given one density. The engine sits in one channel, so
+# that its own wiring never crosses a macro column through the middle region.
+# The north strip (slices) and the middle region (every bank port, the
+# sequencers and column registers) share what the macros leave of the height
+# at a second density. The channel east of column 2 carries B6's read data
+# and is as wide as the outer ones. The south strip is sized by its wiring
+# instead: beside the ingress it carries about 74 wires lengthwise
 # (error-buffer writes one way, B6's read data the other), which need 36 um of
 # met1 and met3.
 set macro_width 683.1
@@ -81,24 +84,24 @@ set core_top [expr {$margin_y + $core_height}]
 set core_left $margin_x
 set south_strip 36.0
 set outer_channel 50.0
+set centre_channel $outer_channel
 set east_channel 25.0
 set halo_x 2.76
 set halo_y 5.44
 set mouth 20.0
-set middle_cells [expr {[dict get $region_scan middle] + [dict get $region_scan ""]}]
+set side_cells [expr {[dict get $region_scan middle] + [dict get $region_scan ""]}]
 set north_cells [dict get $region_scan north]
-set side_cells [expr {0.75 * $middle_cells}]
-set engine_cells [expr {[dict get $region_scan engine] + 0.25 * $middle_cells}]
+set engine_cells [dict get $region_scan engine]
 set west_cells [dict get $region_scan west]
-set span [expr {$core_width - 4 * $macro_width - 2 * $outer_channel - $east_channel - 2 * $halo_x}]
+set free_width [expr {$core_width - 5 * $macro_width - 2 * $outer_channel - $centre_channel - $east_channel}]
 set north_strip 90.0
 for {set pass 0} {$pass < 8} {incr pass} {
     set engine_height [expr {$core_height_a - $north_strip - $south_strip - 2 * $mouth}]
-    set west_column [expr {$site_width * round($west_cells * ($span * $engine_height - 2 * $macro_width * $macro_height)
+    set west_column [expr {$site_width * round($free_width * $engine_height * $west_cells
         / ($engine_cells * $core_height_a + $west_cells * $engine_height) / $site_width)}]
-    set engine_channel [expr {($core_width - 5 * $macro_width - $west_column - 2 * $outer_channel - $east_channel) / 2.0}]
+    set engine_channel [expr {$free_width - $west_column}]
     set strip_width [expr {$core_width - $west_column}]
-    set side_width [expr {$strip_width - 2 * $engine_channel - $macro_width}]
+    set side_width [expr {$strip_width - $engine_channel}]
     set density [expr {($north_cells / $strip_width + $side_cells / $side_width)
         / ($core_height_a - 2 * $macro_height - $south_strip - 3 * $halo_y)}]
     set north_strip [expr {$north_cells / ($density * $strip_width) + $halo_y}]
@@ -120,12 +123,12 @@ if {$revision eq "B"} {
 puts [format "strips: north %.1f um, middle %.1f um, south %.1f um, density %.1f%%" \
     $north_strip $middle_region $south_strip [expr {100 * $density}]]
 puts [format "west column and engine region: density %.1f%%" [expr {100 * $column_density}]]
-puts [format "columns: west %.1f um, outer %.1f um, engine %.1f um, east %.1f um" \
-    $west_column $outer_channel $engine_channel $east_channel]
+puts [format "columns: west %.1f um, outer %.1f um, engine %.1f um, centre %.1f um, east %.1f um" \
+    $west_column $outer_channel $engine_channel $centre_channel $east_channel]
 
 set column_x {}
 set x [expr {$core_left + $west_column}]
-foreach gap [list $outer_channel $engine_channel $engine_channel $outer_channel 0] {
+foreach gap [list $outer_channel $engine_channel $centre_channel $outer_channel 0] {
     lappend column_x [expr {round($x / $site_width) * $site_width}]
     set x [expr {$x + $macro_width + $gap}]
 }
@@ -216,7 +219,7 @@ foreach place {B0 B1 B2 B3 B4} column {0 1 2 3 4} {
     dict set arrival $place [expr {[lindex $column_x $column] + $dout1_centre}]
 }
 dict set arrival B5 [expr {[lindex $column_x 0] + $macro_width + $outer_channel / 2.0}]
-dict set arrival B6 [expr {[lindex $column_x 2] + $macro_width + $engine_channel / 2.0}]
+dict set arrival B6 [expr {[lindex $column_x 2] + $macro_width + $centre_channel / 2.0}]
 dict set arrival B7 [expr {[lindex $column_x 3] + $macro_width + $outer_channel / 2.0}]
 foreach {bank place} $bank_place {
     set names {}
@@ -269,7 +272,7 @@ foreach name $names {
 set plan [open $flow_dir/floorplan.tcl w]
 foreach var {revision cell_area macro_area core_area_target core_width core_height core_height_a cut
              core_left core_top margin_x margin_y die_width die_height north_strip middle_region
-             north_top north_y south_top south_y west_column outer_channel engine_channel east_channel
+             north_top north_y south_top south_y west_column outer_channel engine_channel centre_channel east_channel
              column_x halo_x halo_y utilization bank_place density column_density south_strip region_area region_scan} {
     puts $plan [list set plan_$var [set $var]]
 }

@@ -10,7 +10,9 @@ SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	LANES=$(LANES) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 PTU_RTL="$(PTU_RTL)"
-STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) QT_QPA_PLATFORM=offscreen
+UTILIZATION ?= 0.42
+THREADS ?= 8
+STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
 .PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early FORCE
@@ -29,6 +31,8 @@ $(FLOW_DIR)/stamps/synth: flow/config.mk $(PTU_RTL) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/floorplan: flow/floorplan.tcl flow/units.tcl FORCE
 	$(stamp_inputs)
+	@echo "utilization $(UTILIZATION)" > $@.utilization.new
+	@if cmp -s $@.utilization.new $@.utilization; then rm $@.utilization.new; else mv $@.utilization.new $@.utilization; touch $@; fi
 $(FLOW_DIR)/stamps/grid: flow/grid.tcl FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/scan: flow/scan.tcl flow/views.tcl FORCE
@@ -77,7 +81,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/stamps/scan
 
 place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/stamps/place
-	$(OPENROAD_STAGE) 8 flow/place.tcl > $(FLOW_DIR)/5_place.log 2>&1 || { tail -40 $(FLOW_DIR)/5_place.log; exit 1; }
+	$(OPENROAD_STAGE) $(THREADS) flow/place.tcl > $(FLOW_DIR)/5_place.log 2>&1 || { tail -40 $(FLOW_DIR)/5_place.log; exit 1; }
 
 # scan chains stitched by location; 6_scan.v is the scan-inserted netlist
 stitch: $(FLOW_DIR)/6_stitch.odb
@@ -87,15 +91,15 @@ $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/stamps/stitch
 # clock tree, routing and the final database, outside CI
 cts: $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/stamps/cts
-	$(OPENROAD_STAGE) 8 flow/cts.tcl > $(FLOW_DIR)/7_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/7_cts.log; exit 1; }
+	$(OPENROAD_STAGE) $(THREADS) flow/cts.tcl > $(FLOW_DIR)/7_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/7_cts.log; exit 1; }
 
 groute: $(FLOW_DIR)/8_groute.odb
 $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/stamps/groute
-	$(OPENROAD_STAGE) 8 flow/route_global.tcl > $(FLOW_DIR)/8_groute.log 2>&1 || { tail -40 $(FLOW_DIR)/8_groute.log; exit 1; }
+	$(OPENROAD_STAGE) $(THREADS) flow/route_global.tcl > $(FLOW_DIR)/8_groute.log 2>&1 || { tail -40 $(FLOW_DIR)/8_groute.log; exit 1; }
 
 route: $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/stamps/route
-	$(OPENROAD_STAGE) 8 flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
+	$(OPENROAD_STAGE) $(THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
 
 finish: $(FLOW_DIR)/9_final.odb
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/finish

@@ -17,8 +17,8 @@ source flow/units.tcl
 # region guidance after the floorplan's table. The placer fences each region in
 # the bounding box of its boxes and charges every blockage to every region, so
 # each region is one rectangle and no blockage is used. The engine's region
-# spans both channels and column 2, takes in B2 and B6 so that it keeps off
-# them, and stops 20 um short of the channel mouths.
+# fills the channel west of column 2 and stops 20 um short of the channel
+# mouths.
 set core_right [expr {$plan_core_left + $plan_core_width}]
 set core_bottom $plan_margin_y
 set column_x $plan_column_x
@@ -29,14 +29,14 @@ proc column_right {column} {
 set west_edge [expr {[lindex $column_x 0] - $plan_halo_x}]
 set middle_bottom [expr {$plan_south_top + $plan_halo_y}]
 set middle_top [expr {$plan_north_y - $plan_halo_y}]
-set centre_left [expr {[column_right 1] + $plan_halo_x}]
-set centre_right [expr {[lindex $column_x 3] - $plan_halo_x}]
+set engine_left [expr {[column_right 1] + $plan_halo_x}]
+set engine_right [expr {[lindex $column_x 2] - $plan_halo_x}]
 set mouth 20.0
 set regions [dict create \
     north [list $west_edge [expr {$plan_north_top + $plan_halo_y}] $core_right $plan_core_top] \
-    middle_west [list $west_edge $middle_bottom $centre_left $middle_top] \
-    engine [list $centre_left [expr {$plan_south_y + $mouth}] $centre_right [expr {$plan_north_top - $mouth}]] \
-    middle_east [list $centre_right $middle_bottom [column_right 4] $middle_top] \
+    middle_west [list $west_edge $middle_bottom $engine_left $middle_top] \
+    engine [list $engine_left [expr {$plan_south_y + $mouth}] $engine_right [expr {$plan_north_top - $mouth}]] \
+    middle_east [list $engine_right $middle_bottom [column_right 4] $middle_top] \
     south [list $west_edge $core_bottom [column_right 4] [expr {$plan_south_y - $plan_halo_y}]] \
     west [list $plan_core_left $core_bottom $west_edge $plan_core_top]]
 set group_of {}
@@ -48,12 +48,9 @@ dict for {name box} $regions {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     dict set group_of $name [odb::dbGroup_create $region $name]
 }
-foreach place {B2 B6} {
-    [dict get $group_of engine] addInst [$block findInst [dict get $plan_placed $place]]
-}
 
 # bank ports, sequencers and column registers follow their bank's column
-set region_of_place {B0 middle_west B1 middle_west B5 middle_west B2 engine B6 engine
+set region_of_place {B0 middle_west B1 middle_west B5 middle_west B2 middle_east B6 middle_east
                      B3 middle_east B4 middle_east B7 middle_east}
 set guided {}
 foreach inst [$block getInsts] {

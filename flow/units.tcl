@@ -36,6 +36,12 @@ proc cell_region {name} {
         ptu_ingress {
             return [list south ""]
         }
+        ptu_sram {
+            if {[string match ebuf* $top]} {
+                return [list south ""]
+            }
+            return [list middle $index]
+        }
         ptu_ring_node - ptu_ring_bridge - ptu_registers - ptu_reset_sync - ptu_sync {
             return [list west ""]
         }
