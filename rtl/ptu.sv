@@ -282,16 +282,17 @@ module ptu #(
     assign operand_data[b] = column_op_data;
 
     ptu_sram u_bank_sram (
-      .clk    (clk_core),
-      .csb0   (sram_csb0),
-      .web0   (sram_web0),
-      .wmask0 (sram_wmask0),
-      .addr0  (sram_addr0),
-      .din0   (sram_din0),
-      .dout0  (sram_dout0),
-      .csb1   (sram_csb1),
-      .addr1  (sram_addr1),
-      .dout1  (sram_dout1)
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .csb0    (sram_csb0),
+      .web0    (sram_web0),
+      .wmask0  (sram_wmask0),
+      .addr0   (sram_addr0),
+      .din0    (sram_din0),
+      .dout0   (sram_dout0),
+      .csb1    (sram_csb1),
+      .addr1   (sram_addr1),
+      .dout1   (sram_dout1)
     );
 
     ptu_stream_sequencer u_sequencer (
@@ -359,16 +360,17 @@ module ptu #(
 
   for (genvar e = 0; e < 2; e++) begin : ebuf
     ptu_sram u_error_sram (
-      .clk    (clk_core),
-      .csb0   (ebuf_csb0),
-      .web0   (1'b0),
-      .wmask0 (4'b1111),
-      .addr0  (ebuf_addr0),
-      .din0   (ebuf_din0[e]),
-      .dout0  (),
-      .csb1   (ebuf_csb1[e]),
-      .addr1  (ebuf_addr1[e]),
-      .dout1  (ebuf_dout1[e])
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .csb0    (ebuf_csb0),
+      .web0    (1'b0),
+      .wmask0  (4'b1111),
+      .addr0   (ebuf_addr0),
+      .din0    (ebuf_din0[e]),
+      .dout0   (),
+      .csb1    (ebuf_csb1[e]),
+      .addr1   (ebuf_addr1[e]),
+      .dout1   (ebuf_dout1[e])
     );
   end
 
