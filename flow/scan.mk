@@ -1,4 +1,4 @@
-.PHONY: check-scan scan-shift scan-shift-case
+.PHONY: check-scan scan-shift scan-shift-case scan-shift-gate-case
 
 # chain check on the stitched design; its bad input runs with check-cases
 check-scan: $(FLOW_DIR)/6_stitch.odb flow/check_scan.tcl
@@ -19,7 +19,7 @@ scan-shift: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.s
 	$(SHIFT_COMPILE) -o $(SHIFT_DIR)/shift.vvp $(SHIFT_SOURCES) $(FLOW_DIR)/6_scan.v tb/scan/ptu_scan_tb.sv \
 	    > $(SHIFT_DIR)/shift.build.log 2>&1 || { tail -20 $(SHIFT_DIR)/shift.build.log; exit 1; }
 	vvp -n $(SHIFT_DIR)/shift.vvp +chains=$(FLOW_DIR)/6_scan_chains.txt > $(SHIFT_DIR)/shift.log 2>&1 || true
-	grep "^chain [0-9]*:\|^SCAN" $(SHIFT_DIR)/shift.log
+	grep "^chain [0-9]*:\|^macro [^ ]*:\|^SCAN" $(SHIFT_DIR)/shift.log
 	grep -q "^SCAN PASS" $(SHIFT_DIR)/shift.log
 
 # bad input: two links of chain 2 exchanged, which the simulation must fail on
@@ -37,3 +37,18 @@ scan-shift-case: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan
 	if [ "$$failing" != 1 ] || ! grep -q "^chain $(SWAPPED_CHAIN): .*FAIL$$" $(SHIFT_DIR)/swapped.log; then \
 	    echo "scan-shift-case: $$failing chains fail, chain $(SWAPPED_CHAIN) alone expected"; exit 1; fi
 	@echo "scan-shift-case: fails as expected (chain $(SWAPPED_CHAIN))"
+
+# bad input: the scan_en gate of one macro pin bypassed, so that the pin
+# follows its select register. The simulation must fail on that pin alone.
+UNGATED_MACRO = bank[3].u_bank_sram/u_macro
+UNGATED_PIN = csb0
+scan-shift-gate-case: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.sv tb/scan/ungate_macro.py
+	mkdir -p $(SHIFT_DIR)
+	python3 tb/scan/ungate_macro.py $(FLOW_DIR)/6_scan.v $(SHIFT_DIR)/6_scan_ungated.v '$(UNGATED_MACRO)' $(UNGATED_PIN)
+	$(SHIFT_COMPILE) -o $(SHIFT_DIR)/ungated.vvp $(SHIFT_SOURCES) $(SHIFT_DIR)/6_scan_ungated.v tb/scan/ptu_scan_tb.sv \
+	    > $(SHIFT_DIR)/ungated.build.log 2>&1 || { tail -20 $(SHIFT_DIR)/ungated.build.log; exit 1; }
+	vvp -n $(SHIFT_DIR)/ungated.vvp +chains=$(FLOW_DIR)/6_scan_chains.txt > $(SHIFT_DIR)/ungated.log 2>&1 || true
+	grep "^chain [0-9]*:\|^macro [^ ]*:\|^SCAN" $(SHIFT_DIR)/ungated.log
+	@if ! grep -qxF 'SCAN FAIL: 0 of 8 chains, macro pins not held high: $(UNGATED_MACRO) $(UNGATED_PIN)' $(SHIFT_DIR)/ungated.log; then \
+	    echo "scan-shift-gate-case: $(UNGATED_MACRO) $(UNGATED_PIN) alone expected to fail"; exit 1; fi
+	@echo "scan-shift-gate-case: fails as expected ($(UNGATED_MACRO) $(UNGATED_PIN))"

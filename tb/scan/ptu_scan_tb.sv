@@ -3,6 +3,7 @@
 module ptu_scan_tb;
 
   localparam int CHAINS = 8;
+  localparam int MACROS = 10;
   localparam int MAX_CYCLES = 65536;
   localparam int REPORTED = 4;
   localparam time PERIOD = 50ns;
@@ -36,11 +37,61 @@ module ptu_scan_tb;
     .scan_out       (scan_out)
   );
 
+  // chip selects and write enable of every macro, csb0 in bit 0
+  string macro_names [MACROS] = '{
+    "bank[0].u_bank_sram/u_macro", "bank[1].u_bank_sram/u_macro", "bank[2].u_bank_sram/u_macro",
+    "bank[3].u_bank_sram/u_macro", "bank[4].u_bank_sram/u_macro", "bank[5].u_bank_sram/u_macro",
+    "bank[6].u_bank_sram/u_macro", "bank[7].u_bank_sram/u_macro", "ebuf[0].u_error_sram/u_macro",
+    "ebuf[1].u_error_sram/u_macro"
+  };
+  string pin_names [3] = '{"csb0", "csb1", "web0"};
+  wire [2:0] macro_pins [MACROS];
+
+  assign macro_pins[0] = {dut.\bank[0].u_bank_sram/u_macro .web0, dut.\bank[0].u_bank_sram/u_macro .csb1,
+                          dut.\bank[0].u_bank_sram/u_macro .csb0};
+  assign macro_pins[1] = {dut.\bank[1].u_bank_sram/u_macro .web0, dut.\bank[1].u_bank_sram/u_macro .csb1,
+                          dut.\bank[1].u_bank_sram/u_macro .csb0};
+  assign macro_pins[2] = {dut.\bank[2].u_bank_sram/u_macro .web0, dut.\bank[2].u_bank_sram/u_macro .csb1,
+                          dut.\bank[2].u_bank_sram/u_macro .csb0};
+  assign macro_pins[3] = {dut.\bank[3].u_bank_sram/u_macro .web0, dut.\bank[3].u_bank_sram/u_macro .csb1,
+                          dut.\bank[3].u_bank_sram/u_macro .csb0};
+  assign macro_pins[4] = {dut.\bank[4].u_bank_sram/u_macro .web0, dut.\bank[4].u_bank_sram/u_macro .csb1,
+                          dut.\bank[4].u_bank_sram/u_macro .csb0};
+  assign macro_pins[5] = {dut.\bank[5].u_bank_sram/u_macro .web0, dut.\bank[5].u_bank_sram/u_macro .csb1,
+                          dut.\bank[5].u_bank_sram/u_macro .csb0};
+  assign macro_pins[6] = {dut.\bank[6].u_bank_sram/u_macro .web0, dut.\bank[6].u_bank_sram/u_macro .csb1,
+                          dut.\bank[6].u_bank_sram/u_macro .csb0};
+  assign macro_pins[7] = {dut.\bank[7].u_bank_sram/u_macro .web0, dut.\bank[7].u_bank_sram/u_macro .csb1,
+                          dut.\bank[7].u_bank_sram/u_macro .csb0};
+  assign macro_pins[8] = {dut.\ebuf[0].u_error_sram/u_macro .web0, dut.\ebuf[0].u_error_sram/u_macro .csb1,
+                          dut.\ebuf[0].u_error_sram/u_macro .csb0};
+  assign macro_pins[9] = {dut.\ebuf[1].u_error_sram/u_macro .web0, dut.\ebuf[1].u_error_sram/u_macro .csb1,
+                          dut.\ebuf[1].u_error_sram/u_macro .csb0};
+
   int length [CHAINS];
   logic [CHAINS-1:0] sent [MAX_CYCLES];
   logic [30:0] prbs [CHAINS];
   int checked [CHAINS];
   int mismatches [CHAINS];
+
+  // every macro idle at every shift edge. The pins are read at the edge, before
+  // the unit-delay flops move, so the value seen is the one the macro registers.
+  int edges;
+  int not_high [MACROS][3];
+
+  always @(posedge shift_clock) begin
+    edges++;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int pin = 0; pin < 3; pin++) begin
+        if (macro_pins[macro][pin] !== 1'b1) begin
+          not_high[macro][pin]++;
+          if (not_high[macro][pin] <= REPORTED)
+            $display("macro %s edge %0d: %s %b, high expected", macro_names[macro], edges,
+                     pin_names[pin], macro_pins[macro][pin]);
+        end
+      end
+    end
+  end
 
   // chain lengths from the stitching stage's listing
   task automatic read_chains(input string path);
@@ -84,6 +135,8 @@ module ptu_scan_tb;
     int alternating;
     int cycles;
     int failed;
+    string active;
+    string pins;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $display("SCAN FAIL: no +chains=<listing>");
@@ -135,8 +188,24 @@ module ptu_scan_tb;
                checked[chain], mismatches[chain],
                (mismatches[chain] == 0 && checked[chain] > 0) ? "PASS" : "FAIL");
     end
-    if (failed == 0) $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
-    else $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+
+    active = "";
+    for (int macro = 0; macro < MACROS; macro++) begin
+      $display("macro %s: %0d edges, not high at csb0 %0d, csb1 %0d, web0 %0d, %s", macro_names[macro],
+               edges, not_high[macro][0], not_high[macro][1], not_high[macro][2],
+               (not_high[macro][0] + not_high[macro][1] + not_high[macro][2] == 0 && edges > 0) ? "PASS" : "FAIL");
+      for (int pin = 0; pin < 3; pin++) begin
+        if (not_high[macro][pin] != 0) active = {active, " ", macro_names[macro], " ", pin_names[pin]};
+      end
+    end
+    if (edges == 0) active = " no edge checked";
+    if (active == "") pins = " none";
+    else pins = active;
+
+    if (failed == 0 && active == "")
+      $display("SCAN PASS: %0d chains, %0d macros idle, %0d shift cycles", CHAINS, MACROS, cycles);
+    else
+      $display("SCAN FAIL: %0d of %0d chains, macro pins not held high:%s", failed, CHAINS, pins);
     $finish;
   end
 
