@@ -464,15 +464,9 @@ R5, R13, revision B for R6, and C9 have no covering test or run yet. R8 is
 now covered by ``make check-clock``, which fails (K1). Placement of revision
 B and the pin comparison of the two revisions have not been run.
 
-A weakness found while writing the scan shift simulation: the SRAM chip
-selects and write enables come from scan flops, so the macros are read and
-written at random during shift (the model reports simultaneous accesses on
-one address). No gating by ``test_mode`` or ``scan_en`` exists, and no test
-covers it.
-
-Two faults of the scan and clock stages were found by the sign-off command's
-own checks on the global-routed database, before detailed routing, and are
-fixed:
+Three faults found after scan insertion are fixed. The first was found
+while the scan shift simulation was written, the other two by the sign-off
+command's own checks on the global-routed database, before detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +476,16 @@ fixed:
      - severity
      - fix
      - covered by
+   * - The SRAM chip selects and write enables come from scan flops, so
+       every macro is read and written at random during shift, and the
+       macro model reports a write and a read of one address in one cycle.
+     - medium
+     - ``ptu_sram`` ORs ``csb0``, ``csb1`` and ``web0`` with ``scan_en``.
+       Capture and functional mode are unchanged.
+     - ``make scan-shift`` (all three pins of every macro high at every
+       shift edge) and its bad input ``make scan-shift-gate-case`` (the
+       gate of ``csb0`` of bank 3 bypassed, which must fail on that pin
+       alone)
    * - Every testbench run on the scan-inserted netlist ends with
        ``scan_out not low in functional mode``: the RTL ties ``scan_out``
        low, and scan insertion drove the ports from the chains' last flops.

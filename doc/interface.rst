@@ -128,7 +128,7 @@ Ports
      - 1
      -
      - west
-     - scan shift enable
+     - scan shift enable, which also holds both ports of every SRAM idle
    * - ``test_mode``
      - in
      - 1

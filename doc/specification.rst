@@ -94,8 +94,11 @@ The macro registers its inputs on the rising edge and gives read data after
 the falling edge of the same cycle, so data read at edge e is captured by a
 register at edge e+1. This half-cycle read time comes from the macro's
 typical-only timing model and is an estimate. A port-0 write and a port-1
-read of one address in one cycle are never issued. The contents of every
-macro are undefined at power-up and are kept through both resets. The probe
+read of one address in one cycle are never issued in functional mode. The
+contents of every macro are undefined at power-up and are kept through both
+resets and through scan shift. Every macro sits behind ``ptu_sram``, which
+holds both of its ports idle while ``scan_en`` is high (see Scan and clock
+gating). The probe
 sequences (four lines, 128 elements of two bits) are flip-flops in
 ``ptu_registers``.
 
@@ -881,6 +884,17 @@ enable driven by ``scan_en`` or ``test_mode``. They cover the engine (one
 gate), every buffer word of the bank ports, the five register groups of
 each slice and every word of the probe store. The SRAM clock pins are not
 gated.
+
+The chip selects and the write enable of the macros (``csb0``, ``csb1`` and
+``web0``) come from scan flops, which hold random data during shift.
+``ptu_sram`` therefore ORs each of the three with ``scan_en``, so that both
+ports of every macro are idle at every shift edge and shift neither reads
+nor writes a macro. In capture mode (``scan_en`` low, ``test_mode`` high)
+and in functional mode the three pass unchanged. A capture edge therefore
+reads or writes a macro as the loaded flop state selects, which can include
+a port-0 write and a port-1 read of one address. The shift simulation
+(``make scan-shift``) checks that ``csb0``, ``csb1`` and ``web0`` of every
+macro are high at every rising edge of ``clk_core``.
 
 Ring node
 ---------
