@@ -1056,12 +1056,8 @@ Floorplan
 ---------
 
 The sizes below are computed by the floorplan script from the synthesized
-netlist. The outline is given for the delivered netlist at ``LANES`` = 1
-(106,667 cells, 700,070 um2 of standard cells, placement run of
-*Runs: First placements*). The strip, track and budget figures further down
-come from the floorplan stage on the earlier two-lane netlist (119,111 cells,
-768,273 um2) and move by a few micrometres at one lane, where the script
-recomputes them.
+netlist, which at ``LANES`` = 1 has 63,311 cells and 642,671 um2 of standard
+cells (ABC speed mapping, run *Runs: Routability of revision A*).
 
 Outline
 ~~~~~~~
@@ -1070,11 +1066,19 @@ Utilization is the synthesized standard-cell area C over the core area less
 the macro area M. Revision A starts at 42%:
 
 - M = 10 x 683.1 um x 416.54 um = 2,845,385 um2,
-- core area = M + C / 0.42 = 4,512,218 um2,
-- at 4:1 the height is 1,062.1 um, rounded to 390 rows of 2.72 um
-  (1,060.80 um), and the width is 4,253.62 um,
+- core area = M + C / 0.42 = 4,375,554 um2,
+- at 4:1 the height is 1,045.9 um, rounded to 385 rows of 2.72 um
+  (1,047.20 um), and the width is 4,178.18 um,
 - the die adds 2.76 um at the west and east and one row at the north and
-  south, 4,259.14 um by 1,066.24 um (4,541,280 um2).
+  south, 4,183.70 um by 1,052.64 um (4,403,850 um2).
+
+The outline of the RTL freeze (640,278 um2 of cells) was 4,189.22 um by
+1,049.92 um (4,398,346 um2). The present netlist is 0.4% larger in cell area,
+so the rule gives an outline 0.1% above it.
+
+The same rule gives a closure outline at a lower utilization, with the same
+macro order, regions and pin order (``make UTILIZATION=...``). At 42% the
+strips do not route (see *Runs: Routability of revision A*).
 
 Revision B removes 11 rows (29.92 um, 2.8% of the height) at the south
 edge. At the two-lane netlist the utilization is then 45.2%, not 47%,
@@ -1130,19 +1134,22 @@ Each unit is assigned to a region, and the regions are sized from the units'
 area with every flip-flop counted at the size of its scan twin:
 
 - north strip: the eight slices,
-- middle region, either side of column 2: six of the eight bank ports, the
-  sequencers and the column registers,
-- engine region, the channels beside column 2 at full height with column 2's
-  share of the middle region: the engine, the hazard unit and the bank ports
-  of B2 and B6,
+- middle region, the whole width but the engine's channel: the eight bank
+  ports with their SRAM wrappers, the sequencers and the column registers,
+- engine region, the channel between columns 1 and 2 at full height less
+  20 um at each mouth: the engine and the hazard unit,
 - west column at full height: ring node, bridge, registers and the
   synchronizers,
-- south strip: the ingress, sized by its wiring (see below) at 36 um.
+- south strip: the ingress and the error buffers' wrappers, sized by its
+  wiring (see below) at 36 um.
 
-The outer channels keep 50 um and the east channel 25 um. The north strip
-and the middle region share the height that the macros leave at one density,
-and the west column and the engine region share the width at a second
-density.
+The engine stands in one channel. With a channel either side of column 2,
+as first planned, the engine's own nets crossed column 2 through the middle
+region, which the bank ports already fill. The channel east of column 2
+carries the read data of B6 and keeps 50 um, like the outer channels, and
+the east channel 25 um. The north strip and the middle region share the
+height that the macros leave at one density, and the west column and the
+engine region share the width at a second density.
 
 .. list-table::
    :header-rows: 1

@@ -58,7 +58,6 @@ puts [format "cts: trunk of %d buffers, %.1f um to (%.1f, %.1f)" $trunk_buffers 
 
 # trees below the centre, below clk_ring and below every clock gate. A gated
 # net is built only when it is listed. The builder's dummy loads are off, since
-# the inverter that it picks for them has no layout in the platform. The builder's dummy loads are off, since
 # the inverter that it picks for them has no layout in the platform.
 set tree_nets [list [$centre_net getName] [[[$block findBTerm clk_ring] getNet] getName]]
 foreach inst [$block getInsts] {
@@ -78,26 +77,23 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -obstruction_aware \
     -dont_use_dummy_load
 
-# each SRAM clock pin on the nearest leaf of the ungated clk_core tree that
-# clocks registers
+# each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# net above the nearest register leaf, so that the pin sees a short wire and
+# about the leaf's latency
 set leaf_drivers {}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
-    set flops 0
     foreach sink [$net getITerms] {
         if {[string match sky130_fd_sc_hd__*df* [[[$sink getInst] getMaster] getName]]} {
-            incr flops
+            lappend leaf_drivers $inst
+            break
         }
-    }
-    if {$flops > 0} {
-        lappend leaf_drivers $inst
     }
 }
 proc clock_root_of {inst} {
-    set seen 0
-    while {$seen < 64} {
+    for {set seen 0} {$seen < 64} {incr seen} {
         set net [[$inst findITerm A] getNet]
         if {[$net getName] eq [$::centre_net getName]} {
             return 1
@@ -110,19 +106,15 @@ proc clock_root_of {inst} {
         if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
             return 0
         }
-        incr seen
     }
     return 0
 }
-set core_leaves {}
-foreach inst $leaf_drivers {
-    if {[clock_root_of $inst]} {
-        lappend core_leaves $inst
-    }
-}
+set core_leaves [lmap inst $leaf_drivers {expr {[clock_root_of $inst] ? $inst : [continue]}}]
 if {[llength $core_leaves] == 0} {
     error "cts: no leaf buffer of the clk_core tree found"
 }
+set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set index 0
 foreach iterm $sram_clock_pins {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -137,91 +129,167 @@ foreach iterm $sram_clock_pins {
             set nearest $inst
         }
     }
-    $iterm connect [[$nearest findITerm X] getNet]
-    puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [expr {$best / double($dbu)}]]
+    set feed [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {min(max($pin_x, [$macro_box xMin] - 8000), [$macro_box xMax] + 2000)}]
+    set y [expr {min(max($pin_y, [$macro_box yMin] - 8000), [$macro_box yMax] + 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s on its own buffer, fed from above %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$nearest getName]]
+    incr index
 }
+global_connect
+detailed_placement
+global_connect
 
-# The builder balances each listed net on its own, so a register behind a
-# clock gate sees the gate and its subtree on top of the free registers'
-# latency. The free register tree is delayed by the mean depth difference,
-# counted in clock cells from the centre.
-proc clock_depth {iterm} {
-    set depth 0
+# Balance by measured latency. The builder balances each net on its own, so
+# a register behind a clock gate sees the gate and its subtree on top of the
+# free registers' latency, and the engine's one gate carries a deep subtree.
+# Each group (the free registers, each gate's registers, each SRAM pin) is
+# timed at the slow corner on placement wires. The engine's gate moves up the
+# tree while it is late, then every group more than 0.1 ns early gets delay
+# buffers at its root, one for each 0.3 ns that it lies before the latest
+# group of the first timing, so that no group ends up later than that. The
+# free tree goes first, because the SRAM pins' buffers hang inside it.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+proc clock_group {iterm} {
     set net [$iterm getNet]
-    while {$net ne "NULL" && [$net getName] ne [$::centre_net getName] && $depth < 64} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return -1
+            return ""
         }
-        incr depth
-        set net [[[$driver getInst] findITerm [expr {[string match *sdlclkp* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        set inst [$driver getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        if {[string match sram_clock_buffer_* [$inst getName]]} {
+            return [$inst getName]
+        }
+        if {[$net getName] eq [$::centre_net getName]} {
+            return free
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    return [expr {$net eq "NULL" ? -1 : $depth}]
+    return ""
 }
-proc behind_gate {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [$net getName] ne [$::centre_net getName]} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set cell [[[$driver getInst] getMaster] getName]
-        if {[string match *sdlclkp* $cell]} {
-            return 1
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-set depth_sum [dict create free 0 gated 0]
-set depth_count [dict create free 0 gated 0]
+set group_pins {}
 foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set depth [clock_depth $clock_pin]
-    if {$depth < 0} continue
-    set kind [expr {[behind_gate $clock_pin] ? "gated" : "free"}]
-    dict incr depth_sum $kind $depth
-    dict incr depth_count $kind
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pins [list [$inst findITerm clk0] [$inst findITerm clk1]]
+    } elseif {[string match sky130_fd_sc_hd__*df* [$master getName]]} {
+        set pins [list [$inst findITerm CLK]]
+    } else {
+        continue
+    }
+    foreach iterm $pins {
+        set group [clock_group $iterm]
+        if {$group ne ""} {
+            dict lappend group_pins $group [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
 }
-set free_depth [expr {double([dict get $depth_sum free]) / max(1, [dict get $depth_count free])}]
-set gated_depth [expr {double([dict get $depth_sum gated]) / max(1, [dict get $depth_count gated])}]
-set extra [expr {int(round($gated_depth - $free_depth))}]
-puts [format "cts: %d free registers at %.2f clock cells, %d gated at %.2f, %d cells added to the free tree" \
-    [dict get $depth_count free] $free_depth [dict get $depth_count gated] $gated_depth $extra]
+proc group_latency {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+proc group_means {} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {group pins} $::group_pins {
+        dict set means $group [group_latency $pins]
+    }
+    return $means
+}
 set free_root ""
 foreach iterm [$centre_net getITerms] {
     if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
         set free_root $iterm
     }
 }
-if {$extra > 0 && $free_root ne ""} {
-    set root_box [[$free_root getInst] getBBox]
-    set driver_net $centre_net
-    for {set stage 1} {$stage <= $extra} {incr stage} {
-        set buffer [odb::dbInst_create $block $trunk_master clk_core_free_delay_buffer_$stage]
-        $buffer setLocation [$root_box xMin] [$root_box yMin]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $driver_net
-        set net [odb::dbNet_create $block clk_core_free_delay_$stage]
-        $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
-        set driver_net $net
-    }
-    $free_root disconnect
-    $free_root connect $driver_net
-} elseif {$extra > 0} {
-    puts "cts: no separate free register tree found, none added"
+if {$free_root eq ""} {
+    error "cts: the root of the free register tree is not on [$centre_net getName]"
 }
-global_connect
-
-detailed_placement
+proc group_root {group} {
+    if {$group eq "free"} {
+        return $::free_root
+    }
+    set inst [$::block findInst $group]
+    return [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+set engine_gates [lmap group [dict keys $group_pins] {expr {[string match u_engine/* $group] ? $group : [continue]}}]
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set delay_count 0
+set stage_delay 0.3
+for {set round 0} {$round < 5} {incr round} {
+    set means [group_means]
+    if {$round == 0} {
+        set latest -1e9
+        dict for {group mean} $means {
+            puts [format "cts: before balance %-50s mean %.3f ns" $group $mean]
+            if {$group ni $engine_gates} {
+                set latest [expr {max($latest, $mean)}]
+            }
+        }
+    }
+    set moves 0
+    foreach group $engine_gates {
+        if {[dict get $means $group] <= $latest + 0.1} continue
+        set root [group_root $group]
+        set driver [[$root getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$root getNet] getName] eq [$centre_net getName]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        $root disconnect
+        $root connect $parent
+        incr moves
+    }
+    set inserted 0
+    dict for {group mean} $means {
+        set count [expr {int(round(($latest - $mean) / $stage_delay))}]
+        if {$count <= 0 || ($round == 0) != ($group eq "free")} continue
+        set root [group_root $group]
+        set box [[$root getInst] getBBox]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$delay_count]
+            set net [odb::dbNet_create $block clock_delay_$delay_count]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$root getNet]
+            [$buffer findITerm X] connect $net
+            $root disconnect
+            $root connect $net
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            incr delay_count
+            incr inserted
+        }
+    }
+    puts [format "cts: balance round %d, latest group %.3f ns, %d engine gates moved up, %d delay buffers" \
+        $round $latest $moves $inserted]
+    if {$round > 0 && $moves == 0 && $inserted == 0} break
+    global_connect
+    detailed_placement
+}
+set means [group_means]
+foreach group [lsort [dict keys $means]] {
+    puts [format "cts: group %-50s %5d pins, mean %.3f ns" $group [llength [dict get $group_pins $group]] [dict get $means $group]]
+}
 global_connect
 
 # constraints again with the tree built, so that port delays follow the mean
 # arrival at the registers
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

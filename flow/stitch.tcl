@@ -284,6 +284,46 @@ foreach iterm $loads {
 }
 puts "stitch: scan enable tree, buffers by level from the flops: [join $tree {, }]"
 
+# a buffer at every block port but the clocks, placed at its pin, so that the
+# chip sees one known load or driver. An output already driven by a buffer
+# that drives nothing else keeps it (scan_out).
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $name in {clk_core clk_ring} || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[$bterm getIoType] eq "OUTPUT" && [llength $iterms] == 1} {
+        set driver [[lindex $iterms 0] getInst]
+        if {[string match sky130_fd_sc_hd__buf_* [[$driver getMaster] getName]]} continue
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_[regsub -all {\W} $name _]]
+    set inner [odb::dbNet_create $block port_[regsub -all {\W} $name _]]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 4000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+global_connect
+puts "stitch: $port_buffers port buffers"
+
 # electrical repair of the long links and the tree, to the fanout the
 # placement stage used, and setup repair of the paths that the scan loads have
 # slowed. Legalizing the new cells moves thousands of neighbours in the dense
