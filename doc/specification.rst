@@ -489,6 +489,76 @@ last commit grant. Commit requests wait in a queue of four in anchor order,
 and a held commit delays the next read by a frame once four slots are in
 use.
 
+Pass timing
+~~~~~~~~~~~
+
+A pass is timed from the edge E that takes the beat completing its set. The
+first commit of the pass follows from the set latch, the probe remainder and
+the pipeline above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E
+     - set-completing beat taken
+   * - E+1
+     - set latched, ``bc_err_ready`` low after this edge
+   * - E+2
+     - remainder division loaded with N and L
+   * - E+3 to E+18
+     - sixteen division steps, one bit of N an edge
+   * - E+19
+     - remainder formed, probe column registered
+   * - E+20
+     - pass starts, when the engine is idle and no Sherman-Morrison pass
+       waits: m, the line mask and the four s(j) latched, read of anchor 0
+       requested
+   * - E+21
+     - request sampled by the hazard unit
+   * - g_r, E+22 to E+21+F
+     - read grant of anchor 0 captured, one edge after the first frame
+       cycle 0 that sees the request
+   * - g_r + L
+     - commit grant of anchor 0 captured, with L = 40, 28 and 21 edges at
+       one, two and three lanes
+   * - g_r + L + 2
+     - word 1 of anchor 0 written
+
+Read grants are captured at edges E0 + 5 + kF, with E0 the first edge that
+samples ``rst_core_n`` high, so the position of E in the frame decides the
+wait for g_r. The fill of a pass, from E to the edge that writes word 1 of
+anchor 0, is g_r - E + L + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - fill (cycles)
+     - last commit written, from E (cycles)
+   * - 1
+     - 64 to 79
+     - 4,144 to 4,159
+   * - 2
+     - 52 to 59
+     - 2,092 to 2,099
+   * - 3
+     - 45 to 50
+     - 1,575 to 1,580
+
+After the fill, each anchor is committed one frame after the one before, so
+the interval between the commits of successive anchors is F. A commit that
+the hazard rule holds waits one more frame and moves the rest of the pass
+with it, so its interval is 2F. The pass ends when word 1 of anchor 255 is
+written, at the fill plus 255 intervals. Ready returns six edges after the
+read grant of anchor 255, which is 34, 22 and 15 edges before the commit
+grant of anchor 255 when no commit is held.
+
+Commits are not visible at the ports. A stream that overtakes a pass shows
+which anchors were committed before it read them (see the hazard rule), and
+the testbench fits the commit edges above to what every such stream shows.
+
 Correction bus
 ~~~~~~~~~~~~~~
 

@@ -46,7 +46,9 @@
   // figures
   int  figure_stream_cycles;
   int  figure_first_pair;
-  real figure_anchor_update;
+  int  figure_anchor_update;
+  int  figure_pass_fill;
+  int  passes_fitted;
   bit  figures_wanted;
 
   // reset history, in core edges
@@ -60,7 +62,9 @@
     watchdog_ns = 2_000_000;
     figure_stream_cycles = 0;
     figure_first_pair = 0;
-    figure_anchor_update = 0.0;
+    figure_anchor_update = 0;
+    figure_pass_fill = 0;
+    passes_fitted = 0;
     figures_wanted = 1'b0;
     core_release_edge = 0;
     core_resets = 0;
@@ -126,7 +130,10 @@
     if (figures_wanted) begin
       $display("FIGURE stream_cycles %0d", figure_stream_cycles);
       $display("FIGURE first_pair_cycles %0d", figure_first_pair);
-      $display("FIGURE anchor_update_cycles %0.3f", figure_anchor_update);
+      if (passes_fitted > 0) begin
+        $display("FIGURE anchor_update_cycles %0d", figure_anchor_update);
+        $display("FIGURE pass_fill_cycles %0d", figure_pass_fill);
+      end
     end
     $display("%0d errors", errors);
     if (errors == 0) $display("BENCH PASS");

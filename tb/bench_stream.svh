@@ -270,6 +270,7 @@
         end
       end
 
+    crossing_seen(start);
     record_symbol(start, new_prefix, anchor_zero_new);
     note($sformatf("symbol of edge %0d: %0d transitions in flight, %0d anchors ahead of the last, anchor 0 at state %0d, 255 at %0d",
                      start, moving, new_prefix, seen_state[0], seen_state[ANCHORS - 1]));
@@ -295,6 +296,7 @@
       last_start_edge = cycle;
       streams_started = streams_started + 1;
       set_strobes = set_strobes + 1;
+      stream_started(cycle);
     end
   endfunction
 
@@ -328,6 +330,7 @@
             if (stream_maybe) begin
               last_start_edge = strobe_edge;
               early_strobes_started = early_strobes_started + 1;
+              stream_started(strobe_edge);
             end
             stream_on = 1'b1;
             stream_length = 0;

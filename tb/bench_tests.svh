@@ -193,6 +193,7 @@
   // sustained operation: sets back to back, symbols at their own rate
   task automatic test_workload();
     figures_wanted = 1'b1;
+    commit_timing = 1'b1;
     set_watchdog(16 * pass_cycles());
     load_case("workload");
     run_program(0);
@@ -210,7 +211,8 @@
     ring_check(A_STROBES_IGNORED, 32'hFFFF, strobes_ignored_expected);
     if (streams_checked != streams_started)
       fail($sformatf("%0d streams started, %0d checked", streams_started, streams_checked));
-    note($sformatf("%0d streams checked, %0d passes timed", streams_checked, passes_timed));
+    fit_passes();
+    note($sformatf("%0d streams checked, %0d passes, %0d timed by their commits", streams_checked, passes_timed, passes_fitted));
   endtask
 
   // first edge of the stream's reads of anchor a, counted from the strobe edge

@@ -34,7 +34,7 @@ module ptu_lanes_tb #(
     .scan_out      (scan_out)
   );
 
-  // two passes with a stream overtaking the second, timed against frames of 16/LANES cycles
+  // two passes, each overtaken by a stream, timed against frames of 16/LANES cycles
   initial begin
     test_name = "lanes";
     random_state = 32'h1234_5678;
@@ -42,18 +42,23 @@ module ptu_lanes_tb #(
     frame_cycles = (16 + LANES - 1) / LANES;
     void'($value$plusargs("frame_cycles=%d", frame_cycles));
     set_watchdog(12 * pass_cycles());
+    commit_timing = 1'b1;
     load_case("chain");
     run_program(0);
     scoreboard_start(0);
     ready_mode = READY_HIGH;
     send_reports(0, 4, 0);
+    strobe_at(set_edge + 300);
     wait_pass_done(pass_wait());
     send_reports(0, 4, 0);
     strobe_at(set_edge + 400);
     wait_pass_done(pass_wait());
     settled_symbol();
-    $display("LANES %0d: %0.3f cycles an anchor at most, frame of %0d cycles", LANES, figure_anchor_update, frame_cycles);
+    fit_passes();
+    $display("LANES %0d: worst commit interval %0d cycles, fill %0d cycles, frame of %0d cycles", LANES,
+             figure_anchor_update, figure_pass_fill, frame_cycles);
     if (passes_timed != 2) fail($sformatf("%0d passes timed, expected 2", passes_timed));
+    if (passes_fitted != 2) fail($sformatf("%0d passes timed by their commits, expected 2", passes_fitted));
     ring_final_check();
     finish_bench();
   end
