@@ -223,8 +223,9 @@ numbers of its findings.
      - medium
      - The pass latches the step size, the line mask and the four s(j) at
        its start.
-     - not yet covered, because no testbench run writes ``CONTROL`` or ``PROBE``
-       during a pass
+     - testbench run workload (``MU_SHIFT`` and the probe elements of the
+       running and the next count written through the ring during the
+       second pass)
    * - C10 (13)
      - A header that failed its checks, or named an inactive line, cleared
        a complete flag and withdrew a finished report.
@@ -460,7 +461,7 @@ below has been made yet. Each stays open until the named run passes.
 Not yet covered
 ---------------
 
-R5, R13, revision B for R6, and C9 have no covering test or run yet. R8 is
+R5, R13 and revision B for R6 have no covering test or run yet. R8 is
 now covered by ``make check-clock``, which fails (K1). Placement of revision
 B and the pin comparison of the two revisions have not been run.
 

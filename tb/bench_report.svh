@@ -22,6 +22,7 @@
   longint set_edge;
   int     set_transition;
   int     set_strobes;
+  int     sets_taken;
   int     passes_timed;
   int     pass_length_last;
   bit     align_set_beat;
@@ -51,6 +52,7 @@
     set_edge = 0;
     set_transition = -1;
     set_strobes = 0;
+    sets_taken = 0;
     passes_timed = 0;
     pass_length_last = 0;
     align_set_beat = 1'b0;
@@ -147,6 +149,7 @@
   function automatic void set_taken();
     set_edge = cycle;
     set_strobes = 0;
+    sets_taken = sets_taken + 1;
     set_transition = transition_begin();
     ready_mode = READY_SET;
     if (commit_timing && timed_passes < MAX_TIMED_PASSES) begin

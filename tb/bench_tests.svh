@@ -190,6 +190,17 @@
       fail($sformatf("RING_REFUSED reads %0d, %0d requests were refused", counted, ring_refusals));
   endfunction
 
+  // CONTROL and PROBE written while the second pass runs, which must keep what it latched at its start.
+  // STATUS shows the pass running on both sides of the writes.
+  task automatic mid_pass_writes();
+    while (sets_taken < 2) @(posedge clk_core);
+    while (cycle < set_edge + 100) @(posedge clk_core);
+    ring_check(A_STATUS, 32'h1, 32'h1);
+    run_program(1);
+    ring_check(A_STATUS, 32'h1, 32'h1);
+    note($sformatf("CONTROL and PROBE written from set + 100 to set + %0d", cycle - set_edge));
+  endtask
+
   // sustained operation: sets back to back, symbols at their own rate
   task automatic test_workload();
     figures_wanted = 1'b1;
@@ -202,12 +213,15 @@
     check_model_stream();
     ready_mode = READY_HIGH;
     start_symbols(SYMBOL_CYCLES);
-    send_reports(0, 16, 0);
+    fork
+      send_reports(0, 16, 0);
+      mid_pass_writes();
+    join
     wait_pass_done(pass_wait());
     wait_cycles(drain_cycles());
     wait_streams(2);
     stop_symbols();
-    run_program(1);
+    run_program(2);
     ring_check(A_STROBES_IGNORED, 32'hFFFF, strobes_ignored_expected);
     if (streams_checked != streams_started)
       fail($sformatf("%0d streams started, %0d checked", streams_started, streams_checked));

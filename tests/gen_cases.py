@@ -239,7 +239,11 @@ def workload():
     for count in counts:
         for line in range(m.LINES):
             case.send(case.add_record(report(generator, line, count, generator.randint(-2, 1))))
+        if count == MID_PASS_COUNT:
+            before = copy.deepcopy(case.ptu)
         case.run_jobs()
+        if count == MID_PASS_COUNT:
+            mid_pass_writes(case, before, probes)
 
     case.begin_program()
     case.read(m.ADDRESS_PASSES)
@@ -249,6 +253,34 @@ def workload():
     require_distinct(case, 0, len(case.states) - 1, every_entry=True)
     require_unsaturated(case)
     case.write_files(stream=True)
+
+
+MID_PASS_COUNT = 2
+MID_PASS_SHIFT = 3
+
+
+def mid_pass_writes(case, before, probes):
+    """CONTROL and the probe word of counts 2 and 3 written while the pass of count 2 runs.
+
+    The writes act on the next pass only. Every anchor of the pass must come out differently with the new
+    values, so that a pass that took them up at any anchor is caught.
+    """
+    flipped = list(probes)
+    for line in range(m.LINES):
+        for count in (MID_PASS_COUNT, MID_PASS_COUNT + 1):
+            flipped[8 * line] ^= 0x2 << 2 * count
+    case.begin_program()
+    case.write(m.ADDRESS_CONTROL, MID_PASS_SHIFT)
+    for line in range(m.LINES):
+        case.write(m.ADDRESS_PROBE + 8 * line, flipped[8 * line])
+
+    before.write_register(m.ADDRESS_CONTROL, MID_PASS_SHIFT)
+    for line in range(m.LINES):
+        before.write_register(m.ADDRESS_PROBE + 8 * line, flipped[8 * line])
+    before.run_jobs()
+    for anchor in range(m.ANCHORS):
+        if before.anchors[anchor] == case.states[-1][anchor]:
+            raise RuntimeError(f"workload: anchor {anchor} of the pass of count 2 does not depend on the mid-pass writes")
 
 
 CHAIN_COUNT = 50
