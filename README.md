@@ -62,9 +62,11 @@ costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
 count reaches it. The bank ports and slices come out several times their
 planned sizes (runs/synthesis.rst).
 
-The limit `bench_anchor_update_cycles` (max 16) misstates the requirement at
-one lane: each anchor takes exactly 16 cycles, and the figure counts about 25
-cycles of set latch, probe division and pipeline fill over 256 anchors.
+The limit `bench_anchor_update_cycles` (max 16) is measured as the worst
+interval between the commits of successive anchors, with the pass's fill
+reported apart (`bench_pass_fill_cycles`, 77 cycles). It reads 32, because
+the hazard rule holds one commit of the workload a frame where a stream
+reads its anchor, and every other interval is 16.
 
 The SDC sets no slew limit on clock paths (`set_max_transition
 -clock_path`), so the own clock-path slew script that such a limit calls for
