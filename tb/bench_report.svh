@@ -215,7 +215,7 @@
     if (waited >= limit) fail($sformatf("no pass finished in %0d cycles", limit));
   endtask
 
-  // commit grant C = F/2 cycles after the read grant's frame cycle: 40, 28 and 21 edges after the read
+  // edges from an anchor's read grant to its commit grant
   function automatic int commit_latency();
     case (frame_cycles)
       16: return 40;
@@ -276,7 +276,7 @@
   // the anchors committed before it read them, which bounds the first grant to F - 4 edges. Grants
   // are captured only one edge after frame cycle C, counted from the fifth edge after the release of
   // the core reset, and that picks one edge in the bound. Exactly one such edge must fit every
-  // symbol, and it is checked against the fill that the specification derives.
+  // symbol, and it must be the edge that the set latch and the pipeline give.
   function automatic void fit_passes();
     longint edges [ANCHORS];
     longint fitted [ANCHORS];
@@ -340,7 +340,7 @@
       while ((first_read - timed_release_edge[p] - 5) % frame_cycles != 0) first_read = first_read + 1;
       expected = first_read + commit_latency();
       if (first != expected)
-        fail($sformatf("pass of the set at edge %0d: first commit grant at +%0d, the specification gives +%0d",
+        fail($sformatf("pass of the set at edge %0d: first commit grant at +%0d, expected at +%0d",
                        timed_set_edge[p], first - timed_set_edge[p], expected - timed_set_edge[p]));
 
       passes_fitted = passes_fitted + 1;

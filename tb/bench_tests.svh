@@ -226,7 +226,8 @@
     if (streams_checked != streams_started)
       fail($sformatf("%0d streams started, %0d checked", streams_started, streams_checked));
     fit_passes();
-    note($sformatf("%0d streams checked, %0d passes, %0d timed by their commits", streams_checked, passes_timed, passes_fitted));
+    if (passes_fitted != passes_timed)
+      fail($sformatf("%0d of %0d passes timed by their commits", passes_fitted, passes_timed));
   endtask
 
   // first edge of the stream's reads of anchor a, counted from the strobe edge
