@@ -190,9 +190,21 @@
       fail($sformatf("RING_REFUSED reads %0d, %0d requests were refused", counted, ring_refusals));
   endfunction
 
+  // CONTROL and PROBE written while the second pass runs, which must keep what it latched at its start.
+  // STATUS shows the pass running on both sides of the writes.
+  task automatic mid_pass_writes();
+    while (sets_taken < 2) @(posedge clk_core);
+    while (cycle < set_edge + 100) @(posedge clk_core);
+    ring_check(A_STATUS, 32'h1, 32'h1);
+    run_program(1);
+    ring_check(A_STATUS, 32'h1, 32'h1);
+    note($sformatf("CONTROL and PROBE written from set + 100 to set + %0d", cycle - set_edge));
+  endtask
+
   // sustained operation: sets back to back, symbols at their own rate
   task automatic test_workload();
     figures_wanted = 1'b1;
+    commit_timing = 1'b1;
     set_watchdog(16 * pass_cycles());
     load_case("workload");
     run_program(0);
@@ -201,16 +213,21 @@
     check_model_stream();
     ready_mode = READY_HIGH;
     start_symbols(SYMBOL_CYCLES);
-    send_reports(0, 16, 0);
+    fork
+      send_reports(0, 16, 0);
+      mid_pass_writes();
+    join
     wait_pass_done(pass_wait());
     wait_cycles(drain_cycles());
     wait_streams(2);
     stop_symbols();
-    run_program(1);
+    run_program(2);
     ring_check(A_STROBES_IGNORED, 32'hFFFF, strobes_ignored_expected);
     if (streams_checked != streams_started)
       fail($sformatf("%0d streams started, %0d checked", streams_started, streams_checked));
-    note($sformatf("%0d streams checked, %0d passes timed", streams_checked, passes_timed));
+    fit_passes();
+    if (passes_fitted != passes_timed)
+      fail($sformatf("%0d of %0d passes timed by their commits", passes_fitted, passes_timed));
   endtask
 
   // first edge of the stream's reads of anchor a, counted from the strobe edge
