@@ -1310,26 +1310,27 @@ Clock tree
 ``clk_core`` enters on the west edge at the height of the middle region. A
 trunk of four ``clkbuf_16`` buffers, placed at equal steps along the middle
 region, carries it to the block centre (about 2,090 um). Below the centre
-the tree builder makes two balanced trees, one to the registers that are not
-gated and one to the clock pins of the clock gates, and a tree below each
-clock gate. The builder balances each of these nets on its own, so a
-register behind a gate sees the gate and its subtree on top of the others.
-The tree of the free registers is therefore delayed by the mean difference
-in depth, counted in clock cells from the centre (one ``clkbuf_16`` at the
-RTL freeze: 8.00 cells to a free register against 8.68 to a gated one). The
-SRAM clock pins are held off the builder, which would give the macros a tree
-of their own, and are then joined to the nearest leaf of the free register
-tree.
+the tree builder makes a tree to the free registers, a tree to the clock
+pins of the clock gates, and a tree below each clock gate. It balances each
+net on its own, so the groups are then balanced by measured latency at the
+slow corner on placement wires. A group is the free registers, the
+registers behind one clock gate, or one SRAM clock pin.
+
+- The engine's gate (2,219 registers behind one gate, four buffer levels)
+  is late, and its clock pin is moved up the tree one level at a time while
+  its group is more than 0.1 ns later than the latest other group.
+- Every other group gets one ``clkbuf_4`` at its root for each 0.3 ns that
+  it lies before the latest group of the first timing. The free tree goes
+  first, since the SRAM pins' buffers hang inside it.
+- Each SRAM clock pin has a ``clkbuf_8`` of its own beside the pin, fed from
+  the net above the nearest leaf of the free register tree, so that it sees
+  a short wire and about the leaf's latency.
 
 This replaces the plan's split at the centre into two equal branches with a
-tap at each column. The builder's balanced tree below the centre already has
-equal depth to every leaf, and taps placed by hand would still leave the
-gated subtrees unbalanced. The trial of the plan's structure with every
-gated net built separately and no delay on the free tree left the gated
-registers 1 to 2 ns later than the free ones, and hold repair then undid the
-setup repair. The builder alone, from the pin with no trunk, was worse
-(4.1 ns of setup skew), because it balances the free registers against the
-clock-gate pins rather than against the registers behind them.
+tap at each column. The builder's tree below the centre already has equal
+depth to every leaf, and taps placed by hand would still leave the gated
+subtrees unbalanced. Balancing by depth in cells, as first built, left the
+engine 1.1 ns and the slices 0.4 ns later than the free registers.
 
 Port registers on the north, south and west edges must lie within 0.5 ns
 of the mean arrival, which the port budgets assume. ``clk_ring`` enters on
