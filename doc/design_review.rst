@@ -499,3 +499,79 @@ command's own checks on the global-routed database, before detailed routing.
      - high
      - The buffers are named ``*_buffer_N``.
      - sign-off power and IR drop, which read the final netlist
+
+Review of the changed floorplan and clock tree
+----------------------------------------------
+
+The engine was moved into one channel, the flow was given a closure outline
+at a lower utilization, the clock tree is balanced by measured latency, every
+port has a buffer and the SRAM ports are held idle in shift. This plan was
+reviewed in the same way from the statement of work and the specification's
+floorplan, clock, power and scan sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The region, track and strap tables were those of the two-lane
+       outline (246.8 um of strips, a core of 397 rows). At the one-lane
+       outline of 42% the strips have 214 um, and the north strip and middle
+       region are placed above the 65% bound.
+     - high
+     - Tables recomputed from the floorplan stage of each outline.
+     - floorplan stage log and ``make check-floorplan`` of each run
+   * - The channel widths still added up for two engine channels.
+     - high
+     - The engine's channel takes all the width that the west column does
+       not (381 um at 42%).
+     - floorplan stage log, ``make check-floorplan``
+   * - A closure outline below 42% misses the starting utilization of
+       revision A and, after the cut, the 47% of revision B.
+     - high
+     - No fix in the plan. The 42% outline is routed first, and a lower
+       utilization is used only when that fails; it stays a listed miss
+       with its figure.
+     - global-route trials of the 42% outline (runs), pending rows
+       ``floorplan_utilization`` and ``ptu:goals:die_area_um2``
+   * - With the engine between columns 1 and 2, banks 0 to 2 lie west of
+       it and banks 3 to 7 east, so at two lanes the east side would carry
+       ten words an anchor on one 32-bit bus.
+     - medium
+     - None at one lane, where every bank feeds the one lane. The floorplan
+       check holds the lane sides only from two lanes on.
+     - ``make check-floorplan`` (lane rule skipped at one lane, said in its
+       log)
+   * - If the engine moves up the tree before the other groups are padded,
+       it can end a level early, and the groups padded to the first timing's
+       latest group can overshoot it.
+     - medium
+     - The engine moves only while late, and every group, the engine's
+       included, is padded to the latest other group of the first timing.
+     - clock-tree stage log (group latencies after balancing),
+       ``make check-clock``
+   * - The SRAM pins' buffers hang inside the free tree, so padding both in
+       one round delays the SRAM clock twice.
+     - medium
+     - The free tree is padded alone in the first round, and the SRAM pins
+       are measured again before any of their own padding.
+     - clock-tree stage log
+   * - The east channel has no rows, so the buffers of the port-1 clock
+       pins of B4 and B7 cannot stand beside those pins.
+     - low
+     - The pin is on the macro's north or south face (x = 654 um of
+       683 um), and its buffer stands in the strip next to it.
+     - sign-off clocks check (clock-pin slew)
+   * - The outline drawn from the present netlist is 0.1% larger than the
+       outline of the RTL freeze.
+     - low
+     - None: the netlist grew by 0.4% with the new mapping. Listed with the
+       outline's sign-off figure.
+     - sign-off goal ``die_area_um2``
+   * - The cell budget gave an unsynthesized one-lane estimate.
+     - low
+     - Budget replaced by the synthesized counts of the present mapping.
+     - *Runs: Routability of revision A*

@@ -1386,77 +1386,80 @@ has not been measured, and no drop analysis has been run.
 Cell budget
 ~~~~~~~~~~~
 
-The synthesized counts are from the first synthesis at ``LANES`` = 2,
-mapped for delay. The ``LANES`` = 1 column subtracts one lane (9,794 cells)
-from the engine. It is an estimate, because that netlist has not been
-synthesized.
+The synthesized counts at ``LANES`` = 1 with ABC's speed mapping (every
+unit's own cells, submodules included).
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - planned cells
-     - synthesized, two lanes
+     - cells
+     - area (um2)
      - ratio
-     - one lane (estimate)
    * - ``ptu_bank_port`` (x8)
      - 6,000
-     - 34,465
-     - 5.7
-     - 34,465
+     - 19,557
+     - 188,652
+     - 3.3
    * - ``ptu_engine``
      - 11,000 at two lanes
-     - 38,213
-     - 3.5
-     - 28,419
+     - 15,805
+     - 162,254
+     - 1.4
    * - ``ptu_interp_slice`` (x8)
      - 12,000
-     - 30,816
-     - 2.6
-     - 30,816
+     - 18,178
+     - 160,132
+     - 1.5
    * - ``ptu_registers``
      - 3,500
-     - 10,074
-     - 2.9
-     - 10,074
+     - 5,674
+     - 83,604
+     - 1.6
    * - ``ptu_ingress``
      - 1,500
-     - 2,025
-     - 1.4
-     - 2,025
+     - 1,656
+     - 15,411
+     - 1.1
    * - ``ptu_ring_node``
      - 1,500
-     - 1,128
-     - 0.8
-     - 1,128
+     - 744
+     - 11,420
+     - 0.5
    * - ``ptu_stream_sequencer`` (x8)
      - 500
-     - 1,488
-     - 3.0
-     - 1,488
+     - 949
+     - 9,346
+     - 1.9
    * - ``ptu_ring_bridge``
      - 500
-     - 124
+     - 115
+     - 3,013
      - 0.2
-     - 124
    * - ``ptu_hazard``
      - 500
-     - 231
-     - 0.5
-     - 231
-   * - ``ptu`` and synchronizers
-     -
-     - 547
-     -
-     - 547
+     - 194
+     - 1,881
+     - 0.4
+   * - ``ptu``, wrappers and synchronizers
+     - 
+     - 429
+     - 6,958
+     - 
    * - total
      - 38,000
-     - 119,111
-     - 3.1
-     - 109,317
+     - 63,301
+     - 642,671
+     - 1.7
 
-No setting of ``LANES`` reaches the estimate of 38,000 cells or the ceiling
-of 76,000 cells, twice the estimate. One lane comes nearest.
+The bank ports are 3.3 times their plan. Each holds 341 flip-flops (the
+four-anchor buffer of 256 bits, the port-0 data and operand registers and
+the correction input register), four 17-bit subtracts with saturation, and
+the 8-to-1 selects of the buffer onto the port-0 data and the operand bus.
+The plan's 750 cells a port did not count the buffer's flip-flops and
+selects. The count is below the ceiling of 76,000 cells and above the
+estimate of 38,000.
 
 Pins
 ~~~~

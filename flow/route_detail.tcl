@@ -4,12 +4,10 @@ source flow/views.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# One pass of the search only. Global routing leaves demand at 101% of the
-# met1 to met4 supply, with overflow in most of the strips, so the search
-# cannot converge, and the database is written with its violations listed.
-# The router counts its passes from zero and stops after pass N of
-# -droute_end_iter N: asked for 1, the first full pass ran two (130 min).
-set passes 0
+# The search runs until no violation is left or the router gives up (its
+# own limit of 64 passes). PTU_ROUTE_PASSES stops it earlier, after pass N
+# counted from zero, for a trial on a layout that cannot converge.
+set passes -1
 if {[info exists ::env(PTU_ROUTE_PASSES)]} {
     set passes $::env(PTU_ROUTE_PASSES)
 }
