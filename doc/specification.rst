@@ -1453,7 +1453,7 @@ unit's own cells, submodules included).
      - 642,671
      - 1.7
 
-The bank ports are 3.3 times their plan. Each holds 341 flip-flops (the
+The bank ports are 3.3 times their plan. Each holds 389 flip-flops (the
 four-anchor buffer of 256 bits, the port-0 data and operand registers and
 the correction input register), four 17-bit subtracts with saturation, and
 the 8-to-1 selects of the buffer onto the port-0 data and the operand bus.
