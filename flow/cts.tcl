@@ -302,7 +302,7 @@ report_worst_slack -min -digits 3
 # fast corner, with a margin for the routing that follows
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

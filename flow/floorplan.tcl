@@ -54,6 +54,19 @@ set core_area_target [expr {$macro_area + $cell_area / $utilization}]
 set core_rows [expr {int(round(sqrt($core_area_target / 4.0) / $row_height))}]
 set core_height_a [expr {$core_rows * $row_height}]
 set core_width [expr {round($core_area_target / $core_height_a / $site_width) * $site_width}]
+
+# The outline of the RTL freeze (core of 384 rows by 4,183.70 um, from
+# 640,278 um2 of cells) may shrink with the netlist but never grow, so a
+# netlist that has grown since keeps it at a utilization a little above 42%.
+set freeze_rows 384
+set freeze_width 4183.70
+if {$utilization >= 0.42 && $core_rows * $row_height * $core_width > $freeze_rows * $row_height * $freeze_width} {
+    set core_rows $freeze_rows
+    set core_height_a [expr {$core_rows * $row_height}]
+    set core_width $freeze_width
+    puts [format "floorplan: outline of the RTL freeze kept, utilization %.2f%%" \
+        [expr {100 * $cell_area / ($core_height_a * $core_width - $macro_area)}]]
+}
 set cut_rows 11
 set cut [expr {$revision eq "B" ? $cut_rows * $row_height : 0.0}]
 set core_height [expr {$core_height_a - $cut}]
@@ -94,6 +107,10 @@ set north_cells [dict get $region_scan north]
 set engine_cells [dict get $region_scan engine]
 set west_cells [dict get $region_scan west]
 set free_width [expr {$core_width - 5 * $macro_width - 2 * $outer_channel - $centre_channel - $east_channel}]
+# The middle region's bank ports route mostly lengthwise along their SRAM
+# pin rows, while the slices' data arrive upright, so the north strip is
+# filled to 60% and the middle region takes the rest of the height.
+set north_bound 0.60
 set north_strip 90.0
 for {set pass 0} {$pass < 8} {incr pass} {
     set engine_height [expr {$core_height_a - $north_strip - $south_strip - 2 * $mouth}]
@@ -102,10 +119,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set engine_channel [expr {$free_width - $west_column}]
     set strip_width [expr {$core_width - $west_column}]
     set side_width [expr {$strip_width - $engine_channel}]
-    set density [expr {($north_cells / $strip_width + $side_cells / $side_width)
-        / ($core_height_a - 2 * $macro_height - $south_strip - 3 * $halo_y)}]
-    set north_strip [expr {$north_cells / ($density * $strip_width) + $halo_y}]
-    set middle_region [expr {$side_cells / ($density * $side_width) + 2 * $halo_y}]
+    set strips [expr {$core_height_a - 2 * $macro_height - $south_strip}]
+    set density [expr {($north_cells / $strip_width + $side_cells / $side_width) / ($strips - 3 * $halo_y)}]
+    set north_density [expr {max($density, $north_bound)}]
+    set north_strip [expr {$north_cells / ($north_density * $strip_width) + $halo_y}]
+    set middle_region [expr {$strips - $north_strip}]
 }
 set column_density [expr {$west_cells / ($west_column * $core_height_a)}]
 
@@ -115,13 +133,15 @@ set clock_pin_depth [expr {$north_strip + $macro_height + $middle_region / 2.0}]
 
 # revision B keeps the columns and shares its shorter strips at a new density
 if {$revision eq "B"} {
-    set density [expr {($north_cells / $strip_width + $side_cells / $side_width)
-        / ($core_height - 2 * $macro_height - $south_strip - 3 * $halo_y)}]
-    set north_strip [expr {$north_cells / ($density * $strip_width) + $halo_y}]
-    set middle_region [expr {$side_cells / ($density * $side_width) + 2 * $halo_y}]
+    set strips [expr {$core_height - 2 * $macro_height - $south_strip}]
+    set density [expr {($north_cells / $strip_width + $side_cells / $side_width) / ($strips - 3 * $halo_y)}]
+    set north_density [expr {max($density, $north_bound)}]
+    set north_strip [expr {$north_cells / ($north_density * $strip_width) + $halo_y}]
+    set middle_region [expr {$strips - $north_strip}]
 }
-puts [format "strips: north %.1f um, middle %.1f um, south %.1f um, density %.1f%%" \
-    $north_strip $middle_region $south_strip [expr {100 * $density}]]
+set middle_density [expr {$side_cells / (($middle_region - 2 * $halo_y) * $side_width)}]
+puts [format "strips: north %.1f um at %.1f%%, middle %.1f um at %.1f%%, south %.1f um" \
+    $north_strip [expr {100 * $north_density}] $middle_region [expr {100 * $middle_density}] $south_strip]
 puts [format "west column and engine region: density %.1f%%" [expr {100 * $column_density}]]
 puts [format "columns: west %.1f um, outer %.1f um, engine %.1f um, centre %.1f um, east %.1f um" \
     $west_column $outer_channel $engine_channel $centre_channel $east_channel]

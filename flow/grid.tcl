@@ -43,17 +43,18 @@ foreach net {VDD VSS} {
 set die_width $plan_die_width
 set sources [open $flow_dir/power_sources.toml w]
 foreach net {VDD VSS} {
-    set points {}
-    set first ""
+    set heights {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
-            set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-            lappend points [format {["met5", %.3f, %.3f]} 1.0 $y] [format {["met5", %.3f, %.3f]} [expr {$die_width - 1.0}] $y]
-            if {$first eq "" || $y > $first} {
-                set first $y
-            }
+            lappend heights [format %.3f [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
         }
+    }
+    set points {}
+    set heights [lsort -real -decreasing -unique $heights]
+    set first [lindex $heights 0]
+    foreach y $heights {
+        lappend points [format {["met5", %.3f, %.3f]} 1.0 $y] [format {["met5", %.3f, %.3f]} [expr {$die_width - 1.0}] $y]
     }
     puts $sources "sources.$net = \[[join $points {, }]\]"
     puts [format "grid: %s has %d met5 straps, the first %.2f um below the core's north edge" \

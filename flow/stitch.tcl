@@ -286,7 +286,8 @@ puts "stitch: scan enable tree, buffers by level from the flops: [join $tree {, 
 
 # a buffer at every block port but the clocks, placed at its pin, so that the
 # chip sees one known load or driver. An output already driven by a buffer
-# that drives nothing else keeps it (scan_out).
+# that drives nothing else keeps it (scan_out). Setup repair from here on
+# keeps every buffer, so that none of these is taken out again.
 set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -318,7 +319,6 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3000)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     incr port_buffers
 }
 global_connect
@@ -334,12 +334,12 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 set_max_fanout 20 [current_design]
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

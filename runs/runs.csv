@@ -23,3 +23,9 @@ clock tree,same tree; buffers renamed,fcef335,1,,,-1.457,-275.273,0.092,,
 global route,5 congestion passes,fcef335,1,,,-5.811,-1287.143,-0.216,254708,
 detailed route,one pass; antenna repair skipped at 1580030 violations,fcef335,1,,,,,,,1580030
 sign-off,make signoff: setup in func at slow and hold at fast with extracted parasitics; DRC count from the kit's deck,fcef335,1,101753,864499,-8.107,-3086,-0.152,,270804
+synthesis,ABC speed script with the platform's adder map,a35e47b-dirty,1,56614,625081,,,,,
+synthesis,ABC speed script without the adder map,a35e47b-dirty,1,63301,642671,,,,,
+global placement,speed script with adder map; bank-port subtract became a ripple chain,a35e47b-dirty,1,56614,808073,-4.107,-5325.378,0.051,,
+global route,speed script with adder map; clock tree by depth,a35e47b-dirty,1,56614,,-16.808,-11594.779,-0.312,245420,
+global placement,speed script without adder map,a35e47b-dirty,1,63301,833997,-0.653,-3.647,0.025,,
+global route,speed script without adder map; clock tree by depth,a35e47b-dirty,1,63301,,-4.636,-1947.163,-0.458,194731,
