@@ -461,9 +461,18 @@ below has been made yet. Each stays open until the named run passes.
 Not yet covered
 ---------------
 
-R5, R13 and revision B for R6 have no covering test or run yet. R8 is
-now covered by ``make check-clock``, which fails (K1). Placement of revision
-B and the pin comparison of the two revisions have not been run.
+R5, R13 and revision B for R6 have no covering test or run yet. R5 (the
+middle region of revision B) is also not covered by the global routes of
+revision A, which overflow. R8 is covered by ``make check-clock``, which
+failed on the last routed layout (K1). Placement of revision B and the pin
+comparison of the two revisions have not been run.
+
+The clock tree now balances by measured latency (K1, K2, K9), gives each
+SRAM clock pin a buffer of its own (K4) and repairs hold at three corners.
+The clock-tree stage logs of the global-route trials show the groups within
+0.6 ns of each other at slow, but no routed layout has been built with it,
+so K1 to K10 stay open until ``make check-clock`` and the sign-off clocks
+check pass on one.
 
 Three faults found after scan insertion are fixed. The first was found
 while the scan shift simulation was written, the other two by the sign-off

@@ -1126,7 +1126,7 @@ Floorplan
 ---------
 
 The sizes below are computed by the floorplan script from the synthesized
-netlist, which at ``LANES`` = 1 has 63,311 cells and 642,671 um2 of standard
+netlist, which at ``LANES`` = 1 has 63,331 cells and 642,859 um2 of standard
 cells (ABC speed mapping, run *Runs: Routability of revision A*).
 
 Outline
@@ -1136,15 +1136,17 @@ Utilization is the synthesized standard-cell area C over the core area less
 the macro area M. Revision A starts at 42%:
 
 - M = 10 x 683.1 um x 416.54 um = 2,845,385 um2,
-- core area = M + C / 0.42 = 4,375,554 um2,
-- at 4:1 the height is 1,045.9 um, rounded to 385 rows of 2.72 um
-  (1,047.20 um), and the width is 4,178.18 um,
+- core area = M + C / 0.42,
+- at 4:1 the height is rounded to whole rows of 2.72 um and the width to
+  whole sites of 0.46 um,
 - the die adds 2.76 um at the west and east and one row at the north and
-  south, 4,183.70 um by 1,052.64 um (4,403,850 um2).
+  south.
 
-The outline of the RTL freeze (640,278 um2 of cells) was 4,189.22 um by
-1,049.92 um (4,398,346 um2). The present netlist is 0.4% larger in cell area,
-so the rule gives an outline 0.1% above it.
+At the RTL freeze (C = 640,278 um2) this gave a core of 384 rows
+(1,044.48 um) by 4,183.70 um and a die of 4,189.22 um by 1,049.92 um
+(4,398,346 um2). The outline may shrink with the netlist but never grow.
+The present netlist (C = 642,859 um2, 0.4% more) would give 385 rows, so
+the freeze outline is kept, at 42.17%.
 
 The same rule gives a closure outline at a lower utilization, with the same
 macro order, regions and pin order (``make UTILIZATION=...``). At 42% the
@@ -1221,44 +1223,42 @@ the east channel 25 um. The north strip and the middle region share the
 height that the macros leave at one density, and the west column and the
 engine region share the width at a second density.
 
+The north strip is filled to 60% (or to the shared density where that is
+higher), since the slices' data arrive upright, and the middle region takes
+the rest of the height, since the bank ports route mostly lengthwise along
+their SRAM pin rows. Figures of the floorplan stage:
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - revision A
-     - revision B
-   * - strips in all (um)
-     - 246.8
-     - 216.8
+     - 42% (freeze outline)
+     - closure trial at 30%
    * - north strip (um)
-     - 88.4
-     - 75.7
+     - 70.7
+     - 76.5
    * - middle region (um)
-     - 122.3
-     - 105.2
+     - 104.7
+     - 172.3
    * - south strip (um)
      - 36.0
      - 36.0
    * - west column (um)
-     - 194.1
-     - 192.7
-   * - engine channels (um each)
-     - 297.2
-     - 297.9
-   * - density of north strip and middle region
-     - 59.8%
-     - 70.7%
+     - 208.8
+     - 307.7
+   * - engine channel (um)
+     - 384.4
+     - 563.8
+   * - density of north strip / middle region
+     - 68.3% / 68.3%
+     - 60.0% / 39.7%
    * - density of west column and engine region
-     - 53.2%
-     - 55.1%
+     - 51.1%
+     - 32.4%
 
-The floorplan check in CI holds every placed region to 65% at most, which
-leaves room for the repair buffers, taps and the placer's pin allowance.
-Revision A is within it at the floorplan, and the placement run reports the
-placed densities. Revision B's strips are over it
-before any repair, and a larger cut cannot help, because the strips shrink
-with it. Revision B needs smaller bank ports and slices, which are 5.7 and
-2.6 times their planned size. This is open.
+At 42% the strips are over the 65% bound of the floorplan check before any
+repair, and the middle region could not be legalized after the clock tree's
+repair. Revision B has not been drawn with these regions.
 
 Routing tracks
 ~~~~~~~~~~~~~~
@@ -1301,8 +1301,12 @@ to the engine:
      - 85
      - 85
 
-The south strip is therefore set by its wiring, not by its cells. Global
-routing has not been run, so no overflow figure exists yet.
+The south strip is therefore set by its wiring, not by its cells. The table
+counts the buses only. Global routing (*Runs: Routability of revision A*)
+shows that the bank ports' own lengthwise wiring and about 800 nets that
+cross the macro rows upright set the overflow, and no outline down to 30%
+routes without overflow. The demand table has not yet been redrawn from the
+route guides.
 
 Clock tree
 ~~~~~~~~~~
@@ -1444,13 +1448,13 @@ unit's own cells, submodules included).
      - 0.4
    * - ``ptu``, wrappers and synchronizers
      - 
-     - 429
-     - 6,958
+     - 459
+     - 7,146
      - 
    * - total
      - 38,000
-     - 63,301
-     - 642,671
+     - 63,331
+     - 642,859
      - 1.7
 
 The bank ports are 3.3 times their plan. Each holds 389 flip-flops (the

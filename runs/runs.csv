@@ -29,3 +29,9 @@ global placement,speed script with adder map; bank-port subtract became a ripple
 global route,speed script with adder map; clock tree by depth,a35e47b-dirty,1,56614,,-16.808,-11594.779,-0.312,245420,
 global placement,speed script without adder map,a35e47b-dirty,1,63301,833997,-0.653,-3.647,0.025,,
 global route,speed script without adder map; clock tree by depth,a35e47b-dirty,1,63301,,-4.636,-1947.163,-0.458,194731,
+global route trial,42%; engine in one channel; stitched database without clock tree,2bde01d-dirty,1,63331,818707,-1.808,-345.444,0.088,126201,
+clock tree,42%; engine in one channel; legalization failed after repair (DPL-0036),2bde01d-dirty,1,63331,,,,,,
+global route,34% closure trial; tree balanced by latency; 479 hold buffers,2bde01d-dirty,1,63331,823832,-2.545,-941.531,-0.886,91837,
+global route,34% closure trial; 50 congestion passes,2bde01d-dirty,1,63331,,-3.828,-2214.672,-1.262,167588,
+global route,30% closure trial,2bde01d-dirty,1,63331,830103,-2.419,-1032.839,-0.332,71327,
+global route,30% closure trial; north strip at 60%,2bde01d-dirty,1,63331,830296,-2.494,-547.516,-0.055,60383,

@@ -1,0 +1,277 @@
+Routability of revision A
+=========================
+
+The first ``make signoff`` (runs/signoff_pass.rst) left 254,708 edges of
+global-route overflow. This record covers the attempts that followed, each
+judged at global route on the database with its clock tree, before any
+detailed route. Every run here used ``LANES`` = 1, signals on met1 to met4
+with the flow's layer adjustments (0.45, 0.35, 0.1, 0.1) and five congestion
+passes unless said otherwise. Figures are from the stage logs in
+``build/flow/<variant>``. Timing is ``func`` at the slow corner, 5% OCV and
+0.36 ns setup uncertainty, on placement or global-route parasitics.
+
+Netlist demand
+--------------
+
+The area script of ABC without the adder map (the mapping of the first
+sign-off) builds much of the logic from two-input gates. Two other mappings
+were synthesized and carried to global route with the same floorplan
+scripts (engine in the channels either side of column 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping
+     - cells
+     - cell area (um2)
+     - placed WNS (ns)
+     - global-route overflow
+     - met1 / met2 / met3 / met4 usage
+   * - ABC area script, no adder map (first sign-off)
+     - 91,982
+     - 640,278
+     - -0.655
+     - 254,708
+     - (total 100.9%)
+   * - ABC speed script with the platform's adder map
+     - 56,614
+     - 625,081
+     - -4.107
+     - 245,420
+     - 123.5 / 103.4 / 88.5 / 70.9%
+   * - ABC speed script, no adder map
+     - 63,301
+     - 642,671
+     - -0.653
+     - 194,731
+     - 112.4 / 97.4 / 84.4 / 63.6%
+
+With the adder map, ABC maps each stretch of logic between two full- or
+half-adder cells on its own, and the bank port's correction subtract came
+out as a ripple through eight ``ha_1`` stages::
+
+    bank[6].u_bank_port/apply_add[1]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_4)
+      3.550 v bank[6].u_bank_port/_3730_/COUT (sky130_fd_sc_hd__fa_1)
+      ...
+     12.091 v bank[6].u_bank_port/_3820_/COUT (sky130_fd_sc_hd__ha_1)
+     15.270 v bank[6].u_bank_port/slots[3].words[1].value[14]$_DFF_P_/D
+     -4.107   slack (VIOLATED)
+
+The speed script without the adder map builds the carry-save trees from
+``maj3`` and ``xor`` cells and the buffer selects from ``mux4``. It has 31%
+fewer cells than the first mapping at the same area, meets timing at zero
+wire load by 2.05 ns, and cut overflow by 24%. It is the flow's mapping now.
+Global-route wirelength fell only from 8,569,337 um to 7,751,542 um, so the
+demand is set by where the wires run more than by how many cells there are.
+
+Placed half-perimeter wirelength of that netlist by unit (5_place.odb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - nets
+     - lengthwise (um)
+     - upright (um)
+   * - bank ports
+     - 20,619
+     - 668,647
+     - 259,901
+   * - engine
+     - 17,088
+     - 507,575
+     - 315,771
+   * - slices
+     - 18,281
+     - 401,680
+     - 241,052
+   * - top-level repair-buffer nets
+     - 1,611
+     - 369,548
+     - 95,562
+   * - registers
+     - 5,954
+     - 148,983
+     - 193,112
+   * - all nets
+     -
+     - 2,576,094
+     - 1,253,629
+
+Lengthwise wiring is twice the upright wiring, and the engine, placed in
+two channels 683 um apart on either side of column 2, ran 508 mm of its own
+nets lengthwise, through the middle region.
+
+Floorplan at 42%
+----------------
+
+The engine and the hazard unit now stand in one channel, west of column 2,
+that takes all the width the west column does not (384 um), and every bank
+port is in the middle region. The channel east of column 2 keeps 50 um.
+
+At 42% the north strip and middle region are placed at 67% before any
+repair, over the 65% bound. After the clock tree, setup and hold repair the
+legalizer could not place the middle region (``DPL-0036 Detailed placement
+failed`` on bank-port cells), so no clock-tree database exists at 42%.
+Global route of the stitched database (clocks routed as signals) gave
+126,201 overflow, against 177,860 for the same trial on the first sign-off's
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resource
+     - demand
+     - usage
+     - overflow
+   * - met1
+     - 209,587
+     - 207,816
+     - 99.2%
+     - 56,104
+   * - met2
+     - 238,654
+     - 216,313
+     - 90.6%
+     - 34,152
+   * - met3
+     - 268,658
+     - 199,591
+     - 74.3%
+     - 25,451
+   * - met4
+     - 161,956
+     - 82,973
+     - 51.2%
+     - 10,494
+
+Placed WNS was -0.070 ns, and -1.808 ns on global-route parasitics.
+
+Three attempts (the two mappings and the one-channel floorplan) leave the
+42% outline with overflow, so larger outlines were tried with the same macro
+order, regions and pin order (``make UTILIZATION=...``).
+
+Larger outlines
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - utilization
+     - core (um)
+     - strips north / middle (um)
+     - placed WNS
+     - clock-tree WNS / hold
+     - hold buffers
+     - overflow
+     - met1 / met2 / met3 / met4 usage
+   * - 34%
+     - 4,352.98 x 1,088.00
+     - 87.2 / 131.7
+     - -0.253
+     - -0.081 / +0.085
+     - 479
+     - 91,837
+     - 76.1 / 75.3 / 63.7 / 44.2%
+   * - 34%, 50 congestion passes
+     - same database
+     -
+     -
+     -
+     -
+     - 167,588
+     - 88.8 / 94.7 / 63.4 / 55.5%
+   * - 30%
+     - 4,462.00 x 1,117.92
+     - 98.3 / 150.5
+     - +0.038
+     - -0.539 / +0.095
+     - 476
+     - 71,327
+     - 65.0 / 68.6 / 57.3 / 38.7%
+   * - 30%, north strip at 60%
+     - 4,462.00 x 1,117.92
+     - 76.5 / 172.3
+     - -0.156
+     - -0.392 / +0.100
+     - 323
+     - 60,383
+     - 63.6 / 64.1 / 59.1 / 39.0%
+
+More congestion passes made the overflow worse, as in the first trial. At
+30% the layers are used at 39% to 64% on average and the overflow still
+stands, so it is local. The router's report (its first 20,000 entries) puts
+it in two places on the 30% layout with the north strip at 60%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - gcells over
+     - overflow
+   * - over the macros (zero capacity)
+     - 15,662
+     - 19,726
+   * - middle region
+     - 2,453
+     - 5,444
+   * - north strip
+     - 1,057
+     - 1,791
+   * - west column
+     - 428
+     - 685
+   * - south strip, channels
+     - 400
+     - 781
+
+.. image:: routability_u30_congestion.png
+   :alt: routing congestion of the 30% outline over the ten macros
+
+The entries over the macros belong to 823 nets that cross a macro row
+upright instead of going round through a channel, with one or two wires in
+each gcell. The most frequent are the clock tree's upper nets, the
+``scan_out`` links to the west edge, the buffered broadcasts of the repair
+stage, engine nets, and the sequencers' slice controls (``step_load``,
+``tone_load``), which run from the middle region to the north strip. The
+worst path on global-route parasitics is one of them::
+
+    bank[3].u_sequencer/tone_load$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_2)   7.699
+    bank[3].u_slice/_1882_/X (sky130_fd_sc_hd__clkbuf_4)                  13.644
+    bank[3].u_slice/entries[1].parts[1].odd[18]$_DFF_PN0_/D                20.478
+    -2.494   slack (VIOLATED)
+
+Five repair buffers carry ``tone_load`` 5 ns round the macro. In the middle
+region the overflow is the bank ports' own lengthwise wiring: every bit of a
+bank port runs from its ``dout0`` pin to its ``din0`` pin, 200 to 400 um
+along the macro face, through eight buffer words and their selects.
+
+Clock tree
+----------
+
+The tree is now balanced by measured latency (specification, Clock tree).
+On the 34% layout the 158 groups (free registers, the registers of each
+clock gate, each SRAM clock pin) ended between 6.43 and 6.99 ns at the slow
+corner on placement wires (free registers 6.43, the engine 6.74), after the
+engine's gate moved up one level. Hold repair added 479 buffers, against
+1,114 on the first sign-off's tree.
+
+Not run
+-------
+
+No outline reached global route without overflow, so detailed routing,
+the final database, the hand-off views and ``make signoff`` were not run
+on these layouts. The sign-off figures in the README are still those of
+the first sign-off at commit ``fcef335``.
+
+Next
+----
+
+- Put each stream sequencer in the north strip beside its slice, so that
+  the slice controls stop crossing the macro rows, and keep the upper clock
+  nets and the ``scan_out`` links in the channels.
+- Order the scan chains so that each chain ends near the west edge.
+- Give the bank ports' port-0 data and buffer a bit-sliced placement under
+  their pin rows, or widen the middle region further, and size it from the
+  lengthwise demand measured here.

@@ -20,26 +20,42 @@ the ring, bridge and registers in the west column. The layout does not route.
 
 ## Status
 
-The design is not signed off. The figures below come from `make signoff` on
-a clean checkout of commit `fcef335` (runs/signoff_pass.rst), which ran every
-stage from scan stitching to GDS and the hand-off views, `signoff run` in
-`func`, `shift` and `capture` at the slow, typical and fast corners, and the
-own checks. Synthesis, floorplan, grid, scan and placement were reused from
-the first full pass, whose inputs had not changed. The command's verdict:
+The design is not signed off, and revision A does not yet route. The last
+full `make signoff` was run on a clean checkout of commit `fcef335`
+(runs/signoff_pass.rst), and the figures in the table below come from it
+unless a row names another run. The command's verdict then:
 
     SIGNOFF FAIL ptu-reva (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-The own checks: `check-floorplan`, `check-scan`, `scan-shift` and
-`fourstate` pass; `check-clock` fails at the slow corner. The `record` check
-failed for want of runs/signoff.csv, which a second run with `--record` on
-the same database then wrote. Every other miss stands in `signoff/pending`
-with its figure.
+Since that run the netlist, floorplan and clock tree have changed, and each
+change was judged at global route (runs/routability.rst, commit `2bde01d`
+with the scripts of this commit's parents):
 
-RTL freeze is declared: the RTL has not changed since commit `38c30b4`. The
-synthesized standard-cell area is 640,278 um2 (91,992 cells, ABC mapping).
-At 42% of the core less the macros (2,845,385 um2) it gives revision A a core
-of 4,183.70 x 1,044.48 um and a die of 4,189.22 x 1,049.92 um
-(4,398,346 um2), a 4:1 outline for the limits.
+- Synthesis uses ABC's speed script without the adder map: 63,331 cells and
+  642,859 um2 against 91,992 cells and 640,278 um2. Overflow on the old
+  floorplan fell from 254,708 to 194,731.
+- The engine stands in one channel west of column 2, and the stream
+  sequencers, bank ports and slices keep to the strips. At 42% (the freeze
+  outline, 42.17% with the present netlist) the strips place at 68%, and
+  the middle region cannot be legalized after the clock tree's repair. The
+  stitched database routes globally with 126,201 overflow.
+- Closure trials with the same macro order, regions and pins at 34% and 30%
+  leave 91,837 and 60,383 overflow. At 30% the layers are used at 39% to 64%
+  on average, so the overflow is local: about 800 nets cross the macro rows
+  upright, and the bank ports' lengthwise wiring fills the middle region.
+  No outline has reached detailed routing.
+- The clock tree is balanced by measured latency (158 groups within
+  6.43 to 6.99 ns at slow on the 34% trial), each SRAM clock pin has a
+  buffer of its own, every port has a buffer at its pin, and hold is
+  repaired at the slow, typical and fast corners (479 hold buffers against
+  1,114). None of this has been signed off on a routed layout.
+- The SRAM ports are held idle during scan shift, and the shift simulation
+  checks every macro's `csb0`, `csb1` and `web0` at each shift edge.
+
+RTL freeze was declared at `38c30b4`. Since then the SRAM wrapper gained its
+scan-shift gating (30 cells, 188 um2). The outline of the freeze is kept
+(core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2),
+because the rule lets it shrink with the netlist but never grow.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
@@ -47,15 +63,15 @@ of 4,183.70 x 1,044.48 um and a die of 4,189.22 x 1,049.92 um
 | hold, fast corner | no violation | -0.152 ns at fast, -0.406 ns at slow, at SRAM pins and scan links (SRAM views typical only) | runs/signoff_pass.rst | open: misses |
 | ring clock, scan shift | 25 MHz, 20 MHz | ring paths meet; `shift` and `capture` setup -1.924 ns at a clock-gate enable | runs/signoff_pass.rst | open: misses |
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | budgets read by the sdc check; port registers 0.943 ns from the mean at slow (sign-off) and -0.656 to +0.511 ns (`make check-clock`) against 0.5 ns; typical and fast inside | runs/signoff_pass.rst | open: misses at slow |
-| outline | 4:1 at 42% | core 4,183.70 x 1,044.48 um; 42.0% synthesized, 52.9% placed | `make check-floorplan` | revision B not built |
+| outline | 4:1 at 42% | core 4,183.70 x 1,044.48 um; 42.17% synthesized with the present netlist; strips placed at 68% | runs/routability.rst | open: does not route; revision B not built |
 | pins by edge | north, south, west; none east | held by the CI floorplan check | CI | met |
 | layers | met1 to met4 signals, met5 straps | no signal wire on met5; 254,708 global-route overflow, 1,580,030 detailed-route violations, 348,088 shorts, 270,804 DRC violations | runs/signoff_pass.rst | open: does not route |
 | static IR drop | 3% a rail, SRAMs at 6 mW | 0.86% (15.5 mV) at 165.9 mW, fed at the met5 strap ends | runs/signoff_pass.rst | met on the failed route (estimate: SRAM power) |
 | full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` | met |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met |
-| anchor update | 16 cycles at one lane | 16 a frame; 16.098 measured with the pass's fill | testbench run workload | pending (see below) |
-| cells | about 38,000 (estimate) | 91,992 at one lane (ABC mapping) | runs/first_pass.rst | off the estimate, reported |
+| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) |
+| cells | about 38,000 (estimate) | 63,331 at one lane (ABC speed mapping) | runs/routability.rst | off the estimate, reported |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
