@@ -257,6 +257,43 @@ corner on placement wires (free registers 6.43, the engine 6.74), after the
 engine's gate moved up one level. Hold repair added 479 buffers, against
 1,114 on the first sign-off's tree.
 
+Stream sequencers beside their slices
+-------------------------------------
+
+On the 30% layout with the north strip at 60%, the stream sequencers were
+moved into the north strip, so that ``tone_load`` and the other slice
+controls stop crossing the macro row. Placed WNS went from -0.156 to
+-0.012 ns and global-route WNS from -2.494 to -1.960 ns, but the overflow
+stayed (61,386 against 60,383). The entries over the macros then belonged
+to 841 nets, most of them the slices' and bank ports' own nets and the
+``pd_coef_data`` outputs: nets that the router takes over a macro to leave
+an overflowed strip, not nets that must cross. The change was not kept.
+
+Units fenced to their columns
+-----------------------------
+
+Each bank port was then fenced to the middle region of its own macro column
+and each slice to the north strip above the column where its data arrive
+(two slices in three of the five columns, so the north strip was sized at
+50% and came to 90.7 um, the middle region to 158.2 um at 43.5%). On the
+30% outline the placed WNS was -0.034 ns and the clock tree's -0.457 ns
+with 468 hold buffers, but the overflow was 64,701 (62.8 / 64.7 / 59.8 /
+39.7% on met1 to met4), no better than with one region a strip. The middle
+regions of the columns with two bank ports (0, 2 and 4) carry the most.
+The change was not kept.
+
+.. image:: routability_columns_congestion.png
+   :alt: routing congestion of the 30% outline with every unit fenced to its column
+
+Across the trials at 30% the overflow stays at 60,000 to 71,000 while the
+layers are used at 39% to 65% on average, and about 15,000 of the first
+20,000 gcells that the router reports lie over the macros with one or two
+wires each. The cause is not found yet. The next trials must tell nets that
+the router moves over a macro to leave a full strip from wires that cannot
+reach a pin (the SRAM pins lie inside the macro's edge, where every layer
+but the pin's is blocked), for instance by routing the design with the
+macros' pins alone, and by counting the overflow of each SRAM pin's gcell.
+
 Not run
 -------
 
@@ -264,14 +301,3 @@ No outline reached global route without overflow, so detailed routing,
 the final database, the hand-off views and ``make signoff`` were not run
 on these layouts. The sign-off figures in the README are still those of
 the first sign-off at commit ``fcef335``.
-
-Next
-----
-
-- Put each stream sequencer in the north strip beside its slice, so that
-  the slice controls stop crossing the macro rows, and keep the upper clock
-  nets and the ``scan_out`` links in the channels.
-- Order the scan chains so that each chain ends near the west edge.
-- Give the bank ports' port-0 data and buffer a bit-sliced placement under
-  their pin rows, or widen the middle region further, and size it from the
-  lengthwise demand measured here.

@@ -35,3 +35,5 @@ global route,34% closure trial; tree balanced by latency; 479 hold buffers,2bde0
 global route,34% closure trial; 50 congestion passes,2bde01d-dirty,1,63331,,-3.828,-2214.672,-1.262,167588,
 global route,30% closure trial,2bde01d-dirty,1,63331,830103,-2.419,-1032.839,-0.332,71327,
 global route,30% closure trial; north strip at 60%,2bde01d-dirty,1,63331,830296,-2.494,-547.516,-0.055,60383,
+global route,30% closure trial; north strip at 60%; stream sequencers in the north strip (not kept),2bde01d-dirty,1,63331,831149,-1.960,-410.965,-0.328,61386,
+global route,30% closure trial; units fenced to their macro columns; north strip at 50% (not kept),2bde01d-dirty,1,63331,840015,-2.573,-816.120,-0.418,64701,

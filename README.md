@@ -89,24 +89,28 @@ The SDC sets no slew limit on clock paths (`set_max_transition
 does not apply. The sign-off clocks check reads clock-pin slew at the typical
 corner (34 pins over 150 ps).
 
-The next work is routability. After placement, met1 and met3, the
-horizontal layers, carry 94% of their supply, and the clock tree, its hold
-buffers and the scan-enable tree take the demand over it; the flow's regions
-already cut overflow by 37% against a placement without them, and fewer
-than 3,000 of 102,000 nets join two regions (runs/signoff_pass.rst). Then
-the port buffers that no stage inserts, hold repair at every corner, and
-the clock-tree faults (doc/design_review.rst, K1 to K10).
+The next work is still routability (runs/routability.rst). Even at 30%,
+with the layers used at 39% to 65% on average, global routing leaves 60,000
+to 71,000 overflow, and about 800 nets are routed over the macro rows with
+one or two wires in each gcell. Moving the stream sequencers beside their
+slices or fencing every unit to its column did not change that, and the
+scan links are not the cause (16 of 11,077 links cross a macro row). The
+cause must be found before any outline is detailed-routed. Then come the
+burn-down of the sign-off classes, the update-rate figure (32 cycles with a
+held commit), the ECO stage, revision B and the release.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
 (`make model`), the bit-exact reference model (model/), the RTL, the
-self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
-control logic; coverage 100% of lines and 99.8% of branches, in CI), gate-level
+self-checking testbench (nine runs pass, one of them writing the step size
+and probe elements during a pass; mutants 30 of 30 and 19 of 20 in control
+logic; coverage 100% of lines and 99.8% of branches, in CI), gate-level
 simulation, equivalence, crossings, power and IR drop on the final netlist,
 the four-state run, constraints for `func`, `shift` and `capture`, and every
 flow stage through the hand-off views. Open: routing and everything that
 rests on it (DRC, LVS, antennas, timing, electrical), the clock tree's
-spread at slow, revision B.
+spread at slow (rebuilt, not yet measured on a routed layout), the scripted
+ECO stage, revision B.
 
 ## Tools
 
@@ -148,12 +152,12 @@ Every result lands under `build/`.
 | `make bench-lanes` | the testbench at two and three lanes |
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | Murphi models (outside CI, about five minutes) |
-| `make synth floorplan grid scan place` | the flow stages through placement, each saving a database |
+| `make synth floorplan grid scan place` | the flow stages through placement, each saving a database (`UTILIZATION=0.30 VARIANT=name` draws a closure outline; `THREADS` sets the threads of the parallel stages, 8 by default) |
 | `make stitch cts groute route finish` | scan chains, clock tree, global and detailed routing, fill and the final database |
 | `make gds views` | GDS from KLayout; LEF abstract, Liberty at each corner, netlist, SPEF, SDC and pin order |
 | `make ci-flow` | the flow through placement with its checks and the early sign-off |
 | `make check-cases` | each own flow check on its bad input |
-| `make check-scan scan-shift scan-shift-case` | chain check and gate-level shift simulation of every chain, and the simulation's bad input |
+| `make check-scan scan-shift scan-shift-case scan-shift-gate-case` | chain check and gate-level shift simulation of every chain with every SRAM port held idle, and the simulation's two bad inputs |
 | `make check-clock check-clock-case` | latency, skew and port-register spread at each corner in each mode, and its bad input |
 | `make signoff` | every stage from synthesis, the views, `signoff run` in every mode and corner, and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make drop-map` | static IR-drop picture from the sign-off run's voltage files |
