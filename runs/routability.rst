@@ -288,11 +288,22 @@ The change was not kept.
 Across the trials at 30% the overflow stays at 60,000 to 71,000 while the
 layers are used at 39% to 65% on average, and about 15,000 of the first
 20,000 gcells that the router reports lie over the macros with one or two
-wires each. The cause is not found yet. The next trials must tell nets that
-the router moves over a macro to leave a full strip from wires that cannot
-reach a pin (the SRAM pins lie inside the macro's edge, where every layer
-but the pin's is blocked), for instance by routing the design with the
-macros' pins alone, and by counting the overflow of each SRAM pin's gcell.
+wires each. Only 848 of the 16,141 zero-capacity entries of the 30% layout (north strip
+at 60%) lie at or next to an SRAM pin, and only 16 of the 11,077 scan links
+cross a macro row, so neither pin access nor the chains explain them. The
+nets over the macros are mostly nets that start and end in one strip: for
+example ``pd_coef_data[757]`` runs from its output buffer in slice 3 at
+(2,143.8, 1,108.3) to its pin at (2,774.8, 1,122.0), both in the north
+strip, and the router took it over the macro row below. The repair stage's
+buffer trees of the broadcast and test nets (``net5826``, ``net5884``) also
+run 1,000 um along the north strip. The strips are therefore short of
+lengthwise tracks at every outline tried, and the router leaves the excess
+over the macros; the average usage is low because the west column and the
+channels have room. The slices' outputs also run up to 630 um to their pins,
+since a slice is not placed under its pin group. The next trials are a
+lengthwise track budget of each strip drawn from the route guides, the
+slices placed under their own pin groups, and the broadcast and test nets
+given planned trees in the channels.
 
 Not run
 -------
