@@ -300,10 +300,17 @@ run 1,000 um along the north strip. The strips are therefore short of
 lengthwise tracks at every outline tried, and the router leaves the excess
 over the macros; the average usage is low because the west column and the
 channels have room. The slices' outputs also run up to 630 um to their pins,
-since a slice is not placed under its pin group. The next trials are a
-lengthwise track budget of each strip drawn from the route guides, the
-slices placed under their own pin groups, and the broadcast and test nets
-given planned trees in the channels.
+since a slice is not placed under its pin group. The lengthwise overflow over the macros follows whichever strip is made
+thinner: on the 30% outline with equal densities it sits mostly in the halves
+of the macro rows next to the middle region (4,061 and 3,576 edges), and
+with the north strip at 60% it moves to the half next to the north strip
+(3,004). Together the strips lack lengthwise tracks at 30%, while the
+channels and the west column have room. The next trials are therefore to
+take logic out of the strips, as far as it need not face an SRAM pin row,
+into the channels where wiring runs both ways (the bank ports' subtract and
+operand select, the slices' accumulators), which needs the units split in
+the RTL, and to give the broadcast and test nets planned trees in the
+channels.
 
 Not run
 -------
