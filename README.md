@@ -95,7 +95,12 @@ to 71,000 overflow, and about 800 nets are routed over the macro rows with
 one or two wires in each gcell. Moving the stream sequencers beside their
 slices or fencing every unit to its column did not change that, and the
 scan links are not the cause (16 of 11,077 links cross a macro row). The
-cause must be found before any outline is detailed-routed. Then come the
+nets over the macros are mostly nets of one strip that the router moves
+out of it, and that overflow follows whichever strip is made thinner: the
+strips together lack lengthwise tracks while the channels have room. The
+next step is to move the logic that need not face an SRAM pin row (the bank
+ports' subtract and operand select, the slices' accumulators) into the
+channels, which splits those units in the RTL. Then come the
 burn-down of the sign-off classes, the update-rate figure (32 cycles with a
 held commit), the ECO stage, revision B and the release.
 
