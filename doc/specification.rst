@@ -1305,8 +1305,9 @@ The south strip is therefore set by its wiring, not by its cells. The table
 counts the buses only. Global routing (*Runs: Routability of revision A*)
 shows that the bank ports' own lengthwise wiring and about 800 nets that
 cross the macro rows upright set the overflow, and no outline down to 30%
-routes without overflow. The demand table has not yet been redrawn from the
-route guides.
+routes without overflow. Counted from the route guides, the middle region
+carries 395 to 804 lengthwise wires at the macro columns of the 30% trial
+against 499 tracks, mostly the bank ports' own nets (table in that record).
 
 Clock tree
 ~~~~~~~~~~

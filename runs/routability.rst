@@ -312,6 +312,65 @@ operand select, the slices' accumulators), which needs the units split in
 the RTL, and to give the broadcast and test nets planned trees in the
 channels.
 
+Lengthwise demand from the route guides
+---------------------------------------
+
+The route guides were counted across an upright cut at the middle of each
+macro column, on met1 and met3, in each strip. Supply counts the tracks of
+the strip's height at the flow's layer adjustments (55% of met1, 90% of
+met3). Demand is a lower bound, because the router left part of it over the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - height (um)
+     - supply (tracks)
+     - guides at columns 0 / 1 / 2 / 3 / 4
+   * - north strip, 42% (stitched database)
+     - 69.3
+     - 203
+     - 270 / 234 / 278 / 309 / 243
+   * - middle region, 42%
+     - 107.9
+     - 317
+     - 414 / 401 / 640 / 525 / 378
+   * - south strip, 42%
+     - 36.9
+     - 108
+     - 78 / 115 / 90 / 56 / 12
+   * - north strip, 30%, north at 60%
+     - 77.9
+     - 229
+     - 288 / 239 / 305 / 232 / 369
+   * - middle region, 30%
+     - 170.0
+     - 499
+     - 395 / 804 / 794 / 333 / 114
+   * - south strip, 30%
+     - 36.9
+     - 108
+     - 83 / 144 / 65 / 19 / 26
+
+At the cuts beside the engine's channel on the 30% layout (columns 1 and
+2), the bank ports' own nets make 243 and 304 of the wires, the repair
+stage's buffer nets about 100 and the engine's 40 to 60; the buses
+(``op_data``, ``column_cr_data``, SRAM data) are a few dozen. The plan's
+table counted the buses alone (147 wires). A bank port's port-0 pins put
+``din0`` between 115.6 and 296.2 um of the macro's face and ``dout0``
+between 141.4 and 530.1 um, so each bit runs from its read pin to its write
+pin through eight buffer words, and the placed bank port crosses the middle
+of its macro with about 250 wires where its data alone would need about
+100. Columns 0, 2 and 4 stack two bank ports (a north-row and a south-row
+bank) in one middle band.
+
+Two changes follow from this, for the next trials: turn the south row so
+that the port-0 faces of B5 to B7 face the south strip, which leaves one
+bank port in each middle band and gives the south strip the other three,
+and place each bank port's bit slices between their own ``dout0`` and
+``din0`` pins.
+
 Not run
 -------
 
