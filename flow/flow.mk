@@ -1,7 +1,16 @@
 LANES ?= 1
 VARIANT ?= lanes$(LANES)
 PTU_RTL ?= $(abspath $(sort $(wildcard rtl/*.sv)))
-FLOW_DIR := build/flow/$(VARIANT)
+
+# revision B is drawn in a folder of its own from revision A's netlist
+REVISION ?= A
+ifeq ($(filter A B,$(REVISION)),)
+$(error REVISION must be A or B, not '$(REVISION)')
+endif
+SYNTH_DIR := build/flow/$(VARIANT)
+REVISION_DIR_A := $(SYNTH_DIR)
+REVISION_DIR_B := $(SYNTH_DIR)_revb
+FLOW_DIR := $(REVISION_DIR_$(REVISION))
 ORFS_RESULTS := build/flow/orfs/results/sky130hd/ptu/$(VARIANT)
 SRAM_VIEW := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -12,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	LANES=$(LANES) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 PTU_RTL="$(PTU_RTL)"
 UTILIZATION ?= 0.42
 THREADS ?= 8
-STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
+STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
 .PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early FORCE
@@ -27,7 +36,7 @@ endef
 
 FORCE:
 
-$(FLOW_DIR)/stamps/synth: flow/config.mk $(PTU_RTL) FORCE
+$(SYNTH_DIR)/stamps/synth: flow/config.mk $(PTU_RTL) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/floorplan: flow/floorplan.tcl flow/units.tcl FORCE
 	$(stamp_inputs)
@@ -61,11 +70,17 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 synth: $(FLOW_DIR)/1_synth.odb
-$(FLOW_DIR)/1_synth.odb: $(SRAM_VIEW) $(SRAM_LEF) $(FLOW_DIR)/stamps/synth
+$(SYNTH_DIR)/1_synth.odb: $(SRAM_VIEW) $(SRAM_LEF) $(SYNTH_DIR)/stamps/synth
+	mkdir -p $(SYNTH_DIR)
+	$(ORFS) synth > $(SYNTH_DIR)/1_synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(SYNTH_DIR)/
+	cp build/flow/orfs/reports/sky130hd/ptu/$(VARIANT)/synth_stat.txt $(SYNTH_DIR)/1_synth_stat.txt
+
+ifneq ($(FLOW_DIR),$(SYNTH_DIR))
+$(FLOW_DIR)/1_synth.odb: $(SYNTH_DIR)/1_synth.odb
 	mkdir -p $(FLOW_DIR)
-	$(ORFS) synth > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
-	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/
-	cp build/flow/orfs/reports/sky130hd/ptu/$(VARIANT)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	cp $(SYNTH_DIR)/1_synth.odb $(SYNTH_DIR)/1_2_yosys.v $(FLOW_DIR)/
+endif
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/stamps/floorplan
