@@ -24,7 +24,7 @@ THREADS ?= 8
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -180,6 +180,24 @@ check-cases: $(FLOW_DIR)/5_place.odb
 	        echo "$$name: fails as expected ($$expect)"; \
 	    fi; \
 	done
+
+# pin comparison of the two revisions. The grid stage adds the supply pins,
+# and no later stage moves a pin, so both are compared at the grid.
+PIN_DIR := build/flow/$(VARIANT)_pins
+write_pins = rm -f $(2); openroad -no_init -exit -threads 4 \
+	<(echo "read_db $(1); set block [ord::get_db_block]; $(if $(3),source $(3);) write_def $(2)") \
+	> $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+
+pin-defs:
+	@$(MAKE) --no-print-directory REVISION=A grid
+	@$(MAKE) --no-print-directory REVISION=B grid
+	@mkdir -p $(PIN_DIR)
+	@$(call write_pins,$(REVISION_DIR_A)/3_grid.odb,$(PIN_DIR)/revision_a.def)
+	@$(call write_pins,$(REVISION_DIR_B)/3_grid.odb,$(PIN_DIR)/revision_b.def)
+
+pin-compare: pin-defs
+	@python3 flow/compare_pins.py $(PIN_DIR)/revision_a.def $(PIN_DIR)/revision_b.def > $(PIN_DIR)/compare.log; \
+	status=$$?; cat $(PIN_DIR)/compare.log; exit $$status
 
 # the whole sign-off: every stage from synthesis, the hand-off views, the
 # command in every mode and corner, and the project's own scripts. Each part
