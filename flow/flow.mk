@@ -24,7 +24,7 @@ THREADS ?= 8
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -184,6 +184,7 @@ check-cases: $(FLOW_DIR)/5_place.odb
 # pin comparison of the two revisions. The grid stage adds the supply pins,
 # and no later stage moves a pin, so both are compared at the grid.
 PIN_DIR := build/flow/$(VARIANT)_pins
+PIN_CASES := $(wildcard tests/cases/flow/pins/*.tcl)
 write_pins = rm -f $(2); openroad -no_init -exit -threads 4 \
 	<(echo "read_db $(1); set block [ord::get_db_block]; $(if $(3),source $(3);) write_def $(2)") \
 	> $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
@@ -198,6 +199,26 @@ pin-defs:
 pin-compare: pin-defs
 	@python3 flow/compare_pins.py $(PIN_DIR)/revision_a.def $(PIN_DIR)/revision_b.def > $(PIN_DIR)/compare.log; \
 	status=$$?; cat $(PIN_DIR)/compare.log; exit $$status
+
+# each bad input edits revision B and must fail with its expected message
+pin-compare-cases: pin-defs flow/compare_pins.py $(PIN_CASES)
+	@mkdir -p $(PIN_DIR)/cases
+	@for case in $(PIN_CASES); do \
+	    name=$$(basename $$case .tcl); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case | head -1); \
+	    def=$(PIN_DIR)/cases/$$name.def; \
+	    $(call write_pins,$(REVISION_DIR_B)/3_grid.odb,$$def,$$case); \
+	    log=$(PIN_DIR)/cases/$$name.compare.log; \
+	    if python3 flow/compare_pins.py $(PIN_DIR)/revision_a.def $$def > $$log 2>&1; then \
+	        echo "$$name: comparison passed a bad input"; exit 1; \
+	    elif [ -z "$$expect" ] || ! grep -qF -- "$$expect" $$log; then \
+	        echo "$$name: comparison failed without '$$expect'"; tail -3 $$log; exit 1; \
+	    else \
+	        grep -m1 -F -- "$$expect" $$log; \
+	        echo "$$name: fails as expected"; \
+	    fi; \
+	done; \
+	[ -n "$(PIN_CASES)" ] || { echo "no pin comparison cases"; exit 1; }
 
 # the whole sign-off: every stage from synthesis, the hand-off views, the
 # command in every mode and corner, and the project's own scripts. Each part
