@@ -22,19 +22,12 @@ TRANSFORMS = {
 
 
 class Layout:
-    def __init__(self, path):
-        self.path = path
+    def __init__(self):
         self.units = None
         self.die = None
         self.core_bottom = None
         self.pins = {}
         self.supplies = set()
-
-
-def tokens_of(lines):
-    for number, line in lines:
-        for token in line.split():
-            yield number, token
 
 
 def expect(stream, word, path):
@@ -118,7 +111,7 @@ def parse_pin(statement, path):
 
 
 def read_def(path):
-    layout = Layout(path)
+    layout = Layout()
     try:
         with open(path) as stream:
             lines = list(enumerate(stream, 1))
@@ -134,18 +127,21 @@ def read_def(path):
         if not words:
             continue
         if not in_pins:
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                layout.units = int(words[3])
-            elif words[0] == "DIEAREA":
-                values = [int(word) for word in words if word.lstrip("-").isdigit()]
-                if len(values) != 4:
-                    raise DefError(f"{path}: line {number}: die area is not a rectangle")
-                layout.die = tuple(values)
-            elif words[0] == "ROW" and len(words) > 4:
-                row_bottoms.append(int(words[4]))
-            elif words[0] == "PINS":
-                count = int(words[1])
-                in_pins = True
+            try:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    layout.units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    values = [int(word) for word in words if word.lstrip("-").isdigit()]
+                    if len(values) != 4:
+                        raise DefError(f"{path}: line {number}: die area is not a rectangle")
+                    layout.die = tuple(values)
+                elif words[0] == "ROW":
+                    row_bottoms.append(int(words[4]))
+                elif words[0] == "PINS":
+                    count = int(words[1])
+                    in_pins = True
+            except (IndexError, ValueError):
+                raise DefError(f"{path}: line {number}: unparsed '{line.strip()}'")
             continue
         if words == ["END", "PINS"]:
             in_pins = False
