@@ -127,8 +127,9 @@ Review of the plan
        in revision B.
      - medium
      - Offsets counted from the north edge.
-     - grid stage of revision A. Not yet covered, because the pin comparison
-       of revision B, supply pins included, has not been run.
+     - ``make pin-compare`` (every met5 strap end of revision B at its
+       revision A place from the north-west corner) and its case with the
+       VDD straps one row lower
    * - R14
      - Rounded Sherman-Morrison arithmetic leaves row k and column k within
        one LSB of zero.

@@ -1471,6 +1471,24 @@ Pins
 The pin order and the pin rules of both revisions are given in *Integration
 notes for chirripo-ptu*, section Pins.
 
+Signal pins are fixed by the floorplan stage and the supply pins by the grid
+stage, and no later stage moves them. ``make pin-compare`` draws both
+revisions through the grid stage from one synthesized netlist, writes their
+DEF and compares the pins with the two outlines aligned at the north-west
+corner. It fails unless every north and west pin and every supply pin shape
+keeps its layer and its place from that corner, and every south pin keeps
+its layer, its x, its place in the order along the edge and its height above
+the south edge. It also fails on a signal pin on the east edge and on a pin
+added or lost. Revision B may lose only the met5 strap ends that lie below
+its core. ``make pin-compare-cases`` checks that the comparison fails on a
+north pin moved by one met2 track, on two south pins swapped and on the VDD
+straps moved one row lower.
+
+On the ``LANES`` = 1 netlist the comparison passes. Both revisions have 1,153
+pins (1,026 north, 67 south, 58 west and the two supplies), the south edge of
+revision B lies 29.92 um further north, and revision B keeps 38 of revision
+A's 39 VDD straps and 37 of its 38 VSS straps.
+
 Budgets
 -------
 
