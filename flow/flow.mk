@@ -1,7 +1,16 @@
 LANES ?= 1
 VARIANT ?= lanes$(LANES)
 PTU_RTL ?= $(abspath $(sort $(wildcard rtl/*.sv)))
-FLOW_DIR := build/flow/$(VARIANT)
+
+# revision B is drawn in a folder of its own from revision A's netlist
+REVISION ?= A
+ifeq ($(filter A B,$(REVISION)),)
+$(error REVISION must be A or B, not '$(REVISION)')
+endif
+SYNTH_DIR := build/flow/$(VARIANT)
+REVISION_DIR_A := $(SYNTH_DIR)
+REVISION_DIR_B := $(SYNTH_DIR)_revb
+FLOW_DIR := $(REVISION_DIR_$(REVISION))
 ORFS_RESULTS := build/flow/orfs/results/sky130hd/ptu/$(VARIANT)
 SRAM_VIEW := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -12,10 +21,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	LANES=$(LANES) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 PTU_RTL="$(PTU_RTL)"
 UTILIZATION ?= 0.42
 THREADS ?= 8
-STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
+STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -27,7 +36,7 @@ endef
 
 FORCE:
 
-$(FLOW_DIR)/stamps/synth: flow/config.mk $(PTU_RTL) FORCE
+$(SYNTH_DIR)/stamps/synth: flow/config.mk $(PTU_RTL) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/floorplan: flow/floorplan.tcl flow/units.tcl FORCE
 	$(stamp_inputs)
@@ -61,11 +70,17 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 synth: $(FLOW_DIR)/1_synth.odb
-$(FLOW_DIR)/1_synth.odb: $(SRAM_VIEW) $(SRAM_LEF) $(FLOW_DIR)/stamps/synth
+$(SYNTH_DIR)/1_synth.odb: $(SRAM_VIEW) $(SRAM_LEF) $(SYNTH_DIR)/stamps/synth
+	mkdir -p $(SYNTH_DIR)
+	$(ORFS) synth > $(SYNTH_DIR)/1_synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(SYNTH_DIR)/
+	cp build/flow/orfs/reports/sky130hd/ptu/$(VARIANT)/synth_stat.txt $(SYNTH_DIR)/1_synth_stat.txt
+
+ifneq ($(FLOW_DIR),$(SYNTH_DIR))
+$(FLOW_DIR)/1_synth.odb: $(SYNTH_DIR)/1_synth.odb
 	mkdir -p $(FLOW_DIR)
-	$(ORFS) synth > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
-	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/
-	cp build/flow/orfs/reports/sky130hd/ptu/$(VARIANT)/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	cp $(SYNTH_DIR)/1_synth.odb $(SYNTH_DIR)/1_2_yosys.v $(FLOW_DIR)/
+endif
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/stamps/floorplan
@@ -165,6 +180,45 @@ check-cases: $(FLOW_DIR)/5_place.odb
 	        echo "$$name: fails as expected ($$expect)"; \
 	    fi; \
 	done
+
+# pin comparison of the two revisions. The grid stage adds the supply pins,
+# and no later stage moves a pin, so both are compared at the grid.
+PIN_DIR := build/flow/$(VARIANT)_pins
+PIN_CASES := $(wildcard tests/cases/flow/pins/*.tcl)
+write_pins = rm -f $(2); openroad -no_init -exit -threads 4 \
+	<(echo "read_db $(1); set block [ord::get_db_block]; $(if $(3),source $(3);) write_def $(2)") \
+	> $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
+
+pin-defs:
+	@$(MAKE) --no-print-directory REVISION=A grid
+	@$(MAKE) --no-print-directory REVISION=B grid
+	@mkdir -p $(PIN_DIR)
+	@$(call write_pins,$(REVISION_DIR_A)/3_grid.odb,$(PIN_DIR)/revision_a.def)
+	@$(call write_pins,$(REVISION_DIR_B)/3_grid.odb,$(PIN_DIR)/revision_b.def)
+
+pin-compare: pin-defs
+	@python3 flow/compare_pins.py $(PIN_DIR)/revision_a.def $(PIN_DIR)/revision_b.def > $(PIN_DIR)/compare.log; \
+	status=$$?; cat $(PIN_DIR)/compare.log; exit $$status
+
+# each bad input edits revision B and must fail with its expected message
+pin-compare-cases: pin-defs flow/compare_pins.py $(PIN_CASES)
+	@mkdir -p $(PIN_DIR)/cases
+	@for case in $(PIN_CASES); do \
+	    name=$$(basename $$case .tcl); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case | head -1); \
+	    def=$(PIN_DIR)/cases/$$name.def; \
+	    $(call write_pins,$(REVISION_DIR_B)/3_grid.odb,$$def,$$case); \
+	    log=$(PIN_DIR)/cases/$$name.compare.log; \
+	    if python3 flow/compare_pins.py $(PIN_DIR)/revision_a.def $$def > $$log 2>&1; then \
+	        echo "$$name: comparison passed a bad input"; exit 1; \
+	    elif [ -z "$$expect" ] || ! grep -qF -- "$$expect" $$log; then \
+	        echo "$$name: comparison failed without '$$expect'"; tail -3 $$log; exit 1; \
+	    else \
+	        grep -m1 -F -- "$$expect" $$log; \
+	        echo "$$name: fails as expected"; \
+	    fi; \
+	done; \
+	[ -n "$(PIN_CASES)" ] || { echo "no pin comparison cases"; exit 1; }
 
 # the whole sign-off: every stage from synthesis, the hand-off views, the
 # command in every mode and corner, and the project's own scripts. Each part
