@@ -462,7 +462,8 @@ below has been made yet. Each stays open until the named run passes.
 Not yet covered
 ---------------
 
-R5, R13 and revision B for R6 have no covering test or run yet. R5 (the
+R13 is covered by ``make pin-compare`` at the grid stage of both revisions.
+R5 and revision B for R6 have no covering test or run yet. R5 (the
 middle region of revision B) is also not covered by the global routes of
 revision A, which overflow. R8 is covered by ``make check-clock``, which
 failed on the last routed layout (K1). Placement of revision B and the pin

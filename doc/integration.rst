@@ -267,8 +267,12 @@ The coordinates follow from the floorplan of the synthesized netlist at the
 RTL freeze. ``make views`` writes the pin order with every pin's edge,
 position and layer (``9_final_pins.txt``). Revision B must keep the north and
 west pins of revision A at their positions and the south pins in their order
-and x positions. This is not yet enforced, and the pin comparison of the two
-revisions has not been run.
+and x positions. ``make pin-compare`` draws both revisions to the power grid
+from one netlist and fails unless only the south edge moved (north and west
+pins at the same place from the north-west corner, south pins in the same
+order at the same x, supply straps kept but for those below revision B's
+lowest row). It passes on the present netlist. The final layouts of the two
+revisions have not been compared, since neither has been routed.
 
 Supplies
 --------
@@ -305,10 +309,11 @@ A's outline, from the synthesized standard-cell area at the RTL freeze
    * - die area (um2)
      - 4,398,346
    * - utilization
-     - 42.0% synthesized, 52.9% placed
+     - 42.17% synthesized with the present netlist, 52.2% placed
 
-Revision B, which moves the south edge north by about 3% of the height, has
-not been built on this netlist.
+Revision B, which moves the south edge north by 11 rows (29.92 um), has
+been drawn only to the power grid (die 4,189.22 x 1,020.00 um), for the pin
+comparison.
 
 Hand-off views
 --------------
