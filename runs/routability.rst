@@ -365,11 +365,23 @@ of its macro with about 250 wires where its data alone would need about
 100. Columns 0, 2 and 4 stack two bank ports (a north-row and a south-row
 bank) in one middle band.
 
-Two changes follow from this, for the next trials: turn the south row so
-that the port-0 faces of B5 to B7 face the south strip, which leaves one
-bank port in each middle band and gives the south strip the other three,
-and place each bank port's bit slices between their own ``dout0`` and
-``din0`` pins.
+Two changes follow from this: turn the south row so that the port-0 faces
+of B5 to B7 face the south strip, which leaves one bank port in each middle
+band and gives the south strip the other three, and place each bank port's
+bit slices between their own ``dout0`` and ``din0`` pins.
+
+The first was tried. The south-row banks were drawn R0 (port 0 south, port 1
+facing the middle region), their bank ports, wrappers and column registers
+fenced to the south strip, and the strips sized from their cells (30%: north
+76.4 um, middle 133.8 um, south 74.7 um; 42%: 79.7, 83.5 and 48.3 um). The
+clock tree then needed only 301 and 352 hold buffers, and global-route WNS
+at 30% was -1.475 ns, the best so far, but the overflow rose to 99,966 at
+30% (70.0 / 68.1 / 62.1 / 38.9%) and 196,403 at 42%, because the column
+registers of the operand and correction buses and the south banks' read
+data now cross a macro row. It was not kept.
+
+.. image:: routability_south_row_congestion.png
+   :alt: routing congestion of the 30% outline with the south row turned
 
 Not run
 -------

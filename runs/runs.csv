@@ -37,3 +37,5 @@ global route,30% closure trial,2bde01d-dirty,1,63331,830103,-2.419,-1032.839,-0.
 global route,30% closure trial; north strip at 60%,2bde01d-dirty,1,63331,830296,-2.494,-547.516,-0.055,60383,
 global route,30% closure trial; north strip at 60%; stream sequencers in the north strip (not kept),2bde01d-dirty,1,63331,831149,-1.960,-410.965,-0.328,61386,
 global route,30% closure trial; units fenced to their macro columns; north strip at 50% (not kept),2bde01d-dirty,1,63331,840015,-2.573,-816.120,-0.418,64701,
+global route,30% closure trial; south row turned so B5 to B7 port 0 faces the south strip (not kept),9002872-dirty,1,63331,834241,-1.475,-139.655,-0.299,99966,
+global route,42% freeze outline; south row turned so B5 to B7 port 0 faces the south strip (not kept),9002872-dirty,1,63331,830152,-4.376,-1615.286,-0.410,196403,
