@@ -93,14 +93,19 @@ The next work is still routability (runs/routability.rst). Even at 30%,
 with the layers used at 39% to 65% on average, global routing leaves 60,000
 to 71,000 overflow, and about 800 nets are routed over the macro rows with
 one or two wires in each gcell. Moving the stream sequencers beside their
-slices or fencing every unit to its column did not change that, and the
+slices, fencing every unit to its column or turning the south row so that
+three bank ports face the south strip did not help, and the
 scan links are not the cause (16 of 11,077 links cross a macro row). The
 nets over the macros are mostly nets of one strip that the router moves
 out of it, and that overflow follows whichever strip is made thinner: the
 strips together lack lengthwise tracks while the channels have room. The
-next step is to move the logic that need not face an SRAM pin row (the bank
-ports' subtract and operand select, the slices' accumulators) into the
-channels, which splits those units in the RTL. Then come the
+route guides put about 250 lengthwise wires through the middle of each bank
+port, against about 100 that its data need. The next steps are bit-sliced
+placement of each bank port between its `dout0` and `din0` pins, and moving
+the logic that need not face an SRAM pin row (the bank ports' subtract and
+operand select, the slices' accumulators) into the channels, which splits
+those units in the RTL. `make pin-compare` holds the two revisions' pins and
+straps at the grid stage and passes. Then come the
 burn-down of the sign-off classes, the update-rate figure (32 cycles with a
 held commit), the ECO stage, revision B and the release.
 
