@@ -28,8 +28,10 @@ unless a row names another run. The command's verdict then:
     SIGNOFF FAIL ptu-reva (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
 Since that run the netlist, floorplan and clock tree have changed, and each
-change was judged at global route (runs/routability.rst, commit `2bde01d`
-with the scripts of this commit's parents):
+change was judged at global route (runs/routability.rst; each row of
+runs/runs.csv names the commit whose scripts made it, `a35e47b` to
+`9002872`, marked dirty where the trial's script change was not kept or not
+yet committed):
 
 - Synthesis uses ABC's speed script without the adder map: 63,331 cells and
   642,859 um2 against 91,992 cells and 640,278 um2. Overflow on the old
