@@ -586,3 +586,92 @@ floorplan, clock, power and scan sections.
      - low
      - Budget replaced by the synthesized counts of the present mapping.
      - *Runs: Routability of revision A*
+
+Review of the channel floorplan
+-------------------------------
+
+The bank ports were moved from the middle region into the channels beside
+their macros' port-0 control, B1 and B3 were mirrored, channels 1 and 3
+were left to wiring, the south row's read data were given buffers at both
+channel mouths, and global placement spreads every region over its whole
+area. This plan was reviewed from the statement of work and the
+specification's floorplan section, with the floorplan and placement scripts,
+and the cases were worked at the 42% outline.
+E1 was mirrored in one trial, which was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - At 42% the macros leave 211.4 um of height. The south strip (60 um)
+       and a middle region of 140 um leave 11.4 um for the slices, which
+       need 72 um at 60%.
+     - high
+     - None at 42%: the script gives the north strip its 60% first, and the
+       middle region comes to 72.1 um. The closure outline gives the middle
+       region its 140 um.
+     - floorplan stage of the 42% outline (north 79.3 um, middle 72.1 um)
+   * - Each macro's port-0 data (about 70 wires) now run along the middle
+       region to the channel of its bank port, so a column with two banks
+       sends 140 of them one way, on top of the buses: 233 to 275 wires at
+       a cut, against about 186 tracks at 42%.
+     - high
+     - None at 42%. At the closure outline the middle region has 140 um
+       (about 410 tracks).
+     - global route of each outline, middle-region overflow in
+       *Runs: Routability of revision A*
+   * - At 42% the west column, the engine region and the channel 4 region
+       must hold 449,000 um2 of cells in 643 um of width: 78% before scan
+       replacement, about 85% after.
+     - high
+     - None at 42%; the 42% outline stays a listed miss. The floorplan stage
+       gives 86.7% for the three regions at 42% and 43.5% at 24%.
+     - floorplan stage logs, ``make check-floorplan``
+   * - E1 at R0 has its read control on its east face, in channel 4, about
+       1.7 mm of wire from the engine.
+     - medium
+     - Tried: E1 mirrored (MY), so that its read control faces channel 3.
+       At 24% the overflow rose from 12,514 to 14,220, so it was not kept.
+       The read control's route through the middle region and channel 4
+       stands.
+     - global route of the mirrored trial (runs); open
+   * - Channels 1 and 3 keep their rows, so the placer can put sequencer
+       cells there, against the plan's "no logic".
+     - low
+     - Not fixed. Sequencers face those channels with every port-1 pin,
+       and the plan now says that free cells may stand there.
+     - none (listed weakness)
+   * - The first stretch of each buffered south-row read bit is 192 to
+       586 um, above the SRAM output's 27.6 fF limit, so the repair stage
+       adds buffers that the plan does not count.
+     - low
+     - Not fixed; the repair stage's buffers are counted in the placed
+       cell total.
+     - placement stage log (repair counts), sign-off electrical check
+   * - The routing-track table used the old strip heights, and the text
+       and table gave different middle-region demand.
+     - low
+     - Table recomputed from the floorplan stage of the closure outline.
+     - specification, Routing tracks
+   * - The hazard unit was sized in the middle region but placed in the
+       engine region.
+     - low
+     - Not fixed: 2,100 um2, 0.6% of the engine region. Counting it with the
+       engine's channel moves every later column by about 5 um and would
+       redraw the routed layout.
+     - none (listed weakness)
+   * - The plan said banks 0 to 3 lie west of the engine; bank 3 (B2) lies
+       east of it.
+     - low
+     - Text corrected. At one lane every bank feeds the one lane.
+     - specification, Macro places
+   * - Revision B's figures (45.2%, 16 rows) were those of the two-lane
+       netlist. At one lane an 11-row cut gives 45.9%, and 47% needs 14
+       rows, which the middle region would lose.
+     - low
+     - Text corrected; the cut stays 11 rows, taken from the middle region.
+     - floorplan stage of revision B

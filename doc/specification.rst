@@ -1153,19 +1153,20 @@ macro order, regions and pin order (``make UTILIZATION=...``). At 42% the
 strips do not route (see *Runs: Routability of revision A*).
 
 Revision B removes 11 rows (29.92 um, 2.8% of the height) at the south
-edge. At the two-lane netlist the utilization is then 45.2%, not 47%,
-because the cut gives 47% only when the macros fill about 72% of the core
-and here they fill 61% to 63%. 47% would need a cut of about 16 rows (4% of
-the height). The revision B outline is settled at RTL freeze.
+edge. On the 42% outline of the one-lane netlist the utilization is then
+45.9%, not 47%, because the cut gives 47% only when the macros fill about
+72% of the core and here they fill 65%. 47% would need 14 rows (38.08 um,
+3.6% of the height). The cut is set by the height, about 3%, and comes out
+of the middle region, which would be left with less than it needs at 14
+rows.
 
 Macro places
 ~~~~~~~~~~~~
 
 The macros stand in two rows of five, aligned in columns. Logical banks are
-mapped to places so that banks 0 to 3 lie west of the engine and banks 4 to
-7 east of it. At two lanes that puts each lane's banks on its own side. At
-one lane every bank feeds the one lane, and the mapping keeps the lengthwise
-operand traffic on each side to one 32-bit bus.
+mapped to places so that banks 0 to 3 lie in columns 0 to 2 and banks 4 to
+7 in columns 2 to 4. At one lane every bank feeds the one lane, and the
+mapping keeps the lengthwise operand traffic on each side to one 32-bit bus.
 
 .. list-table::
    :header-rows: 1
@@ -1183,7 +1184,7 @@ operand traffic on each side to one 32-bit bus.
      - B2: bank 3
      - B3: bank 5
      - B4: bank 6
-     - R0, port 1 north
+     - R0, port 1 north; B1 and B3 MY (port-0 control east)
    * - south
      - B5: bank 2
      - E0: error buffer 0
@@ -1194,71 +1195,77 @@ operand traffic on each side to one 32-bit bus.
 
 The top edge of every macro sits 0.8 um above a multiple of 6.9 um. Each
 macro has a keep-out of 2.76 um at its sides and 5.44 um at its pin faces.
-Every macro needs access on its west face (port-0 control) and its east face
-(port-1 control), so the width left by five macros is split into a west
-column, four channels and an east channel. The east channel carries only the
+Every macro needs access on the face with its port-0 control (west, or east
+when mirrored) and on the opposite face (port-1 control), so the width left
+by five macros is split into a west column, four channels and an east
+channel. Channel c lies west of column c. The east channel carries only the
 port-1 controls of B4 and B7 and has no rows.
+
+B1 and B3 are mirrored so that their port-0 control faces the channel east
+of them. The bank ports then stand in three wide channels instead of five
+narrow ones (see below). Mirroring moves a macro's data pins along its face
+(``dout1`` centre 346.0 um from the west edge instead of 337.1 um) and
+leaves its pin faces toward the strips unchanged.
 
 Strips and regions
 ~~~~~~~~~~~~~~~~~~
 
 Each unit is assigned to a region, and the regions are sized from the units'
-area with every flip-flop counted at the size of its scan twin:
-
-- north strip: the eight slices,
-- middle region, the whole width but the engine's channel: the eight bank
-  ports with their SRAM wrappers, the sequencers and the column registers,
-- engine region, the channel between columns 1 and 2 at full height less
-  20 um at each mouth: the engine and the hazard unit,
-- west column at full height: ring node, bridge, registers and the
-  synchronizers,
-- south strip: the ingress and the error buffers' wrappers, sized by its
-  wiring (see below) at 36 um.
-
-The engine stands in one channel. With a channel either side of column 2,
-as first planned, the engine's own nets crossed column 2 through the middle
-region, which the bank ports already fill. The channel east of column 2
-carries the read data of B6 and keeps 50 um, like the outer channels, and
-the east channel 25 um. The north strip and the middle region share the
-height that the macros leave at one density, and the west column and the
-engine region share the width at a second density.
-
-The north strip is filled to 60% (or to the shared density where that is
-higher), since the slices' data arrive upright, and the middle region takes
-the rest of the height, since the bank ports route mostly lengthwise along
-their SRAM pin rows. Figures of the floorplan stage:
+area with every flip-flop counted at the size of its scan twin. A bank port
+stands in the channel beside the face of its macro that carries the port-0
+control, where its own wiring can run both ways and only its SRAM data run
+lengthwise. In a strip a unit's own nets run lengthwise, in a narrow channel
+upright, and in both cases they left their region over the macros in global
+routing (*Runs: Routability of revision A*).
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - 42% (freeze outline)
-     - closure trial at 30%
-   * - north strip (um)
-     - 70.7
-     - 76.5
-   * - middle region (um)
-     - 104.7
-     - 172.3
-   * - south strip (um)
-     - 36.0
-     - 36.0
-   * - west column (um)
-     - 208.8
-     - 307.7
-   * - engine channel (um)
-     - 384.4
-     - 563.8
-   * - density of north strip / middle region
-     - 68.3% / 68.3%
-     - 60.0% / 39.7%
-   * - density of west column and engine region
-     - 51.1%
-     - 32.4%
+   * - region
+     - place
+     - contents
+   * - north strip
+     - above the north row, the whole width but the west column
+     - the eight slices
+   * - west column
+     - west of column 0, full height
+     - ring node, bridge, registers, synchronizers, bank ports 0 and 2
+       (B0, B5)
+   * - engine region
+     - channel 2, less 20 um at each mouth
+     - engine, hazard unit, bank ports 1, 3 and 4 (B1, B2, B6)
+   * - channel 4 region
+     - channel 4, less 20 um at each mouth
+     - bank ports 5, 6 and 7 (B3, B4, B7)
+   * - middle region
+     - between the rows, no region
+     - the sequencers and the cells of no unit, which the placer keeps
+       outside every region
+   * - south strip
+     - below the south row
+     - the ingress and the error buffers' wrappers
 
-At 42% the strips are over the 65% bound of the floorplan check before any
-repair, and the middle region could not be legalized after the clock tree's
-repair. Revision B has not been drawn with these regions.
+The west column, the engine region and the channel 4 region are filled to
+one density. Channels 1 and 3 hold no logic and keep 50 um for their wiring:
+the read data of B5 and B6 on their way north, the port-1 control of B1 and
+B3, and the error buffers' write control. The middle region carries the
+port-0 data of both rows and the engine's buses lengthwise, about 240 wires
+at a column, and is 140 um high. The south strip carries about 74 wires
+lengthwise (error-buffer writes one way, B6's read data the other) and about
+60 of the ingress's own, and is 60 um high. The north strip takes the rest
+of the height, and at least what fills it to 60%.
+
+The read data of the south-row banks leave their macros on the south face.
+Each bit gets a ``buf_4`` at both mouths of the channel that it climbs
+(B5 channel 1, B6 channel 3, B7 channel 4), 192 buffers in all, so that each
+stretch of the net has a path along a strip or up the channel within its own
+span. The global router searches only a little beyond a net's span and took
+these nets straight across both macro rows without them.
+
+Global placement uses a target density of 30%, below every region's own
+density. The placer raises the target of a region whose cells do not fit
+under it to that region's uniform density, so each region spreads over its
+whole area instead of filling part of it to the target.
 
 Routing tracks
 ~~~~~~~~~~~~~~
@@ -1268,46 +1275,45 @@ met1 (0.34 um pitch) and met3 (0.68 um pitch) in the strips. The supply
 counts 40% of the met1 tracks, which the cells' pins and rails share, and
 80% of the met3 tracks, 2.35 tracks for each micron of strip height.
 
-The widest lengthwise demand of each strip is at the column boundary next
-to the engine:
+The widest lengthwise demand of each strip, counted from the plan's buses:
 
-- middle region: operand bus (32), correction bus (data 32, kind 2, index 4,
-  slot 2, probe 8, valid 1), broadcast (start, read and commit grants with
-  slot and anchor, burst-path reset, 24) and the error-buffer read port of
-  E0 or E1 (data 32, address 9, chip select 1), 147 wires,
+- middle region, at a column with two banks: the port-0 data of both macros
+  on their way to the bank ports' channel (din0, dout0, wmask0 and two
+  address bits, 70 wires each), the operand bus (32), the correction bus
+  (data 32, kind 2, index 4, slot 2, probe 8, valid 1), the broadcast
+  (start, read and commit grants with slot and anchor, burst-path reset,
+  24) and the error-buffer read port of E0 or E1 (data 32, address 9, chip
+  select 1), about 290 wires,
 - south strip: the error-buffer write port from the ingress at the centre to
-  E0 or E1 (42 wires) and the read data of B6 (32) on its way to the channel
-  east of column 2, 74 wires,
-- north strip: the core reset, test mode and scan wiring, about 20 wires.
-  The slices' data and controls arrive upright.
+  E0 or E1 (42 wires), the read data of B6 (32) on its way to channel 3, and
+  about 60 of the ingress's own nets, about 134 wires,
+- north strip: the core reset, test mode and scan wiring, about 20 wires,
+  and each slice's own nets. The slices' data and controls arrive upright.
 
 .. list-table::
    :header-rows: 1
 
    * - strip
      - demand (wires)
-     - supply A (tracks)
-     - supply B (tracks)
+     - 42% (um, tracks)
+     - 24% (um, tracks)
    * - north strip
-     - 20
-     - 208
-     - 178
+     - 20 and the slices' own
+     - 79.3, 186
+     - 142.0, 334
    * - middle region
-     - 147
-     - 288
-     - 247
+     - 290
+     - 72.1, 169
+     - 140.0, 329
    * - south strip
-     - 74
-     - 85
-     - 85
+     - 134
+     - 60.0, 141
+     - 60.0, 141
 
-The south strip is therefore set by its wiring, not by its cells. The table
-counts the buses only. Global routing (*Runs: Routability of revision A*)
-shows that the bank ports' own lengthwise wiring and about 800 nets that
-cross the macro rows upright set the overflow, and no outline down to 30%
-routes without overflow. Counted from the route guides, the middle region
-carries 395 to 804 lengthwise wires at the macro columns of the 30% trial
-against 499 tracks, mostly the bank ports' own nets (table in that record).
+At 42% the middle region cannot carry its buses, and the regions that hold
+the logic would be filled to 86.7% (floorplan stage). The units' own nets
+are not in the table. In global routing they set most of the overflow
+(*Runs: Routability of revision A*).
 
 Clock tree
 ~~~~~~~~~~

@@ -44,7 +44,7 @@ puts [format "utilization: synthesized %.1f%%, placed %.1f%% of the core less ma
 
 # macros: places, rows, columns and orientation as planned, with their keep-outs
 set expected {
-    B0 {0 north R0} B1 {1 north R0} B2 {2 north R0} B3 {3 north R0} B4 {4 north R0}
+    B0 {0 north R0} B1 {1 north MY} B2 {2 north R0} B3 {3 north MY} B4 {4 north R0}
     B5 {0 south MX} E0 {1 south R0} B6 {2 south MX} E1 {3 south R0} B7 {4 south MX}
 }
 set column_x {}
@@ -210,7 +210,8 @@ foreach net [$block getNets] {
 source $flow_dir/regions.tcl
 source flow/units.tcl
 set region_limit 0.65
-set class_regions {north north west west south south engine engine middle {middle_west engine middle_east}}
+set class_regions {north north west west south south engine engine middle {engine {}}}
+set channel_region {0 west 2 engine 4 channel_4}
 set cells_in [dict create]
 set outside [dict create]
 set members [dict create]
@@ -230,11 +231,17 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    set class [lindex [cell_region [$inst getName]] 0]
+    lassign [cell_region [$inst getName]] class index
     set leaf [lindex [split [$inst getName] /] end]
     if {$class eq "" || ![regexp {^_\d+_$|\$} $leaf]} continue
     dict incr members $class
-    if {$here ni [dict get $class_regions $class]} {
+    if {$class eq "port"} {
+        lassign [dict get $expected [dict get $plan_bank_place $index]] column row orientation
+        set allowed [dict get $channel_region [expr {$orientation in {MY R180} ? $column + 1 : $column}]]
+    } else {
+        set allowed [dict get $class_regions $class]
+    }
+    if {$here ni $allowed} {
         dict incr outside $class
     }
 }

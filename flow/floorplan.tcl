@@ -12,8 +12,9 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
-set region_area [dict create north 0.0 middle 0.0 engine 0.0 south 0.0 west 0.0 "" 0.0]
+set region_area [dict create north 0.0 middle 0.0 port 0.0 engine 0.0 south 0.0 west 0.0 "" 0.0]
 set region_scan $region_area
+set port_scan [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    set region [lindex [cell_region [$inst getName]] 0]
+    lassign [cell_region [$inst getName]] region index
     dict set region_area $region [expr {[dict get $region_area $region] + $area}]
     if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> flop]} {
         set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
@@ -35,6 +36,9 @@ foreach inst [$block getInsts] {
         }
     }
     dict set region_scan $region [expr {[dict get $region_scan $region] + $area}]
+    if {$region eq "port"} {
+        dict set port_scan $index [expr {([dict exists $port_scan $index] ? [dict get $port_scan $index] : 0.0) + $area}]
+    }
 }
 if {[llength $macros] != 10} {
     error "expected ten $sram_master macros, found [llength $macros]"
@@ -79,76 +83,113 @@ initialize_floorplan -site unithd \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
-# strips and columns are sized from the units' area after scan replacement, at
-# revision A's height. The west column (ring, bridge, registers) and the
-# engine's channel west of column 2 (the engine and the hazard unit) span the
-# full height and are given one density. The engine sits in one channel, so
-# that its own wiring never crosses a macro column through the middle region.
-# The north strip (slices) and the middle region (every bank port, the
-# sequencers and column registers) share what the macros leave of the height
-# at a second density. The channel east of column 2 carries B6's read data
-# and is as wide as the outer ones. The south strip is sized by its wiring
-# instead: beside the ingress it carries about 74 wires lengthwise
-# (error-buffer writes one way, B6's read data the other), which need 36 um of
-# met1 and met3.
+# Strips and channels are sized from the units' area after scan replacement,
+# at revision A's height. Every bank port stands in a channel beside the face
+# of its macro that carries the port-0 control, where its own wiring runs both
+# ways and only its SRAM data run lengthwise. B1 and B3 are mirrored, so that
+# their port-0 control faces east, and the bank ports gather in three wide
+# channels instead of five narrow ones: the west column (banks 0 and 2, with
+# the ring, the bridge, the registers and the synchronizers), the channel west
+# of column 2 (banks 1, 3 and 4, with the engine and the hazard unit) and the
+# channel west of column 4 (banks 5, 6 and 7). These three are filled to one
+# density. The other two channels carry wiring only (the read data of B5 and
+# B6, port-1 control of B1 and B3, the error buffers' write control) and keep
+# 50 um, and the east channel carries only the port-1 control of B4 and B7.
+#
+# The middle region keeps the sequencers and carries the port-0 data of both
+# rows and the engine's buses lengthwise, about 240 wires at a column, which
+# take 120 um of met1 and met3 at three quarters of their tracks. At 120 um it
+# still overflowed lengthwise in global routing, so it is given 140 um. The
+# north strip (slices) takes the rest of the height, and at least what fills
+# it to 60%. The south strip holds the ingress and carries about 74 wires
+# lengthwise (error-buffer writes one way, B6's read data the other) and about
+# 60 of the ingress's own, which take 60 um.
 set macro_width 683.1
 set macro_height 416.54
 set core_top [expr {$margin_y + $core_height}]
 set core_left $margin_x
-set south_strip 36.0
-set outer_channel 50.0
-set centre_channel $outer_channel
+set south_strip 60.0
+set middle_wiring 140.0
+set north_bound 0.60
+set channel_least {110.0 50.0 150.0 50.0 50.0}
 set east_channel 25.0
 set halo_x 2.76
 set halo_y 5.44
 set mouth 20.0
-set side_cells [expr {[dict get $region_scan middle] + [dict get $region_scan ""]}]
-set north_cells [dict get $region_scan north]
-set engine_cells [dict get $region_scan engine]
-set west_cells [dict get $region_scan west]
-set free_width [expr {$core_width - 5 * $macro_width - 2 * $outer_channel - $centre_channel - $east_channel}]
-# The middle region's bank ports route mostly lengthwise along their SRAM
-# pin rows, while the slices' data arrive upright, so the north strip is
-# filled to 60% and the middle region takes the rest of the height.
-set north_bound 0.60
-set north_strip 90.0
-for {set pass 0} {$pass < 8} {incr pass} {
-    set engine_height [expr {$core_height_a - $north_strip - $south_strip - 2 * $mouth}]
-    set west_column [expr {$site_width * round($free_width * $engine_height * $west_cells
-        / ($engine_cells * $core_height_a + $west_cells * $engine_height) / $site_width)}]
-    set engine_channel [expr {$free_width - $west_column}]
-    set strip_width [expr {$core_width - $west_column}]
-    set side_width [expr {$strip_width - $engine_channel}]
-    set strips [expr {$core_height_a - 2 * $macro_height - $south_strip}]
-    set density [expr {($north_cells / $strip_width + $side_cells / $side_width) / ($strips - 3 * $halo_y)}]
-    set north_density [expr {max($density, $north_bound)}]
-    set north_strip [expr {$north_cells / ($north_density * $strip_width) + $halo_y}]
-    set middle_region [expr {$strips - $north_strip}]
+
+# places: B0 to B4 north, B5 E0 B6 E1 B7 south. Lane 0 takes banks 0 to 3 west of
+# the engine and lane 1 banks 4 to 7 east of it.
+set bank_place {0 B0 1 B1 2 B5 3 B2 4 B6 5 B3 6 B4 7 B7}
+set error_place {0 E0 1 E1}
+set place_site {
+    B0 {0 north R0} B1 {1 north MY} B2 {2 north R0} B3 {3 north MY} B4 {4 north R0}
+    B5 {0 south MX} E0 {1 south R0} B6 {2 south MX} E1 {3 south R0} B7 {4 south MX}
 }
-set column_density [expr {$west_cells / ($west_column * $core_height_a)}]
+
+# channel c lies west of column c; channel 0 is the west column. A mirrored
+# macro has its port-0 control on its east face.
+proc port_channel {site} {
+    lassign $site column row orientation
+    return [expr {$orientation in {MY R180} ? $column + 1 : $column}]
+}
+set channel_cells [list [dict get $region_scan west] 0.0 [dict get $region_scan engine] 0.0 0.0]
+dict for {bank place} $bank_place {
+    set channel [port_channel [dict get $place_site $place]]
+    lset channel_cells $channel [expr {[lindex $channel_cells $channel] + [dict get $port_scan $bank]}]
+}
+set north_cells [dict get $region_scan north]
+set side_cells [expr {[dict get $region_scan middle] + [dict get $region_scan ""]}]
+set free_width [expr {$core_width - 5 * $macro_width - $east_channel}]
+set strips [expr {$core_height_a - 2 * $macro_height - $south_strip}]
+set north_strip [expr {$strips - $middle_wiring}]
+for {set pass 0} {$pass < 8} {incr pass} {
+    set channel_height [expr {$core_height_a - $north_strip - $south_strip - 2 * $mouth}]
+    set low 0.05
+    set high 1.5
+    for {set step 0} {$step < 40} {incr step} {
+        set density [expr {($low + $high) / 2.0}]
+        set total 0.0
+        foreach cells $channel_cells least $channel_least height [list $core_height_a {*}[lrepeat 4 $channel_height]] {
+            set total [expr {$total + max($least, $cells / ($density * $height) + 2 * $halo_x)}]
+        }
+        if {$total > $free_width} {
+            set low $density
+        } else {
+            set high $density
+        }
+    }
+    set channels {}
+    foreach cells $channel_cells least $channel_least height [list $core_height_a {*}[lrepeat 4 $channel_height]] {
+        lappend channels [expr {$site_width * ceil(max($least, $cells / ($density * $height) + 2 * $halo_x) / $site_width)}]
+    }
+    # the rounding remainder goes to the engine's channel
+    lset channels 2 [expr {[lindex $channels 2] + $free_width - [tcl::mathop::+ {*}$channels]}]
+    set west_column [lindex $channels 0]
+    set strip_width [expr {$core_width - $west_column}]
+    set north_strip [expr {max($strips - $middle_wiring, $north_cells / ($north_bound * $strip_width) + $halo_y)}]
+}
+set middle_region [expr {$strips - $north_strip}]
+set engine_channel [lindex $channels 2]
 
 # pins keep revision A's distance from the north edge in both revisions
 set west_pin_depth [expr {$north_strip / 2.0}]
 set clock_pin_depth [expr {$north_strip + $macro_height + $middle_region / 2.0}]
 
-# revision B keeps the columns and shares its shorter strips at a new density
+# revision B keeps the columns and the north strip, and its cut comes out of the middle region
 if {$revision eq "B"} {
     set strips [expr {$core_height - 2 * $macro_height - $south_strip}]
-    set density [expr {($north_cells / $strip_width + $side_cells / $side_width) / ($strips - 3 * $halo_y)}]
-    set north_density [expr {max($density, $north_bound)}]
-    set north_strip [expr {$north_cells / ($north_density * $strip_width) + $halo_y}]
     set middle_region [expr {$strips - $north_strip}]
 }
-set middle_density [expr {$side_cells / (($middle_region - 2 * $halo_y) * $side_width)}]
+set north_density [expr {$north_cells / (($north_strip - $halo_y) * $strip_width)}]
+set middle_density [expr {$side_cells / (($middle_region - 2 * $halo_y) * 5 * $macro_width)}]
 puts [format "strips: north %.1f um at %.1f%%, middle %.1f um at %.1f%%, south %.1f um" \
     $north_strip [expr {100 * $north_density}] $middle_region [expr {100 * $middle_density}] $south_strip]
-puts [format "west column and engine region: density %.1f%%" [expr {100 * $column_density}]]
-puts [format "columns: west %.1f um, outer %.1f um, engine %.1f um, centre %.1f um, east %.1f um" \
-    $west_column $outer_channel $engine_channel $centre_channel $east_channel]
+puts [format "channels: %s um wide at %.1f%%, east %.1f um" \
+    [lmap width $channels {format %.1f $width}] [expr {100 * $density}] $east_channel]
 
 set column_x {}
 set x [expr {$core_left + $west_column}]
-foreach gap [list $outer_channel $engine_channel $centre_channel $outer_channel 0] {
+foreach gap [concat [lrange $channels 1 end] 0] {
     lappend column_x [expr {round($x / $site_width) * $site_width}]
     set x [expr {$x + $macro_width + $gap}]
 }
@@ -162,14 +203,6 @@ set north_y [expr {round(($north_top - $macro_height) * 200) / 200.0}]
 set south_top [snap_top [expr {$north_y - $middle_region}]]
 set south_y [expr {round(($south_top - $macro_height) * 200) / 200.0}]
 
-# places: B0 to B4 north, B5 E0 B6 E1 B7 south. Lane 0 takes banks 0 to 3 west of
-# the engine and lane 1 banks 4 to 7 east of it.
-set bank_place {0 B0 1 B1 2 B5 3 B2 4 B6 5 B3 6 B4 7 B7}
-set error_place {0 E0 1 E1}
-set place_site {
-    B0 {0 north R0} B1 {1 north R0} B2 {2 north R0} B3 {3 north R0} B4 {4 north R0}
-    B5 {0 south MX} E0 {1 south R0} B6 {2 south MX} E1 {3 south R0} B7 {4 south MX}
-}
 set placed {}
 foreach inst $macros {
     set name [$inst getName]
@@ -236,11 +269,15 @@ proc place_row {names x0 pitch layer edge die_height} {
 set dout1_centre [expr {(143.48 + 530.78) / 2.0}]
 set arrival {}
 foreach place {B0 B1 B2 B3 B4} column {0 1 2 3 4} {
-    dict set arrival $place [expr {[lindex $column_x $column] + $dout1_centre}]
+    set centre $dout1_centre
+    if {[lindex [dict get $place_site $place] 2] eq "MY"} {
+        set centre [expr {$macro_width - $dout1_centre}]
+    }
+    dict set arrival $place [expr {[lindex $column_x $column] + $centre}]
 }
-dict set arrival B5 [expr {[lindex $column_x 0] + $macro_width + $outer_channel / 2.0}]
-dict set arrival B6 [expr {[lindex $column_x 2] + $macro_width + $centre_channel / 2.0}]
-dict set arrival B7 [expr {[lindex $column_x 3] + $macro_width + $outer_channel / 2.0}]
+dict set arrival B5 [expr {[lindex $column_x 0] + $macro_width + [lindex $channels 1] / 2.0}]
+dict set arrival B6 [expr {[lindex $column_x 2] + $macro_width + [lindex $channels 3] / 2.0}]
+dict set arrival B7 [expr {[lindex $column_x 3] + $macro_width + [lindex $channels 4] / 2.0}]
 foreach {bank place} $bank_place {
     set names {}
     foreach tone {0 1} {
@@ -292,8 +329,9 @@ foreach name $names {
 set plan [open $flow_dir/floorplan.tcl w]
 foreach var {revision cell_area macro_area core_area_target core_width core_height core_height_a cut
              core_left core_top margin_x margin_y die_width die_height north_strip middle_region
-             north_top north_y south_top south_y west_column outer_channel engine_channel centre_channel east_channel
-             column_x halo_x halo_y utilization bank_place density column_density south_strip region_area region_scan} {
+             north_top north_y south_top south_y west_column channels engine_channel east_channel mouth
+             column_x halo_x halo_y utilization bank_place place_site density north_density middle_density
+             south_strip region_area region_scan port_scan} {
     puts $plan [list set plan_$var [set $var]]
 }
 puts $plan [list set plan_placed $placed]

@@ -19,8 +19,16 @@ SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	LANES=$(LANES) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 PTU_RTL="$(PTU_RTL)"
-UTILIZATION ?= 0.42
-THREADS ?= 8
+# The 42% outline of the RTL freeze does not route (specification, Outline),
+# so the flow draws the closure outline at 24% by the same rule.
+# UTILIZATION=0.42 draws the freeze outline.
+UTILIZATION ?= 0.24
+
+# A stage repeats its result exactly only at the same thread count, so each
+# stage has its own, fixed.
+PLACE_THREADS := 4
+CTS_THREADS := 4
+ROUTE_THREADS := 8
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
@@ -96,7 +104,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_grid.odb $(FLOW_DIR)/stamps/scan
 
 place: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/stamps/place
-	$(OPENROAD_STAGE) $(THREADS) flow/place.tcl > $(FLOW_DIR)/5_place.log 2>&1 || { tail -40 $(FLOW_DIR)/5_place.log; exit 1; }
+	$(OPENROAD_STAGE) $(PLACE_THREADS) flow/place.tcl > $(FLOW_DIR)/5_place.log 2>&1 || { tail -40 $(FLOW_DIR)/5_place.log; exit 1; }
 
 # scan chains stitched by location; 6_scan.v is the scan-inserted netlist
 stitch: $(FLOW_DIR)/6_stitch.odb
@@ -106,15 +114,15 @@ $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/stamps/stitch
 # clock tree, routing and the final database, outside CI
 cts: $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/stamps/cts
-	$(OPENROAD_STAGE) $(THREADS) flow/cts.tcl > $(FLOW_DIR)/7_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/7_cts.log; exit 1; }
+	$(OPENROAD_STAGE) $(CTS_THREADS) flow/cts.tcl > $(FLOW_DIR)/7_cts.log 2>&1 || { tail -40 $(FLOW_DIR)/7_cts.log; exit 1; }
 
 groute: $(FLOW_DIR)/8_groute.odb
 $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/stamps/groute
-	$(OPENROAD_STAGE) $(THREADS) flow/route_global.tcl > $(FLOW_DIR)/8_groute.log 2>&1 || { tail -40 $(FLOW_DIR)/8_groute.log; exit 1; }
+	$(OPENROAD_STAGE) $(ROUTE_THREADS) flow/route_global.tcl > $(FLOW_DIR)/8_groute.log 2>&1 || { tail -40 $(FLOW_DIR)/8_groute.log; exit 1; }
 
 route: $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/stamps/route
-	$(OPENROAD_STAGE) $(THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
+	$(OPENROAD_STAGE) $(ROUTE_THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
 
 finish: $(FLOW_DIR)/9_final.odb
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/finish

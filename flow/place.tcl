@@ -16,9 +16,10 @@ source flow/units.tcl
 
 # region guidance after the floorplan's table. The placer fences each region in
 # the bounding box of its boxes and charges every blockage to every region, so
-# each region is one rectangle and no blockage is used. The engine's region
-# fills the channel west of column 2 and stops 20 um short of the channel
-# mouths.
+# each region is one rectangle and no blockage is used. A channel's region
+# stops 20 um short of its mouths, and the middle region is left to the
+# sequencers and the cells of no unit, which the placer keeps outside every
+# region.
 set core_right [expr {$plan_core_left + $plan_core_width}]
 set core_bottom $plan_margin_y
 set column_x $plan_column_x
@@ -27,18 +28,17 @@ proc column_right {column} {
     return [expr {[lindex $::column_x $column] + $::macro_width}]
 }
 set west_edge [expr {[lindex $column_x 0] - $plan_halo_x}]
-set middle_bottom [expr {$plan_south_top + $plan_halo_y}]
-set middle_top [expr {$plan_north_y - $plan_halo_y}]
-set engine_left [expr {[column_right 1] + $plan_halo_x}]
-set engine_right [expr {[lindex $column_x 2] - $plan_halo_x}]
-set mouth 20.0
+set channel_bottom [expr {$plan_south_y + $plan_mouth}]
+set channel_top [expr {$plan_north_top - $plan_mouth}]
 set regions [dict create \
     north [list $west_edge [expr {$plan_north_top + $plan_halo_y}] $core_right $plan_core_top] \
-    middle_west [list $west_edge $middle_bottom $engine_left $middle_top] \
-    engine [list $engine_left [expr {$plan_south_y + $mouth}] $engine_right [expr {$plan_north_top - $mouth}]] \
-    middle_east [list $engine_right $middle_bottom [column_right 4] $middle_top] \
     south [list $west_edge $core_bottom [column_right 4] [expr {$plan_south_y - $plan_halo_y}]] \
     west [list $plan_core_left $core_bottom $west_edge $plan_core_top]]
+set channel_region {0 west 2 engine 4 channel_4}
+foreach column {2 4} {
+    dict set regions [dict get $channel_region $column] [list [expr {[column_right [expr {$column - 1}]] + $plan_halo_x}] \
+        $channel_bottom [expr {[lindex $column_x $column] - $plan_halo_x}] $channel_top]
+}
 set group_of {}
 dict for {name box} $regions {
     set region [odb::dbRegion_create $block $name]
@@ -49,29 +49,76 @@ dict for {name box} $regions {
     dict set group_of $name [odb::dbGroup_create $region $name]
 }
 
-# bank ports, sequencers and column registers follow their bank's column
-set region_of_place {B0 middle_west B1 middle_west B5 middle_west B2 middle_east B6 middle_east
-                     B3 middle_east B4 middle_east B7 middle_east}
+# each bank port in the channel beside its macro's port-0 control
 set guided {}
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || ![[$inst getMaster] isCore]} continue
     lassign [cell_region [$inst getName]] region index
-    if {$region eq ""} continue
     if {$region eq "middle"} {
+        if {$index ne ""} continue
         set region engine
-        if {$index ne ""} {
-            set region [dict get $region_of_place [dict get $plan_bank_place $index]]
-        }
     }
+    if {$region eq "port"} {
+        lassign [dict get $plan_place_site [dict get $plan_bank_place $index]] column row orientation
+        set region [dict get $channel_region [expr {$orientation in {MY R180} ? $column + 1 : $column}]]
+    }
+    if {$region eq ""} continue
     [dict get $group_of $region] addInst $inst
     dict incr guided $region
 }
 puts "place: cells guided by region $guided"
 
-# global placement. Every region fills to about 62% once scan flops and the
-# placer's pin allowance are counted, so the target density sits just above.
-set density 0.65
+# global placement. Every region spreads over its whole area: the placer
+# raises the target of a region whose cells do not fit under it to that
+# region's uniform density, so the target sits below the density of every
+# channel and strip (about 45% to 60%). Only the sparse middle region and
+# south strip place at the target.
+set density 0.30
 global_placement -density $density
+
+# The read data of the south row leave their macros on the south face and
+# climb a channel to the slices in the north strip. Each gets a buffer at both
+# mouths of that channel, so that every stretch of the net has a path along a
+# strip or up the channel within its own span. The global router searches
+# only a little beyond a net's span and does not find the way round a
+# 416 um macro; without these buffers it took the read data straight across
+# both macro rows.
+set feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set feed_channel {B5 0 B6 2 B7 3}
+set south_mouth [expr {$plan_south_y - $plan_halo_y - 10.0}]
+set north_mouth [expr {$plan_north_top + $plan_halo_y + 10.0}]
+set feeds 0
+dict for {place column} $feed_channel {
+    set sram [$block findInst [dict get $plan_placed $place]]
+    set x [expr {([column_right $column] + [lindex $column_x [expr {$column + 1}]]) / 2.0}]
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set net [[$sram findITerm "dout1\[$bit\]"] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getName] ne [$sram getName]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] == 0} continue
+        set climb [odb::dbNet_create $block "feed_${place}_climb\[$bit\]"]
+        set top [odb::dbNet_create $block "feed_${place}_top\[$bit\]"]
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $top
+        }
+        foreach {end y from to} [list south $south_mouth $net $climb north $north_mouth $climb $top] {
+            set buffer [odb::dbInst_create $block $feed_master "feed_${place}_${end}\[$bit\]"]
+            [$buffer findITerm A] connect $from
+            [$buffer findITerm X] connect $to
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            incr feeds
+        }
+    }
+}
+global_connect
+puts "place: $feeds channel buffers on the south row's read data"
 
 # electrical repair on placement wires. The resets and test mode reach thousands
 # of pins, and the timer's reduction of a net that size is slow, so every net is
@@ -81,8 +128,9 @@ set_max_fanout 20 [current_design]
 repair_design
 
 # setup repair on placement wires, so that the placed figures show what the RTL
-# and the floorplan leave, not missing buffers
-repair_timing -setup -skip_pin_swap
+# and the floorplan leave, not missing buffers. Buffers are kept, the channel
+# buffers among them.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 
 # legal rows, so that supplies and taps can be checked. The regions have done
 # their work and are removed first: repair buffers belong to no region, and the

@@ -30,6 +30,19 @@ foreach net [[ord::get_db_block] getNets] {
 pin_access
 # Five congestion passes only: on this layout more passes raise the overflow
 # (245,209 after 5, 386,206 after 50 in the first trial) and take 20 minutes.
+global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute_congestion_first.rpt \
+    -allow_congestion -verbose
+
+# setup and hold repair on global-route parasitics, then a second global
+# route of the repaired netlist. Repair inside an incremental global route
+# made no progress in ten minutes on this netlist.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+detailed_placement
+check_placement -verbose
 global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute_congestion.rpt \
     -allow_congestion -verbose
 

@@ -27,7 +27,10 @@ proc cell_region {name} {
         ptu_interp_slice {
             return [list north $index]
         }
-        ptu_bank_port - ptu_stream_sequencer - ptu_hazard {
+        ptu_bank_port {
+            return [list port $index]
+        }
+        ptu_stream_sequencer - ptu_hazard {
             return [list middle $index]
         }
         ptu_engine {
@@ -40,7 +43,7 @@ proc cell_region {name} {
             if {[string match ebuf* $top]} {
                 return [list south ""]
             }
-            return [list middle $index]
+            return [list port $index]
         }
         ptu_ring_node - ptu_ring_bridge - ptu_registers - ptu_reset_sync - ptu_sync {
             return [list west ""]

@@ -383,6 +383,243 @@ data now cross a macro row. It was not kept.
 .. image:: routability_south_row_congestion.png
    :alt: routing congestion of the 30% outline with the south row turned
 
+Placement density
+-----------------
+
+Global placement had one target density of 65% for every region. A region
+with fewer cells than that (the engine's channel and the west column at
+about 33% on the 30% outline) was filled to 65% in one part and left empty
+in the rest, as the placement picture of the 30% layout shows. The placer
+raises the target of a region whose cells do not fit under it to that
+region's own uniform density, so the target is now 30%, below every strip
+and channel, and each region spreads over its whole area. On the 30% layout
+with the north strip at 60% (placement and global route only, no clock
+tree) the overflow went from 36,060 to 32,262. Routability-driven placement
+on the same database gave 50,485 and was not kept.
+
+Bank ports in the channels
+--------------------------
+
+The bank ports were moved out of the middle region into the channel west of
+their column, beside their macro's port-0 control pins, so that their own
+wiring can run both ways. The middle region kept the sequencers and the
+wiring (120 um), the north strip took the rest of the height, and every
+channel was filled to one density with 50 um as the least width. Each
+outline below ran placement, scan stitching, the clock tree and global
+route with five congestion passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - utilization
+     - north / middle (um)
+     - channels, west to east (um)
+     - channel density
+     - placed WNS (ns)
+     - clock-tree WNS / hold (ns)
+     - hold buffers
+     - overflow
+     - usage
+     - global-route WNS (ns)
+   * - 42%
+     - 79.8 / 95.6
+     - 213 / 50 / 349 / 50 / 80
+     - 73.5%
+     - -0.181
+     - -1.305 / -0.071
+     - 628
+     - 216,301
+     - 98.0%
+     - -8.134
+   * - 38%
+     - 78.9 / 118.2
+     - 238 / 50 / 388 / 50 / 89
+     - 64.6%
+     - -0.130
+     - -0.781 / +0.029
+     - 717
+     - 120,408
+     - 80.3%
+     - -1.269
+   * - 34%
+     - 98.9 / 120.0
+     - 267 / 51 / 443 / 50 / 101
+     - 56.4%
+     - -0.051
+     - -0.430 / +0.089
+     - 607
+     - 90,668
+     - 71.3%
+     - -1.502
+   * - 28%
+     - 145.2 / 120.0
+     - 311 / 61 / 538 / 60 / 123
+     - 46.5%
+     - -0.255
+     - -0.612 / +0.098
+     - 509
+     - 68,732
+     - 62.4%
+     - -1.482
+   * - 24%
+     - 186.0 / 120.0
+     - 350 / 71 / 627 / 70 / 143
+     - 39.9%
+     - -0.068
+     - -0.667 / +0.099
+     - 390
+     - 50,061
+     - 52.9%
+     - -2.229
+   * - 20%
+     - 243.1 / 120.0
+     - 396 / 85 / 744 / 83 / 170
+     - 33.6%
+     - -0.075
+     - -0.539 / +0.100
+     - 390
+     - 36,531
+     - 44.6%
+     - -1.188
+
+At 34% this is no better than the first plan (91,837), and met2, the
+upright layer, now carries the largest overflow (50,652 of 90,668). Even at
+20%, with the layers used at 31% to 56%, 36,531 remain. Fifty congestion
+passes on the 20% and 24% databases raised the overflow to 60,464 and
+85,784 (usage 54% and 65%), and the CUGR router of the same tool left
+overflow on 45,722 of 75,365 nets at 20%.
+
+The placed half-perimeter wirelength of the 34% layout is 4.52 m (2.63 m
+lengthwise); each unit's own nets make most of it (bank ports 1.02 m,
+slices 0.65 m, engine 0.60 m, registers 0.36 m), because every unit is
+drawn out along a strip or a channel. Of the router's first 20,000 entries
+on the 20% layout after fifty passes, 18,085 gcells lie over a macro. The
+1,019 nets in them fall into a few classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - over-macro entries naming them
+     - class
+   * - 167
+     - 4,672
+     - bank ports' own nets in the narrow channels 1 and 3, which run
+       upright along the channel and leave it over the macros
+   * - 56
+     - 1,955
+     - read data of the south row (B5, B6, B7) from the south face
+       straight up to the slices, across both macro rows
+   * - 35
+     - 962
+     - slice controls from the sequencers in the middle region up to the
+       north strip
+   * - 62
+     - 1,321
+     - ingress nets leaving the 36 um south strip
+   * - 28
+     - 927
+     - engine and error-buffer control nets from the engine's channel
+       to E0's west face, across E0
+   * - 671
+     - 13,851
+     - others, mostly two-pin nets of repair buffers and bank-port nets
+       whose pins lie on either side of a macro
+
+The router searches only a little beyond a net's span, so a two-pin net
+whose span lies in the shadow of a 416 um macro is drawn across it; fifty
+passes do not find the way round, and the extra demand of the detours
+that they do find lands in the strips. The overflow is therefore mostly
+made by where the cells stand, not by the total wiring.
+
+Bank ports in three wide channels
+---------------------------------
+
+The classes above were fixed at their cause, in one change set:
+
+- B1 and B3 are mirrored (MY), so that their port-0 control faces east.
+  Bank ports 1, 3 and 4 then join the engine in channel 2, and bank ports 5,
+  6 and 7 stand in channel 4. Channels 1 and 3 carry wiring only (50 um).
+- Each bit of the south row's read data gets a ``buf_4`` at both mouths of
+  the channel that it climbs (192 buffers), so that every stretch of the net
+  has a path within its own span.
+- The south strip is 60 um (ingress nets), the middle region 140 um (its
+  lengthwise overflow at 120 um).
+- Global route is followed by setup and hold repair on global-route
+  parasitics and a second global route. Repair inside an incremental global
+  route had made no progress in ten minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - utilization
+     - channels 0 / 2 / 4 (um), density
+     - placed WNS (ns)
+     - clock-tree WNS / hold (ns)
+     - hold buffers
+     - overflow, met1 / met2 / met3 / met4
+     - usage
+   * - 34%
+     - 238 / 437 / 137, 64.8%
+     - +0.083
+     - +0.001 / +0.082
+     - 244
+     - 60,447: 17,639 / 26,309 / 10,041 / 6,458
+     - 67.0%
+   * - 30%
+     - 270 / 496 / 156, 55.6%
+     - -0.065
+     - -0.012 / +0.096
+     - 479
+     - 42,721: 12,617 / 19,195 / 5,819 / 5,090
+     - 61.9%
+   * - 24%
+     - 328 / 635 / 198, 43.3%
+     - -0.048
+     - -0.032 / +0.100
+     - 481
+     - 12,760: 2,724 / 6,470 / 1,468 / 2,098
+     - 51.5%
+
+At 24% the overflow fell to a quarter of the same outline's with five
+narrow channels (50,061). After the repair on global-route parasitics (13
+buffers, 135 cells resized, 20 hold buffers) and the second global route,
+the 24% layout has 12,514 overflow, WNS -0.400 ns and TNS -5.844 ns at the
+slow corner, and hold -0.014 ns, so its timing is within 5% of the period.
+The router reports 9,591 gcells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - gcells
+     - overflow
+   * - over a macro
+     - 6,301
+     - 7,055
+   * - west column, upright
+     - 1,480
+     - 2,223
+   * - middle region
+     - 572
+     - 954
+   * - channel 4, upright
+     - 436
+     - 725
+   * - middle region at the channel crossings
+     - 226
+     - 458
+   * - south strip
+     - 270
+     - 443
+   * - others
+     - 306
+     - 362
+
+Before the repair, 245 nets crossed the macros, most of them two-pin nets between a bank
+port's cells in a channel and its macro's data pins or the middle region,
+whose span lies in the macro's shadow.
+
 Not run
 -------
 

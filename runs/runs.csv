@@ -39,3 +39,14 @@ global route,30% closure trial; north strip at 60%; stream sequencers in the nor
 global route,30% closure trial; units fenced to their macro columns; north strip at 50% (not kept),2bde01d-dirty,1,63331,840015,-2.573,-816.120,-0.418,64701,
 global route,30% closure trial; south row turned so B5 to B7 port 0 faces the south strip (not kept),9002872-dirty,1,63331,834241,-1.475,-139.655,-0.299,99966,
 global route,42% freeze outline; south row turned so B5 to B7 port 0 faces the south strip (not kept),9002872-dirty,1,63331,830152,-4.376,-1615.286,-0.410,196403,
+global route,42% freeze outline; bank ports in the channels west of their columns (not kept),74fd084-dirty,1,63331,897821,-8.134,-1614.510,-0.070,216301,
+global route,38% closure trial; bank ports in the channels west of their columns (not kept),74fd084-dirty,1,63331,906960,-1.269,-172.904,-0.139,120408,
+global route,34% closure trial; bank ports in the channels west of their columns (not kept),74fd084-dirty,1,63331,912100,-1.502,-561.335,-0.028,90668,
+global route,28% closure trial; bank ports in the channels west of their columns (not kept),74fd084-dirty,1,63331,928358,-1.482,,-0.063,68732,
+global route,24% closure trial; bank ports in the channels west of their columns (not kept),74fd084-dirty,1,63331,937994,-2.229,,-0.128,50061,
+global route,20% closure trial; bank ports in the channels west of their columns (not kept),74fd084-dirty,1,63331,954117,-1.188,,-0.155,36531,
+global route,34% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers on the south read data,74fd084-dirty,1,63331,899491,,,,60447,
+global route,30% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers on the south read data,74fd084-dirty,1,63331,913512,,,,42721,
+global route,24% closure outline; bank ports in three wide channels; B1 B3 mirrored; channel buffers; repair on global-route parasitics,74fd084-dirty,1,63331,931654,-0.400,-5.844,-0.014,12514,
+global route,24% closure trial; as above with E1 mirrored (not kept),74fd084-dirty,1,63331,931936,-1.084,-31.583,0.008,14220,
+global route,20% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers; repair on global-route parasitics,74fd084-dirty,1,63331,946202,-1.049,-30.320,0.031,8624,

@@ -14,9 +14,9 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [power]
 workload = "test=workload"
 # feed points at the west and east ends of every met5 strap, as written by
-# flow/grid.tcl (power_sources.toml) for the revision A outline of the RTL freeze
-sources.VDD = [["met5", 1.000, 1040.400], ["met5", 4188.220, 1040.400], ["met5", 1.000, 1013.200], ["met5", 4188.220, 1013.200], ["met5", 1.000, 986.000], ["met5", 4188.220, 986.000], ["met5", 1.000, 958.800], ["met5", 4188.220, 958.800], ["met5", 1.000, 931.600], ["met5", 4188.220, 931.600], ["met5", 1.000, 904.400], ["met5", 4188.220, 904.400], ["met5", 1.000, 877.200], ["met5", 4188.220, 877.200], ["met5", 1.000, 850.000], ["met5", 4188.220, 850.000], ["met5", 1.000, 822.800], ["met5", 4188.220, 822.800], ["met5", 1.000, 795.600], ["met5", 4188.220, 795.600], ["met5", 1.000, 768.400], ["met5", 4188.220, 768.400], ["met5", 1.000, 741.200], ["met5", 4188.220, 741.200], ["met5", 1.000, 714.000], ["met5", 4188.220, 714.000], ["met5", 1.000, 686.800], ["met5", 4188.220, 686.800], ["met5", 1.000, 659.600], ["met5", 4188.220, 659.600], ["met5", 1.000, 632.400], ["met5", 4188.220, 632.400], ["met5", 1.000, 605.200], ["met5", 4188.220, 605.200], ["met5", 1.000, 578.000], ["met5", 4188.220, 578.000], ["met5", 1.000, 550.800], ["met5", 4188.220, 550.800], ["met5", 1.000, 523.600], ["met5", 4188.220, 523.600], ["met5", 1.000, 496.400], ["met5", 4188.220, 496.400], ["met5", 1.000, 469.200], ["met5", 4188.220, 469.200], ["met5", 1.000, 442.000], ["met5", 4188.220, 442.000], ["met5", 1.000, 414.800], ["met5", 4188.220, 414.800], ["met5", 1.000, 387.600], ["met5", 4188.220, 387.600], ["met5", 1.000, 360.400], ["met5", 4188.220, 360.400], ["met5", 1.000, 333.200], ["met5", 4188.220, 333.200], ["met5", 1.000, 306.000], ["met5", 4188.220, 306.000], ["met5", 1.000, 278.800], ["met5", 4188.220, 278.800], ["met5", 1.000, 251.600], ["met5", 4188.220, 251.600], ["met5", 1.000, 224.400], ["met5", 4188.220, 224.400], ["met5", 1.000, 197.200], ["met5", 4188.220, 197.200], ["met5", 1.000, 170.000], ["met5", 4188.220, 170.000], ["met5", 1.000, 142.800], ["met5", 4188.220, 142.800], ["met5", 1.000, 115.600], ["met5", 4188.220, 115.600], ["met5", 1.000, 88.400], ["met5", 4188.220, 88.400], ["met5", 1.000, 61.200], ["met5", 4188.220, 61.200], ["met5", 1.000, 34.000], ["met5", 4188.220, 34.000], ["met5", 1.000, 6.800], ["met5", 4188.220, 6.800]]
-sources.VSS = [["met5", 1.000, 1026.800], ["met5", 4188.220, 1026.800], ["met5", 1.000, 999.600], ["met5", 4188.220, 999.600], ["met5", 1.000, 972.400], ["met5", 4188.220, 972.400], ["met5", 1.000, 945.200], ["met5", 4188.220, 945.200], ["met5", 1.000, 918.000], ["met5", 4188.220, 918.000], ["met5", 1.000, 890.800], ["met5", 4188.220, 890.800], ["met5", 1.000, 863.600], ["met5", 4188.220, 863.600], ["met5", 1.000, 836.400], ["met5", 4188.220, 836.400], ["met5", 1.000, 809.200], ["met5", 4188.220, 809.200], ["met5", 1.000, 782.000], ["met5", 4188.220, 782.000], ["met5", 1.000, 754.800], ["met5", 4188.220, 754.800], ["met5", 1.000, 727.600], ["met5", 4188.220, 727.600], ["met5", 1.000, 700.400], ["met5", 4188.220, 700.400], ["met5", 1.000, 673.200], ["met5", 4188.220, 673.200], ["met5", 1.000, 646.000], ["met5", 4188.220, 646.000], ["met5", 1.000, 618.800], ["met5", 4188.220, 618.800], ["met5", 1.000, 591.600], ["met5", 4188.220, 591.600], ["met5", 1.000, 564.400], ["met5", 4188.220, 564.400], ["met5", 1.000, 537.200], ["met5", 4188.220, 537.200], ["met5", 1.000, 510.000], ["met5", 4188.220, 510.000], ["met5", 1.000, 482.800], ["met5", 4188.220, 482.800], ["met5", 1.000, 455.600], ["met5", 4188.220, 455.600], ["met5", 1.000, 428.400], ["met5", 4188.220, 428.400], ["met5", 1.000, 401.200], ["met5", 4188.220, 401.200], ["met5", 1.000, 374.000], ["met5", 4188.220, 374.000], ["met5", 1.000, 346.800], ["met5", 4188.220, 346.800], ["met5", 1.000, 319.600], ["met5", 4188.220, 319.600], ["met5", 1.000, 292.400], ["met5", 4188.220, 292.400], ["met5", 1.000, 265.200], ["met5", 4188.220, 265.200], ["met5", 1.000, 238.000], ["met5", 4188.220, 238.000], ["met5", 1.000, 210.800], ["met5", 4188.220, 210.800], ["met5", 1.000, 183.600], ["met5", 4188.220, 183.600], ["met5", 1.000, 156.400], ["met5", 4188.220, 156.400], ["met5", 1.000, 129.200], ["met5", 4188.220, 129.200], ["met5", 1.000, 102.000], ["met5", 4188.220, 102.000], ["met5", 1.000, 74.800], ["met5", 4188.220, 74.800], ["met5", 1.000, 47.600], ["met5", 4188.220, 47.600], ["met5", 1.000, 20.400], ["met5", 4188.220, 20.400]]
+# flow/grid.tcl (power_sources.toml) for the revision A closure outline at 24%
+sources.VDD = [["met5", 1.000, 1170.960], ["met5", 4705.720, 1170.960], ["met5", 1.000, 1143.760], ["met5", 4705.720, 1143.760], ["met5", 1.000, 1116.560], ["met5", 4705.720, 1116.560], ["met5", 1.000, 1089.360], ["met5", 4705.720, 1089.360], ["met5", 1.000, 1062.160], ["met5", 4705.720, 1062.160], ["met5", 1.000, 1034.960], ["met5", 4705.720, 1034.960], ["met5", 1.000, 1007.760], ["met5", 4705.720, 1007.760], ["met5", 1.000, 980.560], ["met5", 4705.720, 980.560], ["met5", 1.000, 953.360], ["met5", 4705.720, 953.360], ["met5", 1.000, 926.160], ["met5", 4705.720, 926.160], ["met5", 1.000, 898.960], ["met5", 4705.720, 898.960], ["met5", 1.000, 871.760], ["met5", 4705.720, 871.760], ["met5", 1.000, 844.560], ["met5", 4705.720, 844.560], ["met5", 1.000, 817.360], ["met5", 4705.720, 817.360], ["met5", 1.000, 790.160], ["met5", 4705.720, 790.160], ["met5", 1.000, 762.960], ["met5", 4705.720, 762.960], ["met5", 1.000, 735.760], ["met5", 4705.720, 735.760], ["met5", 1.000, 708.560], ["met5", 4705.720, 708.560], ["met5", 1.000, 681.360], ["met5", 4705.720, 681.360], ["met5", 1.000, 654.160], ["met5", 4705.720, 654.160], ["met5", 1.000, 626.960], ["met5", 4705.720, 626.960], ["met5", 1.000, 599.760], ["met5", 4705.720, 599.760], ["met5", 1.000, 572.560], ["met5", 4705.720, 572.560], ["met5", 1.000, 545.360], ["met5", 4705.720, 545.360], ["met5", 1.000, 518.160], ["met5", 4705.720, 518.160], ["met5", 1.000, 490.960], ["met5", 4705.720, 490.960], ["met5", 1.000, 463.760], ["met5", 4705.720, 463.760], ["met5", 1.000, 436.560], ["met5", 4705.720, 436.560], ["met5", 1.000, 409.360], ["met5", 4705.720, 409.360], ["met5", 1.000, 382.160], ["met5", 4705.720, 382.160], ["met5", 1.000, 354.960], ["met5", 4705.720, 354.960], ["met5", 1.000, 327.760], ["met5", 4705.720, 327.760], ["met5", 1.000, 300.560], ["met5", 4705.720, 300.560], ["met5", 1.000, 273.360], ["met5", 4705.720, 273.360], ["met5", 1.000, 246.160], ["met5", 4705.720, 246.160], ["met5", 1.000, 218.960], ["met5", 4705.720, 218.960], ["met5", 1.000, 191.760], ["met5", 4705.720, 191.760], ["met5", 1.000, 164.560], ["met5", 4705.720, 164.560], ["met5", 1.000, 137.360], ["met5", 4705.720, 137.360], ["met5", 1.000, 110.160], ["met5", 4705.720, 110.160], ["met5", 1.000, 82.960], ["met5", 4705.720, 82.960], ["met5", 1.000, 55.760], ["met5", 4705.720, 55.760], ["met5", 1.000, 28.560], ["met5", 4705.720, 28.560]]
+sources.VSS = [["met5", 1.000, 1157.360], ["met5", 4705.720, 1157.360], ["met5", 1.000, 1130.160], ["met5", 4705.720, 1130.160], ["met5", 1.000, 1102.960], ["met5", 4705.720, 1102.960], ["met5", 1.000, 1075.760], ["met5", 4705.720, 1075.760], ["met5", 1.000, 1048.560], ["met5", 4705.720, 1048.560], ["met5", 1.000, 1021.360], ["met5", 4705.720, 1021.360], ["met5", 1.000, 994.160], ["met5", 4705.720, 994.160], ["met5", 1.000, 966.960], ["met5", 4705.720, 966.960], ["met5", 1.000, 939.760], ["met5", 4705.720, 939.760], ["met5", 1.000, 912.560], ["met5", 4705.720, 912.560], ["met5", 1.000, 885.360], ["met5", 4705.720, 885.360], ["met5", 1.000, 858.160], ["met5", 4705.720, 858.160], ["met5", 1.000, 830.960], ["met5", 4705.720, 830.960], ["met5", 1.000, 803.760], ["met5", 4705.720, 803.760], ["met5", 1.000, 776.560], ["met5", 4705.720, 776.560], ["met5", 1.000, 749.360], ["met5", 4705.720, 749.360], ["met5", 1.000, 722.160], ["met5", 4705.720, 722.160], ["met5", 1.000, 694.960], ["met5", 4705.720, 694.960], ["met5", 1.000, 667.760], ["met5", 4705.720, 667.760], ["met5", 1.000, 640.560], ["met5", 4705.720, 640.560], ["met5", 1.000, 613.360], ["met5", 4705.720, 613.360], ["met5", 1.000, 586.160], ["met5", 4705.720, 586.160], ["met5", 1.000, 558.960], ["met5", 4705.720, 558.960], ["met5", 1.000, 531.760], ["met5", 4705.720, 531.760], ["met5", 1.000, 504.560], ["met5", 4705.720, 504.560], ["met5", 1.000, 477.360], ["met5", 4705.720, 477.360], ["met5", 1.000, 450.160], ["met5", 4705.720, 450.160], ["met5", 1.000, 422.960], ["met5", 4705.720, 422.960], ["met5", 1.000, 395.760], ["met5", 4705.720, 395.760], ["met5", 1.000, 368.560], ["met5", 4705.720, 368.560], ["met5", 1.000, 341.360], ["met5", 4705.720, 341.360], ["met5", 1.000, 314.160], ["met5", 4705.720, 314.160], ["met5", 1.000, 286.960], ["met5", 4705.720, 286.960], ["met5", 1.000, 259.760], ["met5", 4705.720, 259.760], ["met5", 1.000, 232.560], ["met5", 4705.720, 232.560], ["met5", 1.000, 205.360], ["met5", 4705.720, 205.360], ["met5", 1.000, 178.160], ["met5", 4705.720, 178.160], ["met5", 1.000, 150.960], ["met5", 4705.720, 150.960], ["met5", 1.000, 123.760], ["met5", 4705.720, 123.760], ["met5", 1.000, 96.560], ["met5", 4705.720, 96.560], ["met5", 1.000, 69.360], ["met5", 4705.720, 69.360], ["met5", 1.000, 42.160], ["met5", 4705.720, 42.160]]
 
 [files]
 synth = "build/flow/$flow/1_2_yosys.v"
