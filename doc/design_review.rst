@@ -629,7 +629,7 @@ E1 was mirrored in one trial, which was not kept.
        replacement, about 85% after.
      - high
      - None at 42%; the 42% outline stays a listed miss. The floorplan stage
-       gives 86.7% for the three regions at 42% and 43.5% at 24%.
+       gives 86.3% for the three regions at 42% and 43.3% at 24%.
      - floorplan stage logs, ``make check-floorplan``
    * - E1 at R0 has its read control on its east face, in channel 4, about
        1.7 mm of wire from the engine.

@@ -1149,8 +1149,11 @@ The present netlist (C = 642,859 um2, 0.4% more) would give 385 rows, so
 the freeze outline is kept, at 42.17%.
 
 The same rule gives a closure outline at a lower utilization, with the same
-macro order, regions and pin order (``make UTILIZATION=...``). At 42% the
-strips do not route (see *Runs: Routability of revision A*).
+macro order, regions and pin order (``make UTILIZATION=...``). No plan
+routed at 42% (see *Runs: Routability of revision A*), so the flow draws
+revision A at 24%: a core of 432 rows (1,175.04 um) by 4,701.20 um and a
+die of 4,706.72 um by 1,180.48 um (5,556,270 um2). This misses the outline
+target, which stays a listed miss.
 
 Revision B removes 11 rows (29.92 um, 2.8% of the height) at the south
 edge. On the 42% outline of the one-lane netlist the utilization is then
@@ -1262,6 +1265,39 @@ stretch of the net has a path along a strip or up the channel within its own
 span. The global router searches only a little beyond a net's span and took
 these nets straight across both macro rows without them.
 
+Figures of the floorplan stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 42% (freeze outline)
+     - 24% (closure outline)
+     - 24%, revision B
+   * - north strip (um)
+     - 79.3
+     - 142.0
+     - 142.0
+   * - middle region (um)
+     - 72.1
+     - 140.0
+     - 110.1
+   * - south strip (um)
+     - 60.0
+     - 60.0
+     - 60.0
+   * - west column, channels 1 to 4, east channel (um)
+     - 187.7, 50.1, 345.8, 50.1, 109.5, 25.0
+     - 327.5, 50.1, 635.1, 50.1, 197.8, 25.0
+     - 327.5, 50.1, 635.1, 50.1, 197.8, 25.0
+   * - density of the west column and channels 2 and 4
+     - 86.3%
+     - 43.3%
+     - 43.3%
+
+At 42% the logic regions would be filled far above the 65% bound of the
+floorplan check. Revision B's figures come from its floorplan stage only.
+
 Global placement uses a target density of 30%, below every region's own
 density. The placer raises the target of a region whose cells do not fit
 under it to that region's uniform density, so each region spreads over its
@@ -1311,7 +1347,7 @@ The widest lengthwise demand of each strip, counted from the plan's buses:
      - 60.0, 141
 
 At 42% the middle region cannot carry its buses, and the regions that hold
-the logic would be filled to 86.7% (floorplan stage). The units' own nets
+the logic would be filled to 86.3% (floorplan stage). The units' own nets
 are not in the table. In global routing they set most of the overflow
 (*Runs: Routability of revision A*).
 

@@ -29,6 +29,7 @@ UTILIZATION ?= 0.24
 PLACE_THREADS := 4
 CTS_THREADS := 4
 ROUTE_THREADS := 8
+DETAIL_THREADS := 12
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
@@ -122,7 +123,7 @@ $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/stamps/groute
 
 route: $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/stamps/route
-	$(OPENROAD_STAGE) $(ROUTE_THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
+	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
 
 finish: $(FLOW_DIR)/9_final.odb
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/finish

@@ -7,13 +7,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # The search runs until no violation is left or the router gives up (its
 # own limit of 64 passes). PTU_ROUTE_PASSES stops it earlier, after pass N
 # counted from zero, for a trial on a layout that cannot converge.
-set passes -1
+set passes {}
 if {[info exists ::env(PTU_ROUTE_PASSES)]} {
-    set passes $::env(PTU_ROUTE_PASSES)
+    set passes [list -droute_end_iter $::env(PTU_ROUTE_PASSES)]
 }
 detailed_route \
     -output_drc $flow_dir/9_route_drc.rpt -output_maze $flow_dir/9_route_maze.log \
-    -droute_end_iter $passes -or_seed 1 -drc_report_iter_step 5 -verbose 1
+    {*}$passes -or_seed 1 -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the search"
 
@@ -35,7 +35,7 @@ if {$violations > 10000} {
     for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
         repair_antennas
         detailed_route \
-            -output_drc $flow_dir/9_route_drc.rpt -droute_end_iter $passes -or_seed 1 -verbose 1
+            -output_drc $flow_dir/9_route_drc.rpt {*}$passes -or_seed 1 -verbose 1
     }
 }
 check_antennas -report_file $flow_dir/9_route_antennas.rpt

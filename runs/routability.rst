@@ -616,14 +616,57 @@ The router reports 9,591 gcells:
      - 306
      - 362
 
+.. image:: routability_channels_placement.png
+   :alt: placement density of the 24% closure outline with the bank ports in three channels
+
+.. image:: routability_channels_congestion.png
+   :alt: routing congestion of the 24% closure outline
+
 Before the repair, 245 nets crossed the macros, most of them two-pin nets between a bank
 port's cells in a channel and its macro's data pins or the middle region,
 whose span lies in the macro's shadow.
 
+Detailed route of the 24% layout
+--------------------------------
+
+The 24% layout has timing within 5% of the period but 12,514 edges of
+overflow, about 7,000 of them over the macros. The detailed router was
+started on it to learn whether that overflow stops it: the global router
+draws a two-pin net whose span lies in a macro's shadow across the macro,
+and the detailed router may still find the way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 72,205
+     - 38,127
+     - 28,152
+     - 12,981
+     - 10,523
+     - 9,509
+     - 8,786
+
+A trial stopped after pass 3 (8 threads, 6.5 minutes for pass 0) and the
+flow's route of the same database (12 threads) gave the same counts. After
+pass 5 the violations were shorts (1,868 on met1, 2,479 on met2, 1,776 on
+met3, 838 on met4) and metal spacing (1,251 on met3, 952 on met4), and the
+routed wire was 5.77 m against 7.45 m of global routes. On the trial's
+database after pass 3 the slow corner on extracted parasitics gave WNS
+-0.135 ns (16 endpoints) and hold -0.153 ns.
+
 Not run
 -------
 
-No outline reached global route without overflow, so detailed routing,
-the final database, the hand-off views and ``make signoff`` were not run
-on these layouts. The sign-off figures in the README are still those of
-the first sign-off at commit ``fcef335``.
+No outline reached global route without overflow. The final database, the
+hand-off views and ``make signoff`` were not run on these layouts. The
+sign-off figures in the README are still those of the first sign-off at
+commit ``fcef335``.

@@ -11,53 +11,54 @@ with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 83.3 MHz
 (12.0 ns) at the slow corner, and is delivered in two outlines (revision A
 and revision B) from one scan-inserted netlist.
 
-![routed layout of revision A](runs/signoff_pass_layout.png)
+![global-route congestion of revision A at the 24% closure outline](runs/routability_channels_congestion.png)
 
-Revision A after the first `make signoff` (one lane): eight coefficient banks
-and two error buffers in two rows, the slices in the north strip, the bank
-ports in the middle region, the engine in the channels beside column 2, and
-the ring, bridge and registers in the west column. The layout does not route.
+Revision A at the closure outline (one lane): eight coefficient banks and
+two error buffers in two rows, the slices in the north strip, the bank ports
+in the west column and in the channels beside columns 2 and 4 with the
+engine, and the ring, bridge and registers in the west column. The picture
+is the global router's congestion map.
 
 ## Status
 
-The design is not signed off, and revision A does not yet route. The last
-full `make signoff` was run on a clean checkout of commit `fcef335`
-(runs/signoff_pass.rst), and the figures in the table below come from it
-unless a row names another run. The command's verdict then:
+The design is not signed off. The last full `make signoff` was run on a
+clean checkout of commit `fcef335` (runs/signoff_pass.rst) on a layout that
+did not route, and the rows of the table below that name that run come from
+it. The command's verdict then:
 
     SIGNOFF FAIL ptu-reva (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-Since that run the netlist, floorplan and clock tree have changed, and each
-change was judged at global route (runs/routability.rst; each row of
-runs/runs.csv names the commit whose scripts made it, `a35e47b` to
-`9002872`, marked dirty where the trial's script change was not kept or not
-yet committed):
+No plan has routed at 42%. The 42% outline was tried with five floorplans
+(126,201 to 216,301 global-route overflow), and the bank ports, which had
+to run 250 wires each along their macro face in the middle region, were
+moved into the channels beside their macros' port-0 control. With B1 and B3
+mirrored, the bank ports stand in three wide channels, channels 1 and 3
+carry wiring only, and the south row's read data get a buffer at both
+mouths of the channel that they climb. At 42% this plan would fill the
+logic regions to 86.3%. By the statement of work's rule, the flow therefore
+draws revision A at a closure outline of 24% (`UTILIZATION`, default 0.24;
+core 4,701.20 x 1,175.04 um, die 4,706.72 x 1,180.48 um), with the same
+macro order and pin order. Global route at 24% leaves 12,514 overflow
+(from 50,061 with the bank ports in five narrow channels and 60,383 at 30%
+with the old strips), WNS -0.400 ns and hold -0.014 ns on global-route
+parasitics. At 30% and 34% the same plan leaves 42,721 and 60,447, and 26%
+to 28% were not tried. Every attempt is in runs/routability.rst and
+runs/runs.csv, whose rows name commit `74fd084` (dirty: the scripts of this
+change before they were committed at `a1147b9`).
 
-- Synthesis uses ABC's speed script without the adder map: 63,331 cells and
-  642,859 um2 against 91,992 cells and 640,278 um2. Overflow on the old
-  floorplan fell from 254,708 to 194,731.
-- The engine stands in one channel west of column 2, and the stream
-  sequencers, bank ports and slices keep to the strips. At 42% (the freeze
-  outline, 42.17% with the present netlist) the strips place at 68%, and
-  the middle region cannot be legalized after the clock tree's repair. The
-  stitched database routes globally with 126,201 overflow.
-- Closure trials with the same macro order, regions and pins at 34% and 30%
-  leave 91,837 and 60,383 overflow. At 30% the layers are used at 39% to 64%
-  on average, so the overflow is local: about 800 nets cross the macro rows
-  upright, and the bank ports' lengthwise wiring fills the middle region.
-  No outline has reached detailed routing.
-- The clock tree is balanced by measured latency (158 groups within
-  6.43 to 6.99 ns at slow on the 34% trial), each SRAM clock pin has a
-  buffer of its own, every port has a buffer at its pin, and hold is
-  repaired at the slow, typical and fast corners (479 hold buffers against
-  1,114). None of this has been signed off on a routed layout.
-- The SRAM ports are held idle during scan shift, and the shift simulation
-  checks every macro's `csb0`, `csb1` and `web0` at each shift edge.
+Detailed routing was started on the 24% layout with overflow left, to learn
+whether the overflow (about 7,000 of it on two-pin nets that the global
+router draws across a macro) stops the detailed router. A trial of four
+passes went from 72,205 violations after the first pass to 38,127, 28,152
+and 12,981. The full route of the same database then continued below
+9,000 violations. Its result, and everything after it (antennas, DRC, LVS,
+timing on extracted parasitics, clocks, electrical, power, the hand-off
+views and `make signoff`), is open.
 
 RTL freeze was declared at `38c30b4`. Since then the SRAM wrapper gained its
-scan-shift gating (30 cells, 188 um2). The outline of the freeze is kept
-(core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2),
-because the rule lets it shrink with the netlist but never grow.
+scan-shift gating (30 cells, 188 um2). The outline of the freeze (core
+4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is drawn
+by `UTILIZATION=0.42`.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
@@ -65,9 +66,9 @@ because the rule lets it shrink with the netlist but never grow.
 | hold, fast corner | no violation | -0.152 ns at fast, -0.406 ns at slow, at SRAM pins and scan links (SRAM views typical only) | runs/signoff_pass.rst | open: misses |
 | ring clock, scan shift | 25 MHz, 20 MHz | ring paths meet; `shift` and `capture` setup -1.924 ns at a clock-gate enable | runs/signoff_pass.rst | open: misses |
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | budgets read by the sdc check; port registers 0.943 ns from the mean at slow (sign-off) and -0.656 to +0.511 ns (`make check-clock`) against 0.5 ns; typical and fast inside | runs/signoff_pass.rst | open: misses at slow |
-| outline | 4:1 at 42% | core 4,183.70 x 1,044.48 um; 42.17% synthesized with the present netlist; strips placed at 68% | runs/routability.rst | open: does not route; revision B not built |
+| outline | 4:1 at 42% | no 42% plan routed globally (126,201 to 216,301 overflow); the flow draws the closure outline at 24%, core 4,701.20 x 1,175.04 um, die 5,556,270 um2 against 4,398,346 | runs/routability.rst | open: misses; revision B not built |
 | pins by edge | north, south, west; none east | held by the CI floorplan check | CI | met |
-| layers | met1 to met4 signals, met5 straps | no signal wire on met5; 254,708 global-route overflow, 1,580,030 detailed-route violations, 348,088 shorts, 270,804 DRC violations | runs/signoff_pass.rst | open: does not route |
+| layers | met1 to met4 signals, met5 straps | at 24%: 12,514 global-route overflow, detailed route below 9,000 violations after seven passes and still running at the stop; at `fcef335`: 270,804 DRC violations | runs/routability.rst, runs/signoff_pass.rst | open: not routed |
 | static IR drop | 3% a rail, SRAMs at 6 mW | 0.86% (15.5 mV) at 165.9 mW, fed at the met5 strap ends | runs/signoff_pass.rst | met on the failed route (estimate: SRAM power) |
 | full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` | met |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
@@ -91,25 +92,19 @@ The SDC sets no slew limit on clock paths (`set_max_transition
 does not apply. The sign-off clocks check reads clock-pin slew at the typical
 corner (34 pins over 150 ps).
 
-The next work is still routability (runs/routability.rst). Even at 30%,
-with the layers used at 39% to 65% on average, global routing leaves 60,000
-to 71,000 overflow, and about 800 nets are routed over the macro rows with
-one or two wires in each gcell. Moving the stream sequencers beside their
-slices, fencing every unit to its column or turning the south row so that
-three bank ports face the south strip did not help, and the
-scan links are not the cause (16 of 11,077 links cross a macro row). The
-nets over the macros are mostly nets of one strip that the router moves
-out of it, and that overflow follows whichever strip is made thinner: the
-strips together lack lengthwise tracks while the channels have room. The
-route guides put about 250 lengthwise wires through the middle of each bank
-port, against about 100 that its data need. The next steps are bit-sliced
-placement of each bank port between its `dout0` and `din0` pins, and moving
-the logic that need not face an SRAM pin row (the bank ports' subtract and
-operand select, the slices' accumulators) into the channels, which splits
-those units in the RTL. `make pin-compare` holds the two revisions' pins and
-straps at the grid stage and passes. Then come the
-burn-down of the sign-off classes, the update-rate figure (32 cycles with a
-held commit), the ECO stage, revision B and the release.
+The next work is the route of the 24% layout to zero violations, then the
+scripted ECO stage on the routed database, the burn-down of the sign-off
+classes and `make signoff` with `--record`. A first ECO script (setup
+sizing and hold buffers on extracted parasitics, then legalization and a
+second route) was tried on the four-pass trial database and did not work
+in this tool version: the resizer's rebuffering crashed on extracted
+parasitics, sizing alone found no move for the 16 setup endpoints
+(-0.135 ns at slow on that database), and hold repair stopped on the
+global router's congestion error. It is not part of the flow. The smaller
+outlines between 24% and 30%, the overflow left over the macros (two-pin
+nets whose span lies in a macro's shadow), the update-rate figure (32 cycles
+with a held commit), revision B and the release follow. `make pin-compare`
+holds the two revisions' pins and straps at the grid stage and passes.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
@@ -164,7 +159,7 @@ Every result lands under `build/`.
 | `make bench-lanes` | the testbench at two and three lanes |
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | Murphi models (outside CI, about five minutes) |
-| `make synth floorplan grid scan place` | the flow stages through placement, each saving a database (`UTILIZATION=0.30 VARIANT=name` draws a closure outline; `THREADS` sets the threads of the parallel stages, 8 by default) |
+| `make synth floorplan grid scan place` | the flow stages through placement, each saving a database (`UTILIZATION=0.42 VARIANT=name` draws another outline; each stage runs at a fixed thread count, so that it repeats exactly) |
 | `make stitch cts groute route finish` | scan chains, clock tree, global and detailed routing, fill and the final database |
 | `make gds views` | GDS from KLayout; LEF abstract, Liberty at each corner, netlist, SPEF, SDC and pin order |
 | `make ci-flow` | the flow through placement with its checks and the early sign-off |
