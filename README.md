@@ -100,7 +100,11 @@ second route) was tried on the four-pass trial database and did not work
 in this tool version: the resizer's rebuffering crashed on extracted
 parasitics, sizing alone found no move for the 16 setup endpoints
 (-0.135 ns at slow on that database), and hold repair stopped on the
-global router's congestion error. It is not part of the flow. The smaller
+global router's congestion error. Repair on global-route parasitics of the
+routed netlist then worked (23 cells resized, 1 buffer, hold buffers at 42
+endpoints), and the wires of the 251 nets at changed cells were taken up,
+but the detailed router refused the routed database (non-orthogonal wires
+on other nets). It is not part of the flow. The smaller
 outlines between 24% and 30%, the overflow left over the macros (two-pin
 nets whose span lies in a macro's shadow), the update-rate figure (32 cycles
 with a held commit), revision B and the release follow. `make pin-compare`
