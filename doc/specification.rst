@@ -1161,7 +1161,8 @@ edge. On the 42% outline of the one-lane netlist the utilization is then
 72% of the core and here they fill 65%. 47% would need 14 rows (38.08 um,
 3.6% of the height). The cut is set by the height, about 3%, and comes out
 of the middle region, which would be left with less than it needs at 14
-rows.
+rows. On the 24% closure outline the same 11 rows are 2.5% of the height
+and give 25.3%.
 
 Macro places
 ~~~~~~~~~~~~

@@ -626,6 +626,12 @@ Before the repair, 245 nets crossed the macros, most of them two-pin nets betwee
 port's cells in a channel and its macro's data pins or the middle region,
 whose span lies in the macro's shadow.
 
+One more change was judged at 24%: the bank ports' registers that drive
+the SRAMs' port-0 pins (``sram_din0``, ``sram_addr0``, ``sram_csb0``,
+``sram_web0``) and the SRAM wrappers were left to the middle region, next
+to the pins, instead of their channel. Overflow rose to 14,626 and WNS to
+-0.884 ns, and it was not kept.
+
 Detailed route of the 24% layout
 --------------------------------
 
@@ -654,6 +660,21 @@ and the detailed router may still find the way round.
      - 10,523
      - 9,509
      - 8,786
+
+The router's report after pass 5 places 7,470 of the 9,509 violations
+inside the footprint of the macro rows, 4,931 of them shorts against a
+macro's own metal, for example::
+
+    violation type: Short
+        srcs: inst:bank\[2\].u_bank_sram/u_macro net:bank\[2\].u_bank_port/net773
+        bbox = (379.2000, 265.4700) - (379.3400, 303.0100) on Layer met2
+
+The rest lie where the middle region crosses the channels (691), in the
+middle region (443), in channel 2 (367), the west column (341) and channel
+4 (169). The detailed router follows the guides that the global router drew
+across the macros and cannot leave them, so the overflow over the macros is
+the cause of the violations that remain, and it has to be removed before
+the route, by where the cells of those nets stand.
 
 A trial stopped after pass 3 (8 threads, 6.5 minutes for pass 0) and the
 flow's route of the same database (12 threads) gave the same counts. After

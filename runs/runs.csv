@@ -51,3 +51,4 @@ global route,24% closure outline; bank ports in three wide channels; B1 B3 mirro
 global route,24% closure trial; as above with E1 mirrored (not kept),74fd084-dirty,1,63331,931936,-1.084,-31.583,0.008,14220,
 global route,20% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers; repair on global-route parasitics,74fd084-dirty,1,63331,946202,-1.049,-30.320,0.031,8624,
 detailed route,24% closure outline; trial of four passes,a1147b9,1,63331,931654,-0.135,-1.018,-0.153,12514,12981
+global route,24% closure trial; SRAM-facing registers and SRAM wrappers in the middle region (not kept),7484db3-dirty,1,63331,930498,-0.884,-14.153,-0.040,14626,
