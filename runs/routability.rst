@@ -573,6 +573,13 @@ The classes above were fixed at their cause, in one change set:
      - 479
      - 42,721: 12,617 / 19,195 / 5,819 / 5,090
      - 61.9%
+   * - 28%
+     - 288 / 537 / 168, 51.3%
+     - -0.064
+     - -0.111 / +0.099
+     - 103
+     - 32,209 (32,396 after repair: 6,774 / 18,270 / 2,944 / 4,408)
+     - 59.0%
    * - 24%
      - 328 / 635 / 198, 43.3%
      - -0.048
@@ -581,7 +588,8 @@ The classes above were fixed at their cause, in one change set:
      - 12,760: 2,724 / 6,470 / 1,468 / 2,098
      - 51.5%
 
-At 24% the overflow fell to a quarter of the same outline's with five
+At 28% the repair on global-route parasitics left 32,396 overflow and WNS
+-1.091 ns, so 28% is not routable by this plan either. At 24% the overflow fell to a quarter of the same outline's with five
 narrow channels (50,061). After the repair on global-route parasitics (13
 buffers, 135 cells resized, 20 hold buffers) and the second global route,
 the 24% layout has 12,514 overflow, WNS -0.400 ns and TNS -5.844 ns at the
@@ -652,6 +660,12 @@ and the detailed router may still find the way round.
      - 4
      - 5
      - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
    * - violations
      - 72,205
      - 38,127
@@ -660,6 +674,15 @@ and the detailed router may still find the way round.
      - 10,523
      - 9,509
      - 8,786
+     - 8,479
+     - 8,041
+     - 7,494
+     - 6,579
+     - 6,201
+     - 5,638
+
+The flow's route was still in pass 13 when the session ended its runs, so
+no routed database was written. Pass 12 alone took over 20 minutes.
 
 The router's report after pass 5 places 7,470 of the 9,509 violations
 inside the footprint of the macro rows, 4,931 of them shorts against a

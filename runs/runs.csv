@@ -52,3 +52,5 @@ global route,24% closure trial; as above with E1 mirrored (not kept),74fd084-dir
 global route,20% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers; repair on global-route parasitics,74fd084-dirty,1,63331,946202,-1.049,-30.320,0.031,8624,
 detailed route,24% closure outline; trial of four passes,a1147b9,1,63331,931654,-0.135,-1.018,-0.153,12514,12981
 global route,24% closure trial; SRAM-facing registers and SRAM wrappers in the middle region (not kept),7484db3-dirty,1,63331,930498,-0.884,-14.153,-0.040,14626,
+global route,28% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers; repair on global-route parasitics,ef7c2dc,1,63331,918262,-1.091,-15.844,-0.004,32396,
+detailed route,24% closure outline; the flow's route; stopped in pass 13 with no database written,ef7c2dc,1,63331,931654,-0.400,-5.844,-0.014,12514,5638

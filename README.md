@@ -41,8 +41,8 @@ core 4,701.20 x 1,175.04 um, die 4,706.72 x 1,180.48 um), with the same
 macro order and pin order. Global route at 24% leaves 12,514 overflow
 (from 50,061 with the bank ports in five narrow channels and 60,383 at 30%
 with the old strips), WNS -0.400 ns and hold -0.014 ns on global-route
-parasitics. At 30% and 34% the same plan leaves 42,721 and 60,447, and 26%
-to 28% were not tried. Every attempt is in runs/routability.rst and
+parasitics. At 28%, 30% and 34% the same plan leaves 32,396 (after repair),
+42,721 and 60,447, and 26% was not tried. Every attempt is in runs/routability.rst and
 runs/runs.csv, whose rows name commit `74fd084` (dirty: the scripts of this
 change before they were committed at `a1147b9`).
 
@@ -50,8 +50,11 @@ Detailed routing was started on the 24% layout with overflow left, to learn
 whether the overflow (about 7,000 of it on two-pin nets that the global
 router draws across a macro) stops the detailed router. A trial of four
 passes went from 72,205 violations after the first pass to 38,127, 28,152
-and 12,981. The full route of the same database then continued below
-9,000 violations. Its result, and everything after it (antennas, DRC, LVS,
+and 12,981. The full route of the same database reached 5,638 after pass 12
+and was still running when this session's runs stopped, so no routed
+database exists. After pass 5, 7,470 of 9,509 violations lay inside the
+macro rows, most of them shorts against the macros' own metal where the
+global router had drawn nets across them. Its result, and everything after it (antennas, DRC, LVS,
 timing on extracted parasitics, clocks, electrical, power, the hand-off
 views and `make signoff`), is open.
 
@@ -68,7 +71,7 @@ by `UTILIZATION=0.42`.
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | budgets read by the sdc check; port registers 0.943 ns from the mean at slow (sign-off) and -0.656 to +0.511 ns (`make check-clock`) against 0.5 ns; typical and fast inside | runs/signoff_pass.rst | open: misses at slow |
 | outline | 4:1 at 42% | no 42% plan routed globally (126,201 to 216,301 overflow); the flow draws the closure outline at 24%, core 4,701.20 x 1,175.04 um, die 5,556,270 um2 against 4,398,346 | runs/routability.rst | open: misses; revision B not built |
 | pins by edge | north, south, west; none east | held by the CI floorplan check | CI | met |
-| layers | met1 to met4 signals, met5 straps | at 24%: 12,514 global-route overflow, detailed route below 9,000 violations after seven passes and still running at the stop; at `fcef335`: 270,804 DRC violations | runs/routability.rst, runs/signoff_pass.rst | open: not routed |
+| layers | met1 to met4 signals, met5 straps | at 24%: 12,514 global-route overflow, detailed route at 5,638 violations after 13 passes, not finished; at `fcef335`: 270,804 DRC violations | runs/routability.rst, runs/signoff_pass.rst | open: not routed |
 | static IR drop | 3% a rail, SRAMs at 6 mW | 0.86% (15.5 mV) at 165.9 mW, fed at the met5 strap ends | runs/signoff_pass.rst | met on the failed route (estimate: SRAM power) |
 | full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` | met |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
@@ -104,8 +107,7 @@ global router's congestion error. Repair on global-route parasitics of the
 routed netlist then worked (23 cells resized, 1 buffer, hold buffers at 42
 endpoints), and the wires of the 251 nets at changed cells were taken up,
 but the detailed router refused the routed database (non-orthogonal wires
-on other nets). It is not part of the flow. The smaller
-outlines between 24% and 30%, the overflow left over the macros (two-pin
+on other nets). It is not part of the flow. The outline of 26%, the overflow left over the macros (two-pin
 nets whose span lies in a macro's shadow), the update-rate figure (32 cycles
 with a held commit), revision B and the release follow. `make pin-compare`
 holds the two revisions' pins and straps at the grid stage and passes.
