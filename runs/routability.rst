@@ -681,7 +681,7 @@ and the detailed router may still find the way round.
      - 6,201
      - 5,638
 
-The flow's route was still in pass 13 when the session ended its runs, so
+The flow's route was stopped in pass 13, so
 no routed database was written. Pass 12 alone took over 20 minutes.
 
 The router's report after pass 5 places 7,470 of the 9,509 violations

@@ -43,18 +43,19 @@ macro order and pin order. Global route at 24% leaves 12,514 overflow
 with the old strips), WNS -0.400 ns and hold -0.014 ns on global-route
 parasitics. At 28%, 30% and 34% the same plan leaves 32,396 (after repair),
 42,721 and 60,447, and 26% was not tried. Every attempt is in runs/routability.rst and
-runs/runs.csv, whose rows name commit `74fd084` (dirty: the scripts of this
-change before they were committed at `a1147b9`).
+runs/runs.csv, whose rows name the commit of their scripts (`74fd084`
+dirty for the scripts of this change before they were committed at
+`a1147b9`, `7484db3` dirty for a trial not kept, `ef7c2dc` for the 28%
+outline and the route).
 
 Detailed routing was started on the 24% layout with overflow left, to learn
 whether the overflow (about 7,000 of it on two-pin nets that the global
 router draws across a macro) stops the detailed router. A trial of four
 passes went from 72,205 violations after the first pass to 38,127, 28,152
 and 12,981. The full route of the same database reached 5,638 after pass 12
-and was still running when this session's runs stopped, so no routed
-database exists. After pass 5, 7,470 of 9,509 violations lay inside the
+and was stopped in pass 13, so no routed database exists. After pass 5, 7,470 of 9,509 violations lay inside the
 macro rows, most of them shorts against the macros' own metal where the
-global router had drawn nets across them. Its result, and everything after it (antennas, DRC, LVS,
+global router had drawn nets across them. The route, and everything after it (antennas, DRC, LVS,
 timing on extracted parasitics, clocks, electrical, power, the hand-off
 views and `make signoff`), is open.
 
