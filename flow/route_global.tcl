@@ -10,12 +10,18 @@ set_propagated_clock [all_clocks]
 
 # signals on met1 to met4, clocks on met3 and met4. The adjustments keep room
 # for pin access on met1 and met2, where every cell pin and the macros' own
-# shapes take tracks.
+# shapes take tracks. They are kept small: the global router charges an
+# overflowed edge little more for each further net, and the edges over the
+# macros, which have no free track at all, took the nets that found the
+# channels full. With 0.45, 0.35, 0.1 and 0.1 the first global route of the
+# 24% layout left 12,760 overflow, most of it over the macros, and the
+# detailed router then drew those nets across the macros' own metal; with
+# 0.2, 0.1, 0 and 0 it left 459 (runs/routability.rst).
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The tree's root nets carry a wide-spacing rule. On this congested layout the
