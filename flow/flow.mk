@@ -33,7 +33,7 @@ DETAIL_THREADS := 12
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
-.PHONY: synth floorplan grid scan place stitch cts groute route finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route eco finish gds views signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -64,6 +64,8 @@ $(FLOW_DIR)/stamps/cts: flow/cts.tcl flow/views.tcl $(wildcard constraints/*.sdc
 $(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/finish: flow/finish.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
@@ -125,8 +127,13 @@ route: $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/stamps/route
 	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
 
+# timing ECO on extracted parasitics of the routed wires
+eco: $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/eco
+	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/eco.tcl > $(FLOW_DIR)/9_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/9_eco.log; exit 1; }
+
 finish: $(FLOW_DIR)/9_final.odb
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/finish
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/stamps/finish
 	$(OPENROAD_STAGE) 4 flow/finish.tcl > $(FLOW_DIR)/9_finish.log 2>&1 || { tail -40 $(FLOW_DIR)/9_finish.log; exit 1; }
 
 # GDS streamed by KLayout from the final DEF and the cells' and macros' GDS

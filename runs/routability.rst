@@ -707,10 +707,277 @@ routed wire was 5.77 m against 7.45 m of global routes. On the trial's
 database after pass 3 the slow corner on extracted parasitics gave WNS
 -0.135 ns (16 endpoints) and hold -0.153 ns.
 
+Global-route layer adjustments
+------------------------------
+
+The overflow that stopped the route lay over the macros, where no track is
+free on met1 to met4. The report of the 24% global route at commit
+``ef7c2dc`` (``8_groute_congestion.rpt``, read with a script that sorts each
+reported edge by where it lies) put about 7,000 of the 12,514 edges there,
+on 235 nets. Their pins, read from the database:
+
+- 138 of the 235 nets are driven by a ``wire`` buffer of ``repair_design``,
+  which places each buffer on the straight line between driver and loads.
+  Where that line runs through a macro, the legalizer carries the buffer to
+  the nearest row, sometimes on the far side of the macro; for example
+  ``bank[0].u_bank_sram/wire7493`` stood in the north strip above B0 and
+  drove ``din0[28]`` on B0's south face.
+- Many of the rest have an L-shaped path round the macro within their own
+  span (the read data of B1 from its south face to channel 2, the write data
+  of B5 from the west column to its north face), and were drawn across the
+  macro because the channels beside them were full. The global router
+  charges an overflowed edge little more for each further net, so the edges
+  over the macros, already over their supply, took those nets.
+
+Three changes were judged at global route on the same clock-tree database
+(``7_cts.odb`` of the 24% layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow
+     - WNS (ns)
+     - kept
+   * - none (adjustments 0.45, 0.35, 0.1, 0.1; five passes)
+     - 12,760 (12,514 after repair)
+     - -0.400
+     - 
+   * - 30 congestion passes
+     - 18,935
+     - not measured
+     - no
+   * - repair buffers moved, before each legalization, to the point that
+       needs the least wire counted round the macros (2,133 of 7,615 moved
+       at placement)
+     - 13,260 (12,971 after repair)
+     - -2.185
+     - no
+   * - adjustments 0.3, 0.2, 0.05, 0.05 (global route only, no pin access)
+     - 2,643
+     - not measured
+     - no
+   * - adjustments 0.2, 0.1, 0, 0 (global route only, no pin access)
+     - 459
+     - not measured
+     - 
+   * - adjustments 0.2, 0.1, 0, 0 (the flow's stage)
+     - 702 (709 after repair)
+     - -0.187
+     - yes
+
+Moving the repair buffers did not lower the overflow: the spill into the
+macros came from the full channels, and the buffers of a long chain landed
+together at one macro corner, so that the read data of E1 to the engine
+(22 ``wire`` buffers) lost 1.8 ns. The script was not kept. With the
+smaller adjustments the global router sees the tracks that the reserve had
+hidden, and the overflow over the macros fell from about 7,000 to 119
+edges; the rest lies in the middle region (305) and where it crosses
+channel 2 (85). The adjustments reserve less of met1 and met2 for pin
+access, so the detailed router has more to resolve in the channels; the
+detailed route below shows whether it can.
+
+.. image:: routability_adjust_congestion.png
+   :alt: global-route congestion of the 24% layout with the adjustments 0.2, 0.1, 0 and 0
+
+The picture is the flow's ``8_groute_congestion.png`` at commit
+``b50c3cf``: the macros read full since they have no track, and the
+channels and strips carry the wiring.
+
+Detailed route with the new adjustments
+---------------------------------------
+
+The flow's route stage (12 threads) on the global route of commit
+``b50c3cf`` (709 overflow). Violations after each pass, from
+``9_route.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - violations
+     - 72,574
+     - 37,344
+     - 33,573
+     - 7,851
+     - 3,041
+     - 1,841
+     - 1,516
+     - 1,319
+     - 1,211
+     - 1,183
+     - 660
+     - 659
+     - 628
+     - 559
+     - 486
+     - 401
+     - 401
+     - 868
+
+The count rose again in pass 17, and the route was still running, in pass
+18, when this record was written; it ends with the session, so no routed
+database was written.
+
+Passes 0 to 9 took about 45 minutes; from pass 10 on each took 10 to 17
+minutes with the router on one or two cores, working the same few places.
+The report after pass 10 (``9_route_drc.rpt-10.rpt``) holds 660
+violations: shorts on met1 (281) and met2 (199), metal spacing on met1 (79)
+and met2 (67), and 34 on met3 and met4. 518 of them lie in four 50 um
+squares at x 1,700 to 1,800 um, y 450 to 650 um, where the middle region
+enters channel 2 between the port-0 corners of column 1's two macros, and
+70 more where it enters channel 4 (x 3,750 to 3,850 um, y 600 to 650 um).
+There the engine region's cells stand densest, against the macro edge,
+and every wire between the middle region and the engine channel passes. The
+picture shows the placement there (x 1,640 to 1,860 um, y 420 to 680 um; the
+macros of column 1 on the left, the engine region on the right), drawn from
+the ``8_groute.odb`` of ``b50c3cf`` with ``save_image``:
+
+.. image:: routability_mouth_placement.png
+   :alt: placement where the middle region enters channel 2
+
+A typical violation::
+
+    violation type: Short
+        srcs: net:u_engine/net4885 net:u_engine/net4892
+        bbox = (1749.0800, 476.7200) - (1749.2200, 476.9200) on Layer met1
+
+A second global route kept the old reserve (0.45 on met1, 0.35 on met2)
+only in boxes over those two crossings (``set_global_routing_region_adjustment``,
+x 1,646.62 to 2,481.88 um and 3,698.22 to 4,096.02 um, y 416.9 to 679.26
+um). It left 4,666 overflow (2,363 of it over the macros again) with WNS
+-0.752 ns, and the router's resource table read 12.6 million met1 tracks
+against 0.6 million without the boxes, so the command did not act as
+documented here. It was stopped before the detailed route and not kept.
+The cause is cell density at the two mouths, so the next change was tried
+at placement. A hard placement blockage of 60 x 60 um at each of the eight
+macro corners of the two mouths, created after global placement, stopped
+the placement stage: 256 tap cells stand inside those boxes, and the
+legalizer's check failed (``DPL-0033``, rows check). Two sites of padding on
+each side of the 421 cells whose centre lies in those boxes (set after
+global placement, so that the regions are placed as before) gave 698
+overflow at the first global route and 670 after repair, with WNS -0.071
+ns, TNS -0.365 ns and hold +0.048 ns on global-route parasitics, and the
+detailed router counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - without padding
+     - 72,574
+     - 37,344
+     - 33,573
+     - 7,851
+     - 3,041
+     - 1,841
+     - 1,516
+     - 1,319
+     - 1,211
+     - 1,183
+     - 660
+   * - padding at the corners
+     - 72,364
+     - 37,990
+     - 33,425
+     - 7,665
+     - 2,916
+     - 1,846
+     - 1,550
+     - 1,449
+     - 1,350
+     - 1,180
+     - 927
+
+The padding did not help: after pass 10 the trial had 927 violations
+against 660. It was stopped there and not kept (worktree trial on
+``b50c3cf``). Spreading the cells a few microns does not free the wiring
+that crosses the mouth; the next trial should give the mouth more room
+(a taller middle region, or the engine region held back from the macro
+corners) and be judged the same way, by the count after pass 10.
+
+Timing ECO stage
+----------------
+
+``flow/eco.tcl`` (``make eco``, between the route and the finish) measures
+setup and hold on parasitics extracted from the routed wires with the kit's
+rules (maximum RC at the slow corner, nominal at the typical, minimum at the
+fast), sizes cells for setup and adds buffers for hold, locks every other
+cell while the changed ones are legalized, takes up the wires of their
+nets, plans them again with an incremental global route and routes them in
+detail. It was run on a trial database routed for two passes (33,573
+violations; ``PTU_ROUTE_PASSES`` = 1 for the ECO's own route) to try the
+mechanics, not the timing:
+
+- Extracted timing there: setup WNS -0.679 ns, TNS -77.674 ns, hold +0.028
+  ns (a database full of shorts, so only a test of the steps).
+- Setup repair with rebuffering stopped with ``RSZ-0074`` (a buffer tree
+  built from the incremental global routes found one of two pins); setup is
+  therefore repaired by sizing only: 133 cells sized up, WNS -0.679 to
+  -0.323 ns on that database. Hold repair added one buffer and sized two
+  cells.
+- The 84 changed cells were legalized with no other cell moving. Repair had
+  already removed the wires of 145 of the 150 nets at those cells.
+- The detailed router then stopped before routing (``DRT-1010``,
+  non-orthogonal wire) on nets that repair had not touched, for example
+  ``net2901`` (a reset buffer's net at the west edge). The same nets stopped
+  the ECO attempt of the previous session on another routed database. The
+  stage therefore runs the router in a probe session on a copy of the
+  database, takes up the wires of every net that it names, and repeats; on
+  the trial database the rounds named 171, 103, 77, 59, 44, 31, 22, 18, 15,
+  11, 8, 5, 3 and 2 nets, then 93, 40, 19, 9, 6 and 3.
+
+The loop stopped at its limit of 20 rounds, with 739 nets' wires taken up,
+so the stage failed there and its detailed route has not run on any
+database. A routed database with no miss passes the stage unchanged; one
+with a miss stops it, and ``make signoff`` with it. The router's failure to
+read back its own wires is the open point of this stage; the other way,
+taking up every wire and routing again from the guides, costs a whole
+detailed route.
+
+Revision B
+----------
+
+Revision B (11 rows fewer, taken from the middle region, which is then
+110.08 um high) went through the same stages with the new adjustments:
+2,110 overflow after the first global route and 2,082 after repair (middle
+region 660, over the macros 950, where the crossing of the middle region
+and channel 2 adds 158), WNS -0.477 ns, TNS -2.502 ns, hold -0.017 ns on
+global-route parasitics. It has not been routed in detail.
+
 Not run
 -------
 
-No outline reached global route without overflow. The final database, the
-hand-off views and ``make signoff`` were not run on these layouts. The
-sign-off figures in the README are still those of the first sign-off at
-commit ``fcef335``.
+No layout has routed without violations, so the timing ECO stage, the final
+database, the hand-off views and ``make signoff`` were not run on these
+layouts. The sign-off figures in the README are still those of the first
+sign-off at commit ``fcef335``.

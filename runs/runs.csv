@@ -54,3 +54,12 @@ detailed route,24% closure outline; trial of four passes,a1147b9,1,63331,931654,
 global route,24% closure trial; SRAM-facing registers and SRAM wrappers in the middle region (not kept),7484db3-dirty,1,63331,930498,-0.884,-14.153,-0.040,14626,
 global route,28% closure trial; bank ports in three wide channels; B1 B3 mirrored; channel buffers; repair on global-route parasitics,ef7c2dc,1,63331,918262,-1.091,-15.844,-0.004,32396,
 detailed route,24% closure outline; the flow's route; stopped in pass 13 with no database written,ef7c2dc,1,63331,931654,-0.400,-5.844,-0.014,12514,5638
+global route,24% closure outline; 30 congestion passes on the clock-tree database of ef7c2dc (not kept),2cb1188,1,63331,931654,,,,18935,
+global route,24% closure trial; repair buffers moved round the macros before each legalization (not kept),2cb1188-dirty,1,63331,945105,-2.185,-66.768,-0.010,12971,
+global route,24% closure outline; adjustments 0.3 0.2 0.05 0.05; global route only on the clock-tree database of ef7c2dc (not kept),2cb1188,1,63331,931654,,,,2643,
+global route,24% closure outline; adjustments 0.2 0.1 0 0; global route only on the clock-tree database of ef7c2dc,2cb1188,1,63331,931654,,,,459,
+global route,24% closure outline; adjustments 0.2 0.1 0 0; the flow's stage,b50c3cf,1,63331,932152,-0.187,-2.475,0.028,709,
+global route,revision B at the 24% closure outline; adjustments 0.2 0.1 0 0,b50c3cf,1,63331,925718,-0.477,-2.502,-0.017,2082,
+detailed route,24% closure outline; adjustments 0.2 0.1 0 0; the flow's route; 868 violations after pass 17 (401 after pass 15); still running at the end of the session with no database written,b50c3cf,1,63331,932152,-0.187,-2.475,0.028,709,868
+global route,24% closure trial; global-route reserve 0.45 0.35 on met1 met2 in boxes over the channel-2 and channel-4 mouths (not kept),b50c3cf-dirty,1,63331,,-0.752,-8.072,0.006,4666,
+detailed route,24% closure trial; cells at the eight macro corners of the channel mouths padded two sites; stopped after pass 10 (not kept),b50c3cf-dirty,1,63331,,-0.071,-0.365,0.048,670,927

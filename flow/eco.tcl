@@ -1,0 +1,219 @@
+# Timing ECO on the routed database.
+#
+# Setup and hold are measured on parasitics extracted from the routed wires
+# (the kit's extraction rules: maximum RC at the slow corner, minimum at the
+# fast one). Where a path misses, repair_timing sizes cells and adds buffers;
+# every cell that was there before is locked while the new and resized cells
+# are legalized, so that no other cell moves. The wires of every net at a
+# new, resized or moved cell are taken up, the global router plans them again
+# incrementally and the detailed router joins them to the wiring left in
+# place. A round ends with antenna repair. With no miss left, the database is
+# written unchanged.
+set flow_dir $::env(PTU_FLOW_DIR)
+read_db $flow_dir/9_route.odb
+source flow/views.tcl
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+
+set ::clock_tree_built 1
+set ::ptu_test_pins_free 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 slow
+proc extract {tag} {
+    global flow_dir rules
+    foreach {corner rc} {slow max typical nom fast min} {
+        extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
+        write_spef $flow_dir/9_eco_${tag}_$corner.spef
+    }
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $flow_dir/9_eco_${tag}_$corner.spef
+    }
+}
+
+proc measure {label} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "eco: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $setup \
+        [total_negative_slack -max] $hold]
+    return [list $setup $hold]
+}
+
+extract before
+lassign [measure "extracted, before"] setup hold
+report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 > $flow_dir/9_eco_before_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $flow_dir/9_eco_before_hold.rpt
+
+set setup_margin 0.05
+set hold_margin 0.05
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    puts "eco: no miss, database written unchanged"
+    write_db $flow_dir/9_eco.odb
+    exit
+}
+
+# cells as they stand before repair, and the nets that carry wires
+set wired {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set wired [$net getName] 1
+    }
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Setup is repaired by sizing only: rebuffering builds its trees from the
+# global routes of the incremental session and stopped there (RSZ-0074) on
+# a net that the routed database joins through its wires.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
+# lock every cell that repair left alone, legalize the rest, release the lock
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+        continue
+    }
+    lassign [dict get $before $name] master location status
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend changed $inst
+        continue
+    }
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        if {[lsearch -exact $changed $inst] < 0} {
+            lappend changed $inst
+            incr moved
+        }
+    }
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+}
+set lost 0
+dict for {name net} $nets {
+    if {[dict exists $wired $name] && [$net getWire] eq "NULL"} {
+        incr lost
+    }
+}
+puts "eco: $lost nets at changed cells lost their wires during repair"
+set taken 0
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+    }
+}
+puts "eco: [llength $changed] cells new, resized or moved ($moved moved by legalizing), [dict size $nets] nets at them, wires of $taken taken up"
+global_route -end_incremental -allow_congestion
+global_connect
+
+# The detailed router reads some wires of its own earlier route back as
+# non-orthogonal (DRT-1010) and stops before routing, on nets that repair did
+# not touch. A probe session on a copy of the database lists those nets, and
+# their wires are taken up too.
+# The router stops at the first nets it finds, so the probe is repeated
+# until it reports none.
+set probe [open $flow_dir/9_eco_probe.tcl w]
+puts $probe "read_db $flow_dir/9_eco_probe.odb"
+puts $probe "set_routing_layers -signal met1-met4 -clock met3-met4"
+puts $probe "detailed_route -droute_end_iter 0 -or_seed 1"
+close $probe
+set cleared 0
+for {set round 0} {1} {incr round} {
+    if {$round == 20} {
+        error "eco: the probe still finds wires read as non-orthogonal after 20 rounds"
+    }
+    write_db $flow_dir/9_eco_probe.odb
+    catch {exec openroad -no_init -exit -threads [ord::thread_count] $flow_dir/9_eco_probe.tcl \
+        > $flow_dir/9_eco_probe.log 2>@1}
+    set log [open $flow_dir/9_eco_probe.log]
+    set flagged {}
+    set started 0
+    while {[gets $log line] >= 0} {
+        if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
+            dict set flagged $name 1
+        }
+        if {[string match "*DRT-0195*" $line] || [string match "*DRT-0194*" $line]} {
+            set started 1
+        }
+    }
+    close $log
+    if {[dict size $flagged] == 0} {
+        if {!$started} {
+            error "eco: the probe neither routed nor named a net (see 9_eco_probe.log)"
+        }
+        break
+    }
+    dict for {name _} $flagged {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: the probe names net $name, which the database does not hold"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: probe round $round flagged [dict size $flagged] nets with wires read as non-orthogonal"
+}
+puts "eco: wires of $cleared nets taken up after the probe"
+file delete $flow_dir/9_eco_probe.odb
+
+# PTU_ROUTE_PASSES stops the router after pass N, as in the route stage
+set passes {}
+if {[info exists ::env(PTU_ROUTE_PASSES)]} {
+    set passes [list -droute_end_iter $::env(PTU_ROUTE_PASSES)]
+}
+detailed_route -output_drc $flow_dir/9_eco_drc.rpt {*}$passes -or_seed 1 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after the route"
+if {[check_antennas] > 0} {
+    repair_antennas
+    detailed_route -output_drc $flow_dir/9_eco_drc.rpt {*}$passes -or_seed 1 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations violations after antenna repair"
+}
+check_antennas -report_file $flow_dir/9_eco_antennas.rpt
+global_connect
+write_db $flow_dir/9_eco.odb
+
+extract after
+measure "extracted, after"
+report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 > $flow_dir/9_eco_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $flow_dir/9_eco_hold.rpt

@@ -38,26 +38,31 @@ mouths of the channel that they climb. At 42% this plan would fill the
 logic regions to 86.3%. By the statement of work's rule, the flow therefore
 draws revision A at a closure outline of 24% (`UTILIZATION`, default 0.24;
 core 4,701.20 x 1,175.04 um, die 4,706.72 x 1,180.48 um), with the same
-macro order and pin order. Global route at 24% leaves 12,514 overflow
-(from 50,061 with the bank ports in five narrow channels and 60,383 at 30%
-with the old strips), WNS -0.400 ns and hold -0.014 ns on global-route
-parasitics. At 28%, 30% and 34% the same plan leaves 32,396 (after repair),
-42,721 and 60,447, and 26% was not tried. Every attempt is in runs/routability.rst and
-runs/runs.csv, whose rows name the commit of their scripts (`74fd084`
-dirty for the scripts of this change before they were committed at
-`a1147b9`, `7484db3` dirty for a trial not kept, `ef7c2dc` for the 28%
-outline and the route).
+macro order and pin order. With the flow's global-route layer adjustments
+of 0.2, 0.1, 0 and 0 on met1 to met4 (commit `b50c3cf`), global route at
+24% leaves 709 overflow after repair, 119 of it over the macros, with WNS
+-0.187 ns, TNS -2.475 ns and hold +0.028 ns on global-route parasitics.
+The earlier adjustments (0.45, 0.35, 0.1, 0.1) left 12,514, about 7,000 of
+it over the macros: the router charges an overflowed edge little more for
+each further net, so the nets that found the channels full were drawn
+across the macros, and the detailed router then shorted them against the
+macros' metal. At 28%, 30% and 34% the plan left 32,396, 42,721 and 60,447
+with the old adjustments, and 26% was not tried. Every attempt is in
+runs/routability.rst and runs/runs.csv, whose rows name the commit of their
+scripts (`-dirty` where a trial's scripts were not committed).
 
-Detailed routing was started on the 24% layout with overflow left, to learn
-whether the overflow (about 7,000 of it on two-pin nets that the global
-router draws across a macro) stops the detailed router. A trial of four
-passes went from 72,205 violations after the first pass to 38,127, 28,152
-and 12,981. The full route of the same database reached 5,638 after pass 12
-and was stopped in pass 13, so no routed database exists. After pass 5, 7,470 of 9,509 violations lay inside the
-macro rows, most of them shorts against the macros' own metal where the
-global router had drawn nets across them. The route, and everything after it (antennas, DRC, LVS,
-timing on extracted parasitics, clocks, electrical, power, the hand-off
-views and `make signoff`), is open.
+The flow's detailed route of that layout went from 72,574 violations after
+pass 0 to 7,851 after pass 3, 660 after pass 10, 401 after pass 15 and
+868 after pass 17, and was still running when these notes were written; it
+ends with the session, so no routed database was written. 518 of the 660 violations after pass 10 (met1 and met2 shorts and
+spacing) lie where the middle region enters channel 2 between the port-0
+corners of column 1's macros, and 70 where it enters channel 4, where the
+engine region's cells stand densest. From pass 10 on each pass took 10 to
+17 minutes on one or two cores. A trial that padded the cells at those
+corners at placement was worse (927 after pass 10) and was not kept. The route, and
+everything after it (ECO, antennas, DRC, LVS, timing on extracted
+parasitics, clocks, electrical, power, the hand-off views and `make
+signoff`), is open.
 
 RTL freeze was declared at `38c30b4`. Since then the SRAM wrapper gained its
 scan-shift gating (30 cells, 188 um2). The outline of the freeze (core
@@ -70,9 +75,9 @@ by `UTILIZATION=0.42`.
 | hold, fast corner | no violation | -0.152 ns at fast, -0.406 ns at slow, at SRAM pins and scan links (SRAM views typical only) | runs/signoff_pass.rst | open: misses |
 | ring clock, scan shift | 25 MHz, 20 MHz | ring paths meet; `shift` and `capture` setup -1.924 ns at a clock-gate enable | runs/signoff_pass.rst | open: misses |
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | budgets read by the sdc check; port registers 0.943 ns from the mean at slow (sign-off) and -0.656 to +0.511 ns (`make check-clock`) against 0.5 ns; typical and fast inside | runs/signoff_pass.rst | open: misses at slow |
-| outline | 4:1 at 42% | no 42% plan routed globally (126,201 to 216,301 overflow); the flow draws the closure outline at 24%, core 4,701.20 x 1,175.04 um, die 5,556,270 um2 against 4,398,346 | runs/routability.rst | open: misses; revision B not built |
+| outline | 4:1 at 42% | no 42% plan routed globally (126,201 to 216,301 overflow); the flow draws the closure outline at 24%, core 4,701.20 x 1,175.04 um, die 5,556,270 um2 against 4,398,346; revision B at 24% reached global route (2,082 overflow) | runs/routability.rst | open: misses; revision B not routed |
 | pins by edge | north, south, west; none east | held by the CI floorplan check | CI | met |
-| layers | met1 to met4 signals, met5 straps | at 24%: 12,514 global-route overflow, detailed route at 5,638 violations after 13 passes, not finished; at `fcef335`: 270,804 DRC violations | runs/routability.rst, runs/signoff_pass.rst | open: not routed |
+| layers | met1 to met4 signals, met5 straps | at 24%: 709 global-route overflow, detailed route at 868 violations after pass 17 (401 after pass 15), not finished; at `fcef335`: 270,804 DRC violations | runs/routability.rst, runs/signoff_pass.rst | open: not routed |
 | static IR drop | 3% a rail, SRAMs at 6 mW | 0.86% (15.5 mV) at 165.9 mW, fed at the met5 strap ends | runs/signoff_pass.rst | met on the failed route (estimate: SRAM power) |
 | full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` | met |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
@@ -96,22 +101,23 @@ The SDC sets no slew limit on clock paths (`set_max_transition
 does not apply. The sign-off clocks check reads clock-pin slew at the typical
 corner (34 pins over 150 ps).
 
-The next work is the route of the 24% layout to zero violations, then the
-scripted ECO stage on the routed database, the burn-down of the sign-off
-classes and `make signoff` with `--record`. A first ECO script (setup
-sizing and hold buffers on extracted parasitics, then legalization and a
-second route) was tried on the four-pass trial database and did not work
-in this tool version: the resizer's rebuffering crashed on extracted
-parasitics, sizing alone found no move for the 16 setup endpoints
-(-0.135 ns at slow on that database), and hold repair stopped on the
-global router's congestion error. Repair on global-route parasitics of the
-routed netlist then worked (23 cells resized, 1 buffer, hold buffers at 42
-endpoints), and the wires of the 251 nets at changed cells were taken up,
-but the detailed router refused the routed database (non-orthogonal wires
-on other nets). It is not part of the flow. The outline of 26%, the overflow left over the macros (two-pin
-nets whose span lies in a macro's shadow), the update-rate figure (32 cycles
-with a held commit), revision B and the release follow. `make pin-compare`
-holds the two revisions' pins and straps at the grid stage and passes.
+The next work is the route of the 24% layout to zero violations (the cell
+density at the two channel mouths), then the timing ECO stage on the routed
+database, the burn-down of the sign-off classes and `make signoff` with
+`--record`. The flow now has that stage (`make eco`, flow/eco.tcl, between
+the route and the finish): setup and hold on parasitics extracted from the
+routed wires, sizing for setup and buffers for hold with every other cell
+locked while the new and resized cells are legalized, the wires of their
+nets taken up, and an incremental global and detailed route. It has run
+only on a trial database routed for two passes, where sizing took setup
+from -0.679 to -0.323 ns, and then failed: the detailed router refuses the
+database (non-orthogonal wires, `DRT-1010`) on nets that repair did not
+touch, and the stage's probe, which takes up the wires of each net the
+router names, still found some after its limit of 20 rounds. A routed
+database with no timing miss passes the stage unchanged. The outline
+of 26%, the update-rate figure (32 cycles with a held commit), revision B's
+route and the release follow. `make pin-compare` holds the two revisions'
+pins and straps at the grid stage and passes.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
@@ -167,7 +173,7 @@ Every result lands under `build/`.
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | Murphi models (outside CI, about five minutes) |
 | `make synth floorplan grid scan place` | the flow stages through placement, each saving a database (`UTILIZATION=0.42 VARIANT=name` draws another outline; each stage runs at a fixed thread count, so that it repeats exactly) |
-| `make stitch cts groute route finish` | scan chains, clock tree, global and detailed routing, fill and the final database |
+| `make stitch cts groute route eco finish` | scan chains, clock tree, global and detailed routing, the timing ECO on extracted parasitics, fill and the final database |
 | `make gds views` | GDS from KLayout; LEF abstract, Liberty at each corner, netlist, SPEF, SDC and pin order |
 | `make ci-flow` | the flow through placement with its checks and the early sign-off |
 | `make check-cases` | each own flow check on its bad input |
