@@ -958,8 +958,9 @@ mechanics, not the timing:
 
 The loop stopped at its limit of 20 rounds, with 739 nets' wires taken up,
 so the stage failed there and its detailed route has not run on any
-database. A routed database with no miss passes the stage unchanged; one
-with a miss stops it, and ``make signoff`` with it. The router's failure to
+database. On a routed database with no miss the script writes it
+unchanged (not yet run); one with a miss stops the stage, and ``make
+signoff`` with it. The router's failure to
 read back its own wires is the open point of this stage; the other way,
 taking up every wire and routing again from the guides, costs a whole
 detailed route.

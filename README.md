@@ -113,8 +113,9 @@ only on a trial database routed for two passes, where sizing took setup
 from -0.679 to -0.323 ns, and then failed: the detailed router refuses the
 database (non-orthogonal wires, `DRT-1010`) on nets that repair did not
 touch, and the stage's probe, which takes up the wires of each net the
-router names, still found some after its limit of 20 rounds. A routed
-database with no timing miss passes the stage unchanged. The outline
+router names, still found some after its limit of 20 rounds. On a routed
+database with no timing miss the script writes the database unchanged; that
+path has not run yet either. The outline
 of 26%, the update-rate figure (32 cycles with a held commit), revision B's
 route and the release follow. `make pin-compare` holds the two revisions'
 pins and straps at the grid stage and passes.
