@@ -33,6 +33,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Constant nets: synthesis gives each module one tie cell, and in the engine
+# one conb_1 drove 319 pins over 1.5 pF; on the routed layout its pins read
+# 4.3 ns of slew at the slow corner (runs/signoff_closure.rst). Each load now
+# gets a tie cell of its own beside it.
+foreach port {LO HI} {
+    repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/$port] 0]
+}
+detailed_placement
+check_placement -verbose
+
 pin_access
 # Five congestion passes only: on this layout more passes raise the overflow
 # (245,209 after 5, 386,206 after 50 in the first trial) and take 20 minutes.
@@ -45,6 +55,11 @@ global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Slew and capacitance on global-route parasitics, with a margin: repair on
+# placement estimates alone left 7,678 pins over the 0.75 ns slew limit at the
+# slow corner of the routed layout, nearly all of them between 0.75 and
+# 0.9 ns, that is within 20% of the limit (runs/signoff_closure.rst).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 detailed_placement
@@ -52,10 +67,19 @@ check_placement -verbose
 global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute_congestion.rpt \
     -allow_congestion -verbose
 
-# Antenna repair is left to the stage after detailed routing. On this
-# overflowed layout the incremental reroute that follows each round of diodes
-# on global routes had not ended after 25 minutes, where the whole global
-# route took 1.3.
+# Antennas are repaired here, on the global routes, with diodes and jumpers.
+# Diodes placed after the detailed route set the ECO's route back to 42,319
+# violations, and jumpers do not act on detailed wires (runs/routability.rst).
+# A trial of three rounds here left 10 of 1,170 nets. No ratio margin: on
+# the first routed layout the check on global routes found 1,170 nets and the
+# check on the detailed wires 1,076, so the global routes do not understate
+# the ratios; a margin of 30% took 7,014 diodes in five rounds where three
+# rounds without took 2,827, and those 2,827 already slowed the detailed
+# route (183 violations after pass 15 against 16 after pass 14 without).
+# -allow_congestion: without it the repair stops at the first overflowed edge
+# (GRT-0232).
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -allow_congestion
+check_placement -verbose
 write_db $flow_dir/8_groute.odb
 
 estimate_parasitics -global_routing
