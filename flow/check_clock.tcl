@@ -20,6 +20,7 @@ read_db $database
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $cell_libs $corner]
 read_liberty $::env(PTU_SRAM_LIB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/port_registers.tcl
 
 if {[info exists ::env(PTU_CHECK_CASE)]} {
     source $::env(PTU_CHECK_CASE)
@@ -103,14 +104,8 @@ foreach mode {func shift capture} {
         }
     }
 
-    # port registers
-    set port_instances {}
-    foreach pin [get_fanout -from [get_ports -quiet {pd_* bc_* ring_*} -filter "direction == input"] -endpoints_only -flat] {
-        dict set port_instances [get_full_name [$pin instance]] 1
-    }
-    foreach pin [get_fanin -to [get_ports -quiet {pd_* bc_* ring_*} -filter "direction == output"] -startpoints_only -flat] {
-        dict set port_instances [get_full_name [$pin instance]] 1
-    }
+    # port registers (flow/port_registers.tcl)
+    set port_instances [port_register_instances]
 
     # skew as the timer reports it
     sta::redirect_string_begin

@@ -13,7 +13,7 @@ clock_parasitics =
 endif
 
 # every corner runs to its verdict before the target fails
-check-clock: $(CLOCK_DB) flow/check_clock.tcl
+check-clock: $(CLOCK_DB) flow/check_clock.tcl flow/port_registers.tcl
 	@status=0; \
 	$(foreach corner,$(CLOCK_CORNERS), \
 	log=$(FLOW_DIR)/check_clock_$(corner).log; \
