@@ -45,8 +45,15 @@ SIGNOFF_VARS := -D flow=$(notdir $(REVISION_DIR_B)) -D revision_a=$(notdir $(REV
 REVISION_SUFFIX := _revb
 FROZEN_NETLIST := $(REVISION_DIR_A)/6_scan.v
 STAGE_ENV += PTU_FROZEN_DIR=$(REVISION_DIR_A) PTU_SRAM_LEF=$(SRAM_LEF)
+# Revision B is proved against the netlist that revision A was signed off
+# with: its hash is recorded in flow/revision_a_scan.sha256 and a different
+# netlist stops revision B until the record is renewed with revision A's
+# next sign-off.
 $(FROZEN_NETLIST): FORCE
 	@$(MAKE) --no-print-directory REVISION=A stitch
+	@want=$$(grep -v '^#' flow/revision_a_scan.sha256); have=$$(sha256sum $@ | cut -d' ' -f1); \
+	if [ "$$want" != "$$have" ]; then \
+	    echo "$@ ($$have) is not the netlist recorded in flow/revision_a_scan.sha256 ($$want)"; exit 1; fi
 else
 SCAN_SCRIPT := flow/scan.tcl
 STITCH_SCRIPT := flow/stitch.tcl
@@ -91,7 +98,7 @@ $(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard const
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl FORCE
 	$(stamp_inputs)
-$(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_route.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/finish: flow/finish.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
