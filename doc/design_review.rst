@@ -835,9 +835,11 @@ at 14 rows, 25.3%).
        stitch stage, and revision B is then proved against a netlist that
        revision A never signed off.
      - high
-     - Open: once revision A is signed off, the hash of its scan-inserted
-       netlist is to be recorded and checked by revision B's scan stage.
-     - open
+     - The hash of the scan-inserted netlist of revision A's sign-off
+       (16a4801) is recorded in ``flow/revision_a_scan.sha256``; revision
+       B's build stops on any other netlist until the record is renewed.
+     - ``make REVISION=B build/flow/lanes1/6_scan.v`` passes with the
+       recorded hash and stops with one changed digit
    * - Revision B's utilization is not checked (only its 11-row cut), and
        revision B's own die-area miss is not listed.
      - medium
@@ -871,7 +873,119 @@ at 14 rows, 25.3%).
        passes. Found in the sign-off run of the routed layout, not by the
        review.
      - medium
-     - Open: the own check's search for port registers is to be matched to
-       the sign-off's.
-     - sign-off clocks check (runs, Sign-off of the routed layout of
-       revision A); open
+     - The check counts the scan chains' ends as port registers
+       (``flow/port_registers.tcl``): the first register of each chain takes
+       ``scan_in`` at its scan data pin. On the same layout it then counts
+       1,199 and 289 port registers in ``func`` (1,206 and 290 in
+       ``shift``), as the sign-off does, and fails on
+       ``bank[5].column_op_data[17]`` at -0.525 ns.
+     - ``c225a16``; own clock check on the first routed layout
+
+
+Review of the closure changes: tie cells, repair margins, antenna repair and the ECO's clock buffers
+---------------------------------------------------------------------------------------------------
+
+The global-route stage now gives each constant load its own tie cell,
+repairs slew and capacitance with a 20% margin on global-route parasitics
+and repairs antennas on the global routes (jumpers, then diodes, five
+rounds); the ECO stage puts clock buffers in front of register clock pins
+for clock-pin slew, for early port registers and for setup by clock skew,
+and repairs slew and capacitance before its setup and hold repair. This
+plan was reviewed from the statement of work and a written description of
+the changes, with the global-route, ECO and clock-check scripts, the SDC
+files, the sign-off SDC procedures' mean-arrival section and the cells'
+Liberty tables read to confirm single steps; no tool was run for the
+review. The detail-route script, the view scripts and the run records were
+not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Clock-pin slew: buffering only the pins more than 100 um from the
+       driver leaves the driver's long net in place; on a leaf whose driver
+       sits among its sinks the far pins' centre falls near the driver and
+       one buffer drives the same 700 um.
+     - high
+     - Every register clock pin of a net with a pin over 135 ps goes
+       behind a buffer of its own 150 um square; a net inside one square is
+       left and listed.
+     - ECO log (clock survey after the route); sign-off clocks check
+   * - Setup by clock skew: the 0.35 ns asked of the outputs is less than
+       the buffers' delay at the slow corner (0.34 to 0.44 ns for clkbuf_2
+       to clkbuf_8 at their group loads), so outputs with 0.35 to 0.45 ns
+       could turn into misses that sizing alone does not mend.
+     - high
+     - The outputs must have 0.6 ns of slack.
+     - ECO setup report; sign-off slack check
+   * - Setup by clock skew could put a buffer before a clock gate whose
+       enable misses (its only output, GCLK, has no data slack), moving
+       every register behind it.
+     - high
+     - Flip-flops only (``sky130_fd_sc_hd__*df*``); port registers are
+       left too, so that they keep their place in the window.
+     - ECO log (each buffer with its reason)
+   * - Port registers: clock buffers for slew and for setup can move a port
+       register late, each buffer moves the mean, and ``clk_ring`` and the
+       typical and fast corners are not repaired.
+     - high
+     - Setup by skew leaves port registers; slew buffers may move them and
+       are not bounded by the window.
+     - Open as a risk; own clock check and sign-off clocks check at every
+       corner
+   * - The ECO session read the SDC before the parasitics, so the
+       register nearest the mean arrival, to which the port delays refer,
+       was chosen on latencies without wires, unlike the sign-off's.
+     - medium
+     - The SDC is read after the parasitics in the ECO and its route
+       session.
+     - ECO log
+   * - Hold in ``shift`` and ``capture`` after later clocks: a scan
+       neighbour's path to a delayed register's SCD keeps 0 to 0.05 ns at
+       the fast corner before the cell's hold time, and the ECO repairs
+       hold in the flow's view only.
+     - medium
+     - None beyond the ECO's hold repair in the view with the test pins
+       free, which times the scan data paths.
+     - Sign-off slack check (hold in every mode and corner)
+   * - Antennas on the nets that the ECO makes or routes again are
+       reported and not repaired; the stage writes its database anyway.
+     - medium
+     - None.
+     - Open; ECO antenna report and sign-off antenna check
+   * - Antenna repair on global routes also puts diodes on clock nets,
+       which shifts leaf slew and latency after the tree; and the case for
+       no ratio margin rests on totals (1,170 nets on global routes, 1,076
+       on detailed wires), not net by net.
+     - low
+     - None.
+     - Open; sign-off antenna and clocks checks
+   * - The ECO's slew repair had a 10% margin while the global routes
+       understated routed slews by up to 20%.
+     - medium
+     - 20%, as in the global-route stage.
+     - ECO log (slew misses after the route)
+   * - Revision B gets its own clock buffers from its own measurements,
+       and a buffer for one pin is made inside that pin's module, so that
+       the flat netlist carries a hierarchical name.
+     - low
+     - None.
+     - Revision B's equivalence check at sign-off
+   * - The hand-off views must come from the ECO's database and the
+       integration notes give the insertion delay after it.
+     - low
+     - The finish stage reads ``9_eco.odb``; the notes take the latency
+       table from the final layout.
+     - ``make views``; integration notes
+   * - The flow's repair view cuts ``scan_en`` to every ``scan_out``,
+       while its comment explains only ``scan_out[7]``.
+     - low
+     - None: the cut acts only in the flow's repair view, which no
+       sign-off mode uses (case analysis holds ``scan_en`` there), and a
+       change to the SDC would rebuild every stage from placement.
+     - Open
+

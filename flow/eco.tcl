@@ -2,8 +2,11 @@
 #
 # Setup and hold are measured on parasitics extracted from the routed wires
 # (the kit's extraction rules: maximum RC at the slow corner, minimum at the
-# fast one). Where a path misses, repair_timing sizes cells and adds buffers;
-# every cell that was there before is locked while the new and resized cells
+# fast one). Clock buffers go in front of register clock pins whose slew is
+# over the bound, port registers that arrive early and registers that miss
+# setup where their outputs have slack (flow/eco_clock.tcl); repair_design
+# then mends slew and capacitance, and repair_timing sizes cells for setup
+# and adds hold buffers; every cell that was there before is locked while the new and resized cells
 # are legalized, so that no other cell moves. The wires of every net at a
 # new, resized or moved cell are taken up, the global router plans them again
 # incrementally and the detailed router, in a session of its own
@@ -30,11 +33,6 @@ set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
-
-set ::clock_tree_built 1
-set ::ptu_test_pins_free 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 slow
@@ -92,6 +90,13 @@ proc measure {label} {
 }
 
 read_extracted before
+# The SDC is read once the parasitics are in: its port delays are referred to
+# the register nearest the mean clock arrival, chosen when the SDC is read,
+# and sign-off chooses it on extracted parasitics too.
+set ::clock_tree_built 1
+set ::ptu_test_pins_free 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 lassign [measure "extracted, before"] setup hold
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 > $flow_dir/9_eco_before_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $flow_dir/9_eco_before_hold.rpt
@@ -99,6 +104,21 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $flo
 set setup_margin 0.05
 set hold_margin 0.05
 set timing_miss [expr {$setup < $setup_margin || $hold < $hold_margin}]
+
+# Slew and capacitance against the limits of the SDC and the Liberty views
+# (0.75 ns for slew), on the extracted parasitics. The route stage's repair
+# works on global routes; wires that run longer than their routes left pins
+# over the slew limit (7,678 at the slow corner in the first sign-off,
+# runs/signoff_closure.rst).
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: extracted, before: $slew_misses pins over their slew limit, $cap_misses over their capacitance limit"
+set electrical_miss [expr {$slew_misses + $cap_misses > 0}]
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/9_eco_before_electrical.rpt
+
+# clock-pin slew and port-register arrival (flow/eco_clock.tcl)
+source flow/eco_clock.tcl
+set clock_miss [expr {[eco_clock_survey] > 0}]
 
 # The violations that the route stage left, from its final report: the wires
 # of every signal net named there are taken up and routed again.
@@ -173,13 +193,13 @@ foreach box $drc_boxes {
 puts "eco: $near_nets more nets at cells within 5 um of a violation"
 set antennas [check_antennas]
 puts "eco: the route left $antennas nets over their antenna ratio"
-if {!$timing_miss && $drc_count == 0 && $antennas == 0} {
+if {!$timing_miss && !$electrical_miss && !$clock_miss && $drc_count == 0 && $antennas == 0} {
     puts "eco: no miss, database written unchanged"
     write_db $flow_dir/9_eco.odb
     exit
 }
 
-if {$timing_miss} {
+if {$timing_miss || $electrical_miss || $clock_miss} {
     # cells as they stand before repair, and the nets that carry wires
     set wired {}
     foreach net [$block getNets] {
@@ -196,6 +216,15 @@ if {$timing_miss} {
     # global routes of the incremental session and stopped there (RSZ-0074) on
     # a net that the routed database joins through its wires.
     global_route -start_incremental
+    # clock buffers for clock-pin slew, port-register arrival and setup by
+    # clock skew, ahead of the data repairs
+    puts "eco: [eco_clock_repair] registers with a clock buffer put in front"
+    # buffers and sizing for slew and capacitance, with the margin of the
+    # route stage: the new and changed nets have only estimated parasitics
+    # here, and on the first routed layout the routed slews stood up to 20%
+    # over the estimates
+    repair_design -slew_margin 20 -cap_margin 20
+    puts "eco: after repair_design: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal

@@ -12,11 +12,6 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-set ::clock_tree_built 1
-set ::ptu_test_pins_free 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-
 set channel [open $flow_dir/9_eco_takeup.txt]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
@@ -63,8 +58,17 @@ foreach {corner rc} {slow max typical nom fast min} {
 foreach corner {slow typical fast} {
     read_spef -corner $corner $flow_dir/9_eco_after_$corner.spef
 }
+# the SDC after the parasitics, as in flow/eco.tcl
+set ::clock_tree_built 1
+set ::ptu_test_pins_free 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 puts [format "eco route: extracted, after setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts "eco route: extracted, after: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/9_eco_electrical.rpt
+source flow/eco_clock.tcl
+eco_clock_survey
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 > $flow_dir/9_eco_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $flow_dir/9_eco_hold.rpt
 
