@@ -297,6 +297,10 @@ pin-compare-cases: pin-defs flow/compare_pins.py $(PIN_CASES)
 SIGNOFF_OUT := build/signoff/full$(REVISION_SUFFIX)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-scan scan-shift check-clock fourstate
+# revision B's sign-off also compares its pins with revision A's
+ifeq ($(REVISION),B)
+OWN_CHECKS += pin-compare
+endif
 signoff: views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
