@@ -89,6 +89,12 @@ proc measure {label} {
     return [list $setup $hold]
 }
 
+# Placement estimates first, then the extracted parasitics over them: the
+# nets that repair makes or changes are estimated from their placement. With
+# no estimate at all the resizer took wire-load models for them (EST-0027)
+# and chose clkbuf_1 wire buffers for long wires, one of which then drove
+# 7.8 ns at the slow corner once routed (setup WNS -9.730 ns after the route).
+estimate_parasitics -placement
 read_extracted before
 # The SDC is read once the parasitics are in: its port delays are referred to
 # the register nearest the mean clock arrival, chosen when the SDC is read,
