@@ -225,12 +225,6 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     # clock buffers for clock-pin slew, port-register arrival and setup by
     # clock skew, ahead of the data repairs
     puts "eco: [eco_clock_repair] registers with a clock buffer put in front"
-    # buffers and sizing for slew and capacitance, with the margin of the
-    # route stage: the new and changed nets have only estimated parasitics
-    # here, and on the first routed layout the routed slews stood up to 20%
-    # over the estimates
-    repair_design -slew_margin 20 -cap_margin 20
-    puts "eco: after repair_design: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
