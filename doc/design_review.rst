@@ -967,8 +967,11 @@ not read.
    * - The ECO's slew repair had a 10% margin while the global routes
        understated routed slews by up to 20%.
      - medium
-     - 20%, as in the global-route stage.
-     - ECO log (slew misses after the route)
+     - 20% (``fba343b``); then, as two ECO runs made the layout worse
+       (wire-load values: setup -9.730 ns; placement estimates: -2.556 ns
+       and 1,075 slew misses against 555 before), the ECO repairs no slew
+       (``2dfd4f3``) and slew rests on the global-route stage's repair.
+     - ECO runs in runs/routability.rst; sign-off electrical check
    * - Revision B gets its own clock buffers from its own measurements,
        and a buffer for one pin is made inside that pin's module, so that
        the flat netlist carries a hierarchical name.
