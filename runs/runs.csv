@@ -80,3 +80,10 @@ global route,antenna repair on global routes of 8_groute.odb (2787 diodes; 10 ne
 detailed route,antenna diodes on global routes (2827 diodes) before the detailed route; 183 after pass 15 (trial; 8 threads; stopped),6470136-dirty,1,63331,,-0.279,-6.318,0.023,693,183
 sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 1076 nets; setup 24 endpoints; clocks; electrical; goals),16a4801,1,63331,889640,-0.121,,0.036,,0
 global route,revision B from revision A's scan-inserted netlist; scan-enable tree built again on revision B's placement,ef5db1c,1,63456,,-0.243,-27.572,0.032,705,
+global route,tie cell for each constant load; repair_design 20% on global-route parasitics; antenna repair 5 rounds with a 30% ratio margin (7014 diodes; stopped before the detailed route),7941135-dirty,1,63331,,,,,676,
+global route,tie cell for each constant load; repair_design 20% on global-route parasitics; antenna repair 5 rounds without margin (326 jumpers; 2671 diodes; 5 nets left),7941135,1,63331,,-0.256,-4.918,0.027,705,
+global route,revision B with the same stage (304 jumpers; 2687 diodes; 3 nets left),7941135,1,63456,,-0.226,-41.901,0.040,720,
+detailed route,route of the repaired global route: 0 violations after pass 19 (12 threads); 190 antenna nets,7941135,1,63331,,,,,705,0
+eco,clock buffers and repair_design on wire-load values (EST-0027); 13 violations left; 275 antenna nets; 1483 slew misses,fba343b,1,63331,,-9.730,-2778.593,-0.011,,13
+eco,clock buffers and repair_design with placement estimates; 271 antenna nets; 1075 slew misses,ee3831e,1,63331,,-2.556,-216.818,0.050,,0
+eco,clock buffers (68 registers); sizing and hold only; 195 antenna nets; 556 slew misses; kept,2dfd4f3,1,63331,,-0.721,-21.504,0.050,,0
