@@ -1,5 +1,5 @@
 set flow_dir $::env(PTU_FLOW_DIR)
-read_db $flow_dir/9_eco.odb
+read_db $flow_dir/9_antenna.odb
 source flow/views.tcl
 set block [ord::get_db_block]
 

@@ -63,7 +63,7 @@ REVISION_SUFFIX :=
 FROZEN_NETLIST :=
 endif
 
-.PHONY: synth floorplan grid scan place stitch cts groute route eco finish gds views views-commit signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route eco antenna finish gds views views-commit signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -99,6 +99,8 @@ $(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard const
 $(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+	$(stamp_inputs)
+$(FLOW_DIR)/stamps/antenna: flow/antenna.tcl flow/eco_route.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/finish: flow/finish.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
@@ -166,8 +168,24 @@ eco: $(FLOW_DIR)/9_eco.odb
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/eco
 	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/eco.tcl > $(FLOW_DIR)/9_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/9_eco.log; exit 1; }
 
+# Antenna ECO on the ECO's routed database: diodes for the nets still over
+# their ratio, every other cell locked, and the diodes' nets routed again by
+# the ECO's route session (flow/eco_route.tcl) in a folder of its own. The
+# repair on global routes leaves nets that the detailed router's layer
+# choice puts over (runs/routability.rst).
+ANTENNA_DIR := $(FLOW_DIR)/antenna
+ANTENNA_THREADS := 6
+antenna: $(FLOW_DIR)/9_antenna.odb
+$(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/stamps/antenna
+	rm -rf $(ANTENNA_DIR); mkdir -p $(ANTENNA_DIR)
+	cp $(FLOW_DIR)/9_eco.odb $(ANTENNA_DIR)/9_eco.odb
+	: > $(ANTENNA_DIR)/9_eco_takeup.txt
+	$(subst PTU_FLOW_DIR=$(FLOW_DIR),PTU_FLOW_DIR=$(ANTENNA_DIR),$(OPENROAD_STAGE)) $(ANTENNA_THREADS) flow/antenna.tcl > $(ANTENNA_DIR)/ant.log 2>&1 || { tail -40 $(ANTENNA_DIR)/ant.log; exit 1; }
+	$(subst PTU_FLOW_DIR=$(FLOW_DIR),PTU_FLOW_DIR=$(ANTENNA_DIR),$(OPENROAD_STAGE)) $(ANTENNA_THREADS) flow/eco_route.tcl > $(ANTENNA_DIR)/route.log 2>&1 || { tail -40 $(ANTENNA_DIR)/route.log; exit 1; }
+	cp $(ANTENNA_DIR)/9_eco.odb $@
+
 finish: $(FLOW_DIR)/9_final.odb
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/stamps/finish
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/9_antenna.odb $(FLOW_DIR)/stamps/finish
 	$(OPENROAD_STAGE) 4 flow/finish.tcl > $(FLOW_DIR)/9_finish.log 2>&1 || { tail -40 $(FLOW_DIR)/9_finish.log; exit 1; }
 
 # GDS streamed by KLayout from the final DEF and the cells' and macros' GDS
