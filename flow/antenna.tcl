@@ -1,5 +1,11 @@
-# trial: diodes for the antenna faults left on the routed database, every
-# other cell locked, the diodes' nets routed again
+# Antenna ECO on the ECO stage's routed database (make antenna). The nets
+# still over their ratio get diodes in free sites next to their gates
+# (repair_antennas -diode_only, one round) while every placed cell is
+# locked, so that no routed cell moves; the repair takes up the wires of the
+# nets that it changes, the global router plans them again incrementally and
+# the ECO's route session (flow/eco_route.tcl, run by the stage after this
+# script) routes them. Diodes placed with the cells free had set the route
+# back to 42,319 violations (runs/routability.rst).
 set flow_dir $::env(PTU_FLOW_DIR)
 read_db $flow_dir/9_eco.odb
 source flow/views.tcl
@@ -10,7 +16,7 @@ set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
-puts "ant: [check_antennas -report_file $flow_dir/9_ant_before.rpt] nets over their ratio before"
+puts "antenna: [check_antennas -report_file $flow_dir/9_ant_before.rpt] nets over their ratio before"
 set before {}
 set held {}
 foreach inst [$block getInsts] {
@@ -40,7 +46,7 @@ dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr taken }
 }
-puts "ant: [llength $diodes] diodes on [dict size $nets] nets, wires of $taken taken up"
+puts "antenna: [llength $diodes] diodes on [dict size $nets] nets, wires of $taken taken up"
 global_route -end_incremental -allow_congestion
 global_connect
 write_db $flow_dir/9_eco_pre.odb

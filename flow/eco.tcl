@@ -4,10 +4,14 @@
 # (the kit's extraction rules: maximum RC at the slow corner, minimum at the
 # fast one). Clock buffers go in front of register clock pins whose slew is
 # over the bound, port registers that arrive early and registers that miss
-# setup where their outputs have slack (flow/eco_clock.tcl); repair_design
-# then mends slew and capacitance, and repair_timing sizes cells for setup
-# and adds hold buffers; every cell that was there before is locked while the new and resized cells
-# are legalized, so that no other cell moves. The wires of every net at a
+# setup where their outputs have slack (flow/eco_clock.tcl); repair_timing
+# then sizes cells for setup and adds hold buffers; every cell that was
+# there before is locked while the new and resized cells are legalized, so
+# that no other cell moves. Slew and capacitance are left to the global-route
+# stage: repair_design here, on this layout, put 172 buffers in 339 nets,
+# routed 2,793 nets again and left setup at -2.556 ns and 1,075 slew misses
+# after the route, against -0.579 ns and 555 before (runs/routability.rst).
+# The wires of every net at a
 # new, resized or moved cell are taken up, the global router plans them again
 # incrementally and the detailed router, in a session of its own
 # (flow/eco_route.tcl), joins them to the wiring left in place. The wires of
@@ -90,10 +94,10 @@ proc measure {label} {
 }
 
 # Placement estimates first, then the extracted parasitics over them: the
-# nets that repair makes or changes are estimated from their placement. With
-# no estimate at all the resizer took wire-load models for them (EST-0027)
-# and chose clkbuf_1 wire buffers for long wires, one of which then drove
-# 7.8 ns at the slow corner once routed (setup WNS -9.730 ns after the route).
+# nets that repair makes or changes (hold buffers) are estimated from their
+# placement. With no estimate at all the resizer takes wire-load models for
+# them (EST-0027); a slew repair on those values put clkbuf_1 wire buffers
+# on long wires, one of which drove 7.8 ns at the slow corner once routed.
 estimate_parasitics -placement
 read_extracted before
 # The SDC is read once the parasitics are in: its port delays are referred to
