@@ -11,7 +11,7 @@ with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 83.3 MHz
 (12.0 ns) at the slow corner, and is delivered in two outlines (revision A
 and revision B) from one scan-inserted netlist.
 
-![final layout of revision A at the 24% closure outline](runs/signoff_closure_layout.png)
+![final layout of revision A at the 24% closure outline](runs/signoff_antenna_layout.png)
 
 Revision A at the closure outline (one lane): eight coefficient banks and
 two error buffers in two rows, the slices in the north strip, the bank ports
@@ -21,57 +21,64 @@ shows the cells and signal wiring of the final layout.
 
 ## Status
 
-Revision A is not signed off yet, but its layout now routes. The layout of
-the 24% closure outline has no routing violation, a clean run of the kit's
-DRC deck and a clean LVS. Equivalence, gate-level simulation, crossings,
-power and IR drop also pass. What is still open is 1,076 nets over their
-antenna ratio, a setup miss of 0.121 ns on 24 endpoints, one port register
-0.026 ns outside its window, clock-pin slew on 17 pins, slew and
-capacitance on several thousand pins, and two goals. The figures below come
-from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-`16a4801` (runs/signoff_closure.rst), which repeated the run on `d0a5168`
-after its pending rows were renewed. The command's verdict on `16a4801`:
+Neither revision is signed off. Revision A's layout routes clean and its
+clocks now pass; what stays open is 15 antenna nets, setup misses of up to
+0.464 ns on 7 endpoints, slew on 595 pins and two goals. The figures below
+come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit `514ac21` (runs/signoff_antenna.rst). The command's verdict:
 
-    SIGNOFF OPEN ptu-reva (not signed off): 25 passed; open: antenna, slack, clocks, electrical, goals; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN ptu-reva (not signed off): 26 passed; open: antenna, slack, electrical, goals; not applicable: frozen, levels, faults, record
+
+None of these open rows is yet one that the statement of work lets stand
+(a fault of the command, or a target missed by three well-founded attempts),
+so the closure of revision A is not done. The first sign-off of a routed
+layout (`16a4801`, runs/signoff_closure.rst) had 1,076 antenna nets, setup
+-0.121 ns, clock misses and 7,678 slew misses.
+
+What changed the figures (runs/routability.rst, runs/runs.csv):
+
+- the global-route stage gives each constant load its own tie cell,
+  repairs slew and capacitance with 20% margins on global-route parasitics
+  and repairs antennas on the global routes (2,671 diodes, 349 jumpers);
+  the detailed route then reaches zero violations after pass 19;
+- the ECO stage puts clock buffers in front of register clock pins: on
+  nets with a pin over 135 ps at typical, before early port registers, and
+  before flip-flops that miss setup while their outputs have slack (68
+  registers); slew repair in the ECO made the layout worse in two runs and
+  is not used;
+- an antenna ECO stage places diodes for the nets still over their ratio
+  with every other cell locked (373 diodes) and routes them again;
+- the own clock check counts the scan chains' ends as port registers and
+  now takes the same 1,199 as the sign-off.
 
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
 rule the flow therefore draws revision A at a closure outline of 24%
 (`UTILIZATION`, default 0.24; core 4,701.20 x 1,175.04 um, die 4,706.72 x
-1,180.48 um) with the same macro order and pin order. The bank ports stand
-in three wide channels, the south row's read data get a buffer at both
-mouths of the channel that they climb, and the middle region is 170 um
-high. Global route leaves 693 overflow, most of it the macros' own pin
-access. The route stage ends its search after pass 30 with one met1 short.
-The timing ECO stage (`make eco`) then repairs setup by sizing on extracted
-parasitics, takes up the nets at and near the route's violations and routes
-them again. That route ends at zero violations, and setup improves from
--1.121 to -0.117 ns. Every attempt is in runs/routability.rst and
-runs/runs.csv, whose rows name the commit of their scripts (`-dirty` where
-a trial's scripts were not committed).
+1,180.48 um) with the same macro order and pin order.
 
 RTL freeze was declared at `38c30b4`. Since then the SRAM wrapper gained its
 scan-shift gating (30 cells, 188 um2). The outline of the freeze (core
 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is drawn
 by `UTILIZATION=0.42`.
 
-| target | specification | measured | run | state |
-| --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.121 ns in `func` (24 of 25,005 endpoints: `ebuf[1]` read data into the engine's `error_stage` registers) | `16a4801`, runs/signoff_closure.rst | open: misses |
-| hold, every corner | no violation | worst +0.036 ns (SRAM views typical only) | `16a4801` | met |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture` setup and hold met | `16a4801` | met |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | budgets read by the sdc check; one port register 0.526 ns from the mean arrival at slow (1 of 1,199) against 0.5 ns; `make check-clock` passes at every corner | `16a4801` | open: one register |
-| clock-pin slew | 150 ps at typical | 388 ps on 17 of 11,085 pins (`bank[4].u_sequencer`) | `16a4801` | open: misses |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 7,678 pins at slow (worst 4.298 ns), capacitance over on 107 | `16a4801` | open: misses |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) |
-| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations, 0 nets above met4; DRC 0; LVS 0 opens, 0 shorts; 1,076 nets over their antenna ratio | `16a4801` | open: antennas |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.8 mV) at 169 mW, fed at the met5 strap ends | `16a4801` | met (estimate: SRAM power) |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `16a4801` | met |
-| stream | 1,024 cycles without a gap | 1024 | testbench run workload | met |
-| first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met |
-| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) |
-| cells | about 38,000 (estimate) | 63,331 at one lane (ABC speed mapping) | runs/routability.rst | off the estimate, reported |
+| target | specification | revision A, measured | run | state | revision B |
+| --- | --- | --- | --- | --- | --- |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.464 ns on 7 of 25,006 endpoints in `func` (3 on the ring-to-core read path of the register bridge, 3 `ebuf[1]` read data at -0.045 ns or less, one `bc_err_data` input) | `514ac21`, runs/signoff_antenna.rst | open: misses | not routed |
+| hold, every corner | no violation | worst +0.048 ns (fast; SRAM views typical only) | `514ac21` | met | not routed |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.464 ns on the same 3 crossing endpoints; hold met | `514ac21` | open: misses | not routed |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.469 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`) | `514ac21` | met | not routed |
+| clock-pin slew | 150 ps at typical | at most 133.75 ps | `514ac21` | met | not routed |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 595 pins at slow (worst 2.206 ns), capacitance over on 5 | `514ac21` | open: misses | not routed |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; global route 720 overflow |
+| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge moved |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 15 nets over their antenna ratio | `514ac21` | open: antennas | not routed |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `514ac21` | met (estimate: SRAM power) | not run |
+| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `514ac21` | met | check-scan and scan-shift pass at placement |
+| stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
+| first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
+| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist |
+| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping); 78,913 placed | runs/routability.rst, `514ac21` | off the estimate, reported | 63,456 after its scan stage |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
@@ -84,34 +91,34 @@ reported apart (`bench_pass_fill_cycles`, 77 cycles). It reads 32, because
 the hazard rule holds one commit of the workload a frame where a stream
 reads its anchor, and every other interval is 16.
 
-The SDC sets no slew limit on clock paths (`set_max_transition
--clock_path`), so the own clock-path slew script that such a limit calls for
-does not apply. The sign-off clocks check reads clock-pin slew at the typical
-corner.
-
-Revision B (11 rows cut at the south edge, half from the north strip and
-half from the middle region) is now drawn from revision A's scan-inserted
-netlist, keeps its chains, and has its own sign-off configuration
+Revision B (11 rows cut at the south edge) is drawn from revision A's
+scan-inserted netlist, whose hash at revision A's sign-off is recorded
+(`flow/revision_a_scan.sha256`; revision B's build stops on any other),
+keeps its chains, and has its own sign-off configuration
 (`signoff/ptu_revb.toml`, with a `[frozen]` table and equivalence against
-that netlist). Its placement, chain check, shift simulation, floorplan check
-and pin comparison pass. Kept whole, revision A's scan-enable tree crossed
-its placement (2,974 global-route overflow); it is now built again on
-revision B's placement, and the global route leaves 705 overflow with WNS
--0.243 ns. Revision B has not been routed in detail, and has no views or
-sign-off run.
+that netlist); its `make signoff` also runs the pin comparison. With the
+new global-route stage it leaves 720 overflow (WNS -0.226 ns, 3 antenna
+nets on the global routes). Its detailed route was still in pass 14 at 688
+violations at the end of this session, so it has no views and no sign-off
+run.
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
-are committed under views/revision_a/ and held to their rebuilt copies by
-the sign-off's `rebuilt` check; GDS, netlist, SPEF and the SDC of each mode
-are built by `make views`.
+are committed under views/revision_a/ from this layout and held to their
+rebuilt copies by the sign-off's `rebuilt` check (passed); GDS, netlist,
+SPEF and the SDC of each mode are built by `make views`.
 
-Next work, in order: antenna repair on the global routes (a trial left 10 of
-1,170 nets) with the detailed route of that database; `repair_design` in
-the ECO stage for slew and capacitance, and one tie cell for each few loads
-of a constant net; the `ebuf` read path into the
-engine; the clock-pin slew at `bank[4].u_sequencer` and the one port
-register; revision B's detailed route, views and sign-off; the update-rate figure; integration notes of
-both revisions and release 1.0.
+The ECO and antenna databases of this sign-off were made by their stages'
+scripts as trials at the stages' thread counts and copied into the stage
+folders with the stages' input records; the commit after the sign-off
+changes only the comments of those two scripts, so the next `make`
+reruns both stages from their changed inputs.
+
+Next work, in order: the register bridge's read path (acc_addr to
+acc_rdata, -0.464 ns under the crossing bound) and the last `ebuf[1]` and
+`bc_err_data` misses; a second round of the antenna ECO for the 15 nets;
+slew on the 595 pins (the engine's MAC lanes first); revision B's detailed
+route, ECO, antenna ECO, views and sign-off; the update-rate figure;
+integration notes of both revisions and release 1.0.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
@@ -120,9 +127,10 @@ self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
 control logic; coverage 100% of lines and 99.8% of branches, in CI),
 gate-level simulation, equivalence, crossings, power and IR drop, the
 four-state run, constraints for `func`, `shift` and `capture`, revision A's
-routing, DRC and LVS, and every flow stage through the hand-off views.
-Open: antennas, setup, clocks and electrical on revision A; revision B's
-route and sign-off; the outline and update-rate goals; the release.
+routing, DRC, LVS, clocks and hold, and every flow stage through the
+hand-off views. Open: antennas, setup and electrical on revision A;
+revision B's route and sign-off; the outline and update-rate goals; the
+release.
 
 ## Tools
 
@@ -166,7 +174,7 @@ Every result lands under `build/`.
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | Murphi models (outside CI, about five minutes) |
 | `make synth floorplan grid scan place` | the flow stages through placement, each saving a database (`UTILIZATION=0.42 VARIANT=name` draws another outline; each stage runs at a fixed thread count, so that it repeats exactly) |
-| `make stitch cts groute route eco finish` | scan chains, clock tree, global and detailed routing, the timing ECO on extracted parasitics, fill and the final database |
+| `make stitch cts groute route eco antenna finish` | scan chains, clock tree, global routing with tie cells, slew repair and antenna repair, detailed routing, the clock and timing ECO on extracted parasitics, the antenna ECO, fill and the final database |
 | `make gds views` | GDS from KLayout; LEF abstract, Liberty at each corner, netlist, SPEF, SDC of each mode and pin order |
 | `make views-commit` | copies the abstract, the Liberty views and the pin order into views/ (`REVISION=B` into views/revision_b/) |
 | `make ci-flow` | the flow through placement with its checks and the early sign-off |
