@@ -88,3 +88,4 @@ eco,clock buffers and repair_design on wire-load values (EST-0027); 13 violation
 eco,clock buffers and repair_design with placement estimates; 271 antenna nets; 1075 slew misses,ee3831e,1,63331,,-2.556,-216.818,0.050,,0
 eco,clock buffers (68 registers); sizing and hold only; 195 antenna nets; 556 slew misses; kept,2dfd4f3,1,63331,,-0.721,-21.504,0.050,,0
 antenna eco,373 diodes on the 195 nets left by the ECO with every other cell locked; route 0 after pass 12 (6 threads); 15 antenna nets left; 592 slew misses,c162be0,1,63331,,-0.463,-16.984,0.049,,0
+sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 15 nets; setup 7 endpoints; electrical; goals; clocks pass),514ac21,1,63331,921543,-0.464,,0.048,,0
