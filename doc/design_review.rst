@@ -879,7 +879,9 @@ at 14 rows, 25.3%).
        1,199 and 289 port registers in ``func`` (1,206 and 290 in
        ``shift``), as the sign-off does, and fails on
        ``bank[5].column_op_data[17]`` at -0.525 ns.
-     - ``c225a16``; own clock check on the first routed layout
+     - ``c225a16``; own clock check on the first routed layout; ``make
+       check-clock-case`` still fails on its moved register (3.967 ns) on
+       the layout of ``514ac21``
 
 
 Review of the closure changes: tie cells, repair margins, antenna repair and the ECO's clock buffers

@@ -34,11 +34,15 @@ The two clocks need no phase or frequency relation. ``scan_en`` and
 The port budgets below are taken from the mean arrival of the clock at the
 block's port registers, which are planned to lie within 0.5 ns of that mean.
 On the final layout of revision A (``make check-clock`` with the extracted
-parasitics, runs/signoff_closure.rst) they lie -0.180 to +0.149 ns from it
-at the slow corner. The sign-off's clocks check, which takes 1,199 port
-registers where the own check takes 1,193, finds one of them 0.526 ns from
-the mean. The insertion delay of ``clk_core`` is large, because a trunk of
-four buffers runs from the west pin to the block centre before the tree:
+parasitics, runs/signoff_antenna.rst) the 1,199 port registers of
+``clk_core`` lie -0.293 to +0.468 ns from it at the slow corner, -0.155 to
++0.290 ns at typical and -0.077 to +0.194 ns at fast; the sign-off's clocks
+check, which takes the same registers, passes at every corner. The ECO
+stage put clock buffers in front of 68 registers after the tree was built
+(for clock-pin slew, early port registers and setup by clock skew); the
+latencies below include them. The insertion delay of ``clk_core`` is large,
+because a trunk of four buffers runs from the west pin to the block centre
+before the tree:
 
 .. list-table::
    :header-rows: 1
@@ -47,14 +51,14 @@ four buffers runs from the west pin to the block centre before the tree:
      - ``clk_core`` min / mean / max (ns)
      - ``clk_ring`` mean (ns)
    * - slow
-     - 6.393 / 6.926 / 7.495
-     - 1.158
+     - 6.460 / 6.943 / 7.411
+     - 1.173
    * - typical
-     - 3.574 / 3.856 / 4.137
-     - 0.656
+     - 3.611 / 3.867 / 4.157
+     - 0.664
    * - fast
-     - 2.347 / 2.505 / 2.674
-     - 0.444
+     - 2.372 / 2.515 / 2.709
+     - 0.447
 
 The chip's clock tree must allow for this latency at the block's clock
 pins. The Liberty views give it in their arcs.
@@ -349,9 +353,10 @@ Not yet signed off
 ------------------
 
 ``ptu`` is not signed off. Revision A's layout routes with no routing, DRC
-or LVS fault (runs/signoff_closure.rst), but 1,076 nets are over their
-antenna ratio, setup misses by 0.121 ns on 24 endpoints at the slow corner,
-one port register lies 0.526 ns from the mean clock arrival at the slow
-corner, and slew and capacitance limits are exceeded on several thousand
-pins. The views above come from that layout. Every SRAM timing and power
+or LVS fault and passes the clocks check (runs/signoff_antenna.rst), but 15
+nets are over their antenna ratio, setup misses by up to 0.464 ns on 7
+endpoints at the slow corner (three of them on the register bridge's read
+path under the ring-to-core crossing bound, in every mode), and slew is over
+0.75 ns on 595 pins and capacitance over on 5 at the slow corner. Revision B
+has not been routed. The views above come from that layout. Every SRAM timing and power
 figure rests on the macro's typical-only model and is an estimate.

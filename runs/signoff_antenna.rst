@@ -31,9 +31,31 @@ were renewed with this run's figures afterwards, with the same keys. That
 run (``2ac7a59``) ended ``SIGNOFF FAIL ... failed: clocks`` only because
 nothing failed under the row ``ptu:clocks`` any more; the row was removed.
 
-Own checks: ``check-floorplan`` (with the row ``floorplan_utilization``
-pending), ``check-scan``, ``scan-shift``, ``check-clock`` and
-``fourstate``; their results are below.
+Own checks, all passed: ``check-floorplan`` (with the row
+``floorplan_utilization`` pending), ``check-scan``, ``scan-shift`` (every
+chain), ``check-clock`` and ``fourstate``. ``check-clock`` on the final
+layout with its extracted parasitics (``func``; ``shift`` and ``capture``
+alike, with 1,206 and 290 port registers in ``shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` min / mean / max (ns)
+     - port registers (1,199) from the mean (ns)
+     - ``clk_ring`` mean; port registers (289) from it (ns)
+   * - slow
+     - 6.460 / 6.943 / 7.411
+     - -0.293 to +0.468
+     - 1.173; -0.063 to +0.053
+   * - typical
+     - 3.611 / 3.867 / 4.157
+     - -0.155 to +0.290
+     - 0.664; -0.038 to +0.031
+   * - fast
+     - 2.372 / 2.515 / 2.709
+     - -0.077 to +0.194
+     - 0.447; -0.027 to +0.022
 
 Classes against the first sign-off
 ----------------------------------
