@@ -463,18 +463,14 @@ Not yet covered
 ---------------
 
 R13 is covered by ``make pin-compare`` at the grid stage of both revisions.
-R5 and revision B for R6 have no covering test or run yet. R5 (the
-middle region of revision B) is also not covered by the global routes of
-revision A, which overflow. R8 is covered by ``make check-clock``, which
-failed on the last routed layout (K1). Placement of revision B and the pin
-comparison of the two revisions have not been run.
-
-The clock tree now balances by measured latency (K1, K2, K9), gives each
-SRAM clock pin a buffer of its own (K4) and repairs hold at three corners.
-The clock-tree stage logs of the global-route trials show the groups within
-0.6 ns of each other at slow, but no routed layout has been built with it,
-so K1 to K10 stay open until ``make check-clock`` and the sign-off clocks
-check pass on one.
+R5 (the middle region of revision B) is covered in part: revision B's
+global route leaves 720 overflow (705 for revision A), but its detailed
+route had not ended (688 violations after pass 13) when the last session
+closed, so R5 and revision B for R6 stay open. R8 and the clock-tree faults
+K1 to K10 are covered by ``make check-clock`` and the sign-off's clocks
+check, which both pass on the final layout of revision A at ``514ac21``
+(port registers within 0.469 ns of the mean; clock-pin slew at most
+133.75 ps; runs/signoff_antenna.rst).
 
 Three faults found after scan insertion are fixed. The first was found
 while the scan shift simulation was written, the other two by the sign-off
