@@ -465,8 +465,8 @@ Not yet covered
 R13 is covered by ``make pin-compare`` at the grid stage of both revisions.
 R5 (the middle region of revision B) is covered in part: revision B's
 global route leaves 720 overflow (705 for revision A), but its detailed
-route had not ended (688 violations after pass 13) when the last session
-closed, so R5 and revision B for R6 stay open. R8 and the clock-tree faults
+route had not ended (1,368 violations after pass 17) when this work was
+landed, so R5 and revision B for R6 stay open. R8 and the clock-tree faults
 K1 to K10 are covered by ``make check-clock`` and the sign-off's clocks
 check, which both pass on the final layout of revision A at ``514ac21``
 (port registers within 0.469 ns of the mean; clock-pin slew at most

@@ -98,9 +98,9 @@ keeps its chains, and has its own sign-off configuration
 (`signoff/ptu_revb.toml`, with a `[frozen]` table and equivalence against
 that netlist); its `make signoff` also runs the pin comparison. With the
 new global-route stage it leaves 720 overflow (WNS -0.226 ns, 3 antenna
-nets on the global routes). Its detailed route was still in pass 14 at 688
-violations at the end of this session, so it has no views and no sign-off
-run.
+nets on the global routes). Its detailed route stood at 575 violations after pass 16
+and 1,368 after pass 17 (revision A: zero after pass 19) when this work was
+landed, so it has no views and no sign-off run.
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
 are committed under views/revision_a/ from this layout and held to their
