@@ -1,7 +1,8 @@
-# Antenna ECO on the ECO stage's routed database (make antenna). The nets
-# still over their ratio get diodes in free sites next to their gates
-# (repair_antennas -diode_only, one round) while every placed cell is
-# locked, so that no routed cell moves; the repair takes up the wires of the
+# Antenna ECO on the ECO stage's routed database (make antenna), one round;
+# the stage runs rounds until no net is over its ratio or three rounds have
+# run. The nets still over their ratio get diodes in free sites next to
+# their gates (repair_antennas -diode_only, and a diode at the named pin for
+# a net that has one already) while every placed cell is locked, so that no routed cell moves; the repair takes up the wires of the
 # nets that it changes, the global router plans them again incrementally and
 # the ECO's route session (flow/eco_route.tcl, run by the stage after this
 # script) routes them. Diodes placed with the cells free had set the route
@@ -27,7 +28,68 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# repair_antennas leaves a net alone once it has a diode (GRT-0243): after
+# the first round 15 nets of 195 were over their ratio again, all at pins
+# whose met1 side area the router had drawn long. Such a net gets a diode
+# at each pin that the check names, placed at the pin and legalized below.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set dbu [$block getDbUnitsPerMicron]
+set text [read [set channel [open $flow_dir/9_ant_before.rpt]]]
+close $channel
+set net_name ""
+set pin_name ""
+set own {}
+foreach line [split $text "\n"] {
+    if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+        set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin_name]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+        if {$net_name eq "" || $pin_name eq ""} {
+            error "antenna: a violation in 9_ant_before.rpt outside a net and pin: $line"
+        }
+        dict set own $net_name $pin_name 1
+    } elseif {[regexp {^\s*(Layer|Partial|Required|Cumulative)} $line] || [string trim $line] eq ""} {
+    } else {
+        error "antenna: unread line in 9_ant_before.rpt: $line"
+    }
+}
+set own_diodes 0
+dict for {name pins} $own {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "antenna: the check names net $name, which the database does not hold"
+    }
+    set has_diode 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            set has_diode 1
+        }
+    }
+    if {!$has_diode} continue
+    foreach pin [dict keys $pins] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL"} {
+            error "antenna: the check names pin $pin, which the database does not hold"
+        }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master "ANTENNA_OWN_$own_diodes"]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        puts "antenna: ANTENNA_OWN_$own_diodes at $pin on $name, which has a diode already"
+        incr own_diodes
+    }
+}
+puts "antenna: $own_diodes diodes at pins of nets that have one already"
+
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
+# the own diodes are legalized into free sites; every other cell is locked.
+# No padding is set here: the checker would then judge the locked cells by
+# it, and a diode of the first round stands beside a tie cell.
+detailed_placement
 set diodes {}
 set nets {}
 foreach inst [$block getInsts] {
