@@ -55,6 +55,7 @@ foreach line [split $text "\n"] {
     }
 }
 set own_diodes 0
+set own_index 0
 dict for {name pins} $own {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -75,11 +76,15 @@ dict for {name pins} $own {
             error "antenna: the check names pin $pin, which the database does not hold"
         }
         set box [$iterm getBBox]
-        set diode [odb::dbInst_create $block $diode_master "ANTENNA_OWN_$own_diodes"]
+        # names go on from the diodes of earlier rounds
+        while {[$block findInst "ANTENNA_OWN_$own_index"] ne "NULL"} {
+            incr own_index
+        }
+        set diode [odb::dbInst_create $block $diode_master "ANTENNA_OWN_$own_index"]
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
-        puts "antenna: ANTENNA_OWN_$own_diodes at $pin on $name, which has a diode already"
+        puts "antenna: ANTENNA_OWN_$own_index at $pin on $name, which has a diode already"
         incr own_diodes
     }
 }

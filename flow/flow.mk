@@ -63,7 +63,7 @@ REVISION_SUFFIX :=
 FROZEN_NETLIST :=
 endif
 
-.PHONY: synth floorplan grid scan place stitch cts groute route eco eco2 antenna finish gds views views-commit signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
+.PHONY: synth floorplan grid scan place stitch cts groute route eco antenna finish gds views views-commit signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
 
 # input stamps are rewritten only when the content of their inputs changes, so
 # a fresh checkout with new file dates reuses the stages already in build/
@@ -99,8 +99,6 @@ $(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard const
 $(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
-	$(stamp_inputs)
-$(FLOW_DIR)/stamps/eco2: flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/antenna: flow/antenna.tcl flow/eco_route.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
@@ -170,20 +168,6 @@ eco: $(FLOW_DIR)/9_eco.odb
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/eco
 	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/eco.tcl > $(FLOW_DIR)/9_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/9_eco.log; exit 1; }
 
-# Second round of the timing ECO, on the first round's routed database and
-# its violation report, in a folder of its own. On the final layout of
-# 514ac21 a repair_timing session on the routed ECO result took the register
-# bridge's read path from -0.463 to above -0.105 ns, where the first round,
-# working from the route stage's -0.579 ns, had left it.
-ECO2_DIR := $(FLOW_DIR)/eco2
-eco2: $(FLOW_DIR)/9_eco2.odb
-$(FLOW_DIR)/9_eco2.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/stamps/eco2
-	rm -rf $(ECO2_DIR); mkdir -p $(ECO2_DIR)
-	cp $(FLOW_DIR)/9_eco.odb $(ECO2_DIR)/9_route.odb
-	cp $(FLOW_DIR)/9_eco_drc.rpt $(ECO2_DIR)/9_route_drc.rpt
-	$(subst PTU_FLOW_DIR=$(FLOW_DIR),PTU_FLOW_DIR=$(ECO2_DIR),$(OPENROAD_STAGE)) $(DETAIL_THREADS) flow/eco.tcl > $(ECO2_DIR)/9_eco.log 2>&1 || { tail -40 $(ECO2_DIR)/9_eco.log; exit 1; }
-	cp $(ECO2_DIR)/9_eco.odb $@
-
 # Antenna ECO on the ECO's routed database: diodes for the nets still over
 # their ratio, every other cell locked, and the diodes' nets routed again by
 # the ECO's route session (flow/eco_route.tcl) in a folder of its own, in
@@ -196,9 +180,9 @@ ANTENNA_THREADS := 6
 # rounds of diodes and route, until no net is over its ratio
 ANTENNA_ROUNDS := 1 2 3
 antenna: $(FLOW_DIR)/9_antenna.odb
-$(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_eco2.odb $(FLOW_DIR)/stamps/antenna
+$(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/stamps/antenna
 	rm -rf $(ANTENNA_DIR); mkdir -p $(ANTENNA_DIR)
-	cp $(FLOW_DIR)/9_eco2.odb $(ANTENNA_DIR)/9_eco.odb
+	cp $(FLOW_DIR)/9_eco.odb $(ANTENNA_DIR)/9_eco.odb
 	: > $(ANTENNA_DIR)/9_eco_takeup.txt
 	@for round in $(ANTENNA_ROUNDS); do \
 	    echo "antenna round $$round"; \
