@@ -89,3 +89,14 @@ eco,clock buffers and repair_design with placement estimates; 271 antenna nets; 
 eco,clock buffers (68 registers); sizing and hold only; 195 antenna nets; 556 slew misses; kept,2dfd4f3,1,63331,,-0.721,-21.504,0.050,,0
 antenna eco,373 diodes on the 195 nets left by the ECO with every other cell locked; route 0 after pass 12 (6 threads); 15 antenna nets left; 592 slew misses,c162be0,1,63331,,-0.463,-16.984,0.049,,0
 sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 15 nets; setup 7 endpoints; electrical; goals; clocks pass),514ac21,1,63331,921543,-0.464,,0.048,,0
+eco,driver sizing and load splitting for slew (trial on the final database of 514ac21; no route; clock nets left): 67 slew and 2 capacitance misses on estimates,d72e5ac-dirty,1,63331,,-0.094,,0.052,,
+eco,driver sizing and load splitting for slew from the route stage's database; 375 nets laid again; 153 slew misses; 199 antenna nets; dropped,d72e5ac-dirty,1,63331,,-1.185,-27.856,0.049,,0
+antenna eco,second round on the final database of 514ac21 with a diode at each named pin of nets that have one (trial; 3 threads); 1 antenna net left,d72e5ac-dirty,1,63331,,-0.463,-17.352,0.049,,0
+clock tree,-distance_between_buffers 300 (trial on revision A's stitched database; placement estimates): 39 clock pins over 0.75 ns as before,d72e5ac-dirty,1,63331,,-0.121,,0.096,,
+global route,revision B with the cut taken from the north strip and the south strip (middle region kept at 170 um; north 97 um; south 45 um); first pass only; stopped,d72e5ac-dirty,1,63456,,,,,1229,
+global route,revision B with the cut taken three quarters from the north strip and a quarter from the south strip (middle region kept at 170 um),d72e5ac-dirty,1,63456,,-0.345,-109.343,0.040,728,
+clock tree,repair_clock_nets -max_wire_length 1000 (trial on revision A's stitched database; placement estimates): no clock pin over 0.75 ns (39 before); 882 hold buffers (461 before),d72e5ac-dirty,1,63331,,-0.359,,0.018,,
+eco,first round again (make eco; reproduces 2dfd4f3: 90 cells; 111 nets laid again); 195 antenna nets; 556 slew misses,d72e5ac,1,63331,,-0.721,-21.504,0.050,,0
+eco,second round on the first round's routed database (stage eco2); 39 cells; 55 nets laid again; u_registers/net1021 planned 1 mm wide; dropped,8ed137e,1,63331,,-2.543,-37.239,0.050,,0
+antenna eco,three rounds with own diodes at named pins of nets that have one (392+63+12 diodes); 1 antenna net left (net5285); 587 slew misses,2778071,1,63331,,-0.471,-17.073,0.050,,0
+detailed route,revision B with the cut from the north strip (three quarters) and the south strip; 624 violations after pass 11; still running when landed,d72e5ac-dirty,1,63456,,,,,,624
