@@ -99,4 +99,5 @@ clock tree,repair_clock_nets -max_wire_length 1000 (trial on revision A's stitch
 eco,first round again (make eco; reproduces 2dfd4f3: 90 cells; 111 nets laid again); 195 antenna nets; 556 slew misses,d72e5ac,1,63331,,-0.721,-21.504,0.050,,0
 eco,second round on the first round's routed database (stage eco2); 39 cells; 55 nets laid again; u_registers/net1021 planned 1 mm wide; dropped,8ed137e,1,63331,,-2.543,-37.239,0.050,,0
 antenna eco,three rounds with own diodes at named pins of nets that have one (392+63+12 diodes); 1 antenna net left (net5285); 587 slew misses,2778071,1,63331,,-0.471,-17.073,0.050,,0
-detailed route,revision B with the cut from the north strip (three quarters) and the south strip; 624 violations after pass 11; still running when landed,d72e5ac-dirty,1,63456,,,,,,624
+detailed route,revision B with the cut from the north strip (three quarters) and the south strip; 462 violations after pass 14; still running when landed,d72e5ac-dirty,1,63456,,,,,,462
+sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 1 net; setup 6 endpoints; electrical 587 slew pins; goals; clocks pass),9de5ee4,1,63331,921780,-0.472,,0.048,,0
