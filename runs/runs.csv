@@ -101,3 +101,4 @@ eco,second round on the first round's routed database (stage eco2); 39 cells; 55
 antenna eco,three rounds with own diodes at named pins of nets that have one (392+63+12 diodes); 1 antenna net left (net5285); 587 slew misses,2778071,1,63331,,-0.471,-17.073,0.050,,0
 detailed route,revision B with the cut from the north strip (three quarters) and the south strip; 462 violations after pass 14; still running when landed,d72e5ac-dirty,1,63456,,,,,,462
 sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 1 net; setup 6 endpoints; electrical 587 slew pins; goals; clocks pass),9de5ee4,1,63331,921780,-0.472,,0.048,,0
+eco,second round up to its incremental global route with the layer adjustments at 0 (trial; no route): net1021 planned near its pins (1,117 um beyond them with the adjustments); 132 nets with guides over 150 um beyond their pins,8d26f61,1,63331,,,,,,

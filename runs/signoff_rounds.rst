@@ -13,9 +13,10 @@ before it and 13, 1 and 1 after its rounds.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
 ``9de5ee4``. It reused the stages in the build cache, whose input stamps
-matched the committed scripts (every stage database of this layout was made
-by ``make`` from committed scripts in this session: ECO, antenna, finish
-and views), and ran the command and the own checks. The command's verdict:
+matched the committed scripts, and ran the command and the own checks. The
+ECO, antenna, finish and view stages had been run by ``make`` from the
+committed scripts just before; the stages up to the route are those of the
+sign-off before. The command's verdict:
 
     SIGNOFF OPEN ptu-reva (not signed off): 26 passed; open: antenna, slack, electrical, goals; not applicable: frozen, levels, faults, record
 

@@ -114,21 +114,24 @@ middle region (155 um in revision B, 170 um in revision A) meets the
 engine's channel. A trial that keeps revision A's middle region and takes
 the cut from the north strip (three quarters) and the south strip had 989
 violations after pass 9 against 1,228 and was at 462 after pass 14 when
-this work was landed, with the same corners still the worst; the floorplan
-script is unchanged (runs/routability.rst, Revision B: where its route
-stalls). Revision B has no
-views and no sign-off run.
+this work was landed; after pass 5 the same corners held the most
+violations. The floorplan script is unchanged (runs/routability.rst,
+Revision B: where its route stalls). Revision B has no views and no
+sign-off run.
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
 are committed under views/revision_a/ from this layout and held to their
 rebuilt copies by the sign-off's `rebuilt` check (passed); GDS, netlist,
-SPEF and the SDC of each mode are built by `make views`. Every stage
-database of this layout was made by `make` from the committed scripts.
+SPEF and the SDC of each mode are built by `make views`. The ECO,
+antenna, finish and view stages of this layout were run by `make` from the
+committed scripts; the stages before them are those of the sign-off before
+(runs/signoff_antenna.rst says how they were made).
 
-Next work, in order: the ECO's incremental global route, which lays the
-nets that the ECO touches far from their pins (a check of each re-planned
-net's guides, fewer nets touched), and with it the register bridge's read
-path (-0.472 ns under the crossing bound) and the last `ebuf[1]` and
+Next work, in order: the ECO's incremental global route, which lays some
+nets that the ECO touches far from their pins (with the layer adjustments
+at 0 in the ECO session the worst such plan of the second round was near
+its pins; routed and timed, that is the next trial), and with it the
+register bridge's read path (-0.472 ns under the crossing bound) and the last `ebuf[1]` and
 `bc_err_data` misses; the clock tree's five long clk_core nets (a
 wire-length bound with the tree balanced after it); slew on the other
 pins by a larger margin at the global-route stage; `net5285`'s antenna;
