@@ -13,8 +13,14 @@ source flow/views.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
+# No layer adjustment in the incremental global route: the routed wires
+# already fill the layers, and the route stage's reserve (0.2 on met1, 0.1
+# on met2) left so little capacity around them that the second timing round
+# planned u_registers/net1021, whose pins lie within 50 um, through guides
+# over 1 mm wide (0.105 to 0.577 pF); planned again with no adjustment it
+# stayed near its pins (runs/routability.rst, Second timing round).
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 puts "antenna: [check_antennas -report_file $flow_dir/9_ant_before.rpt] nets over their ratio before"
@@ -68,6 +74,12 @@ dict for {name pins} $own {
         }
     }
     if {!$has_diode} continue
+    # The named pins first. The route after a round moved net5285's long
+    # run from the named gate to another of its gates (bank[1]'s
+    # _3906_/A before the third round, wire5287/A after it), so every other
+    # gate input of such a net gets a diode too, unless one stands within
+    # 10 um of it.
+    set targets {}
     foreach pin [dict keys $pins] {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -75,6 +87,33 @@ dict for {name pins} $own {
         if {$iterm eq "NULL"} {
             error "antenna: the check names pin $pin, which the database does not hold"
         }
+        lappend targets $pin $iterm
+    }
+    set diode_places {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            lappend diode_places [[$iterm getInst] getLocation]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $pins $pin]} continue
+        set box [$iterm getBBox]
+        set near 0
+        foreach place $diode_places {
+            lassign $place x y
+            if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < 10 * $dbu} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend targets $pin $iterm
+        }
+    }
+    foreach {pin iterm} $targets {
         set box [$iterm getBBox]
         # names go on from the diodes of earlier rounds
         while {[$block findInst "ANTENNA_OWN_$own_index"] ne "NULL"} {
@@ -84,7 +123,7 @@ dict for {name pins} $own {
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
-        puts "antenna: ANTENNA_OWN_$own_index at $pin on $name, which has a diode already"
+        puts "antenna: ANTENNA_OWN_$own_index at $pin on $name, which has a diode already[expr {[dict exists $pins $pin] ? "" : " (a gate that the check does not name)"}]"
         incr own_diodes
     }
 }

@@ -4,13 +4,17 @@
 # (the kit's extraction rules: maximum RC at the slow corner, minimum at the
 # fast one). Clock buffers go in front of register clock pins whose slew is
 # over the bound, port registers that arrive early and registers that miss
-# setup where their outputs have slack (flow/eco_clock.tcl); repair_timing
-# then sizes cells for setup and adds hold buffers; every cell that was
+# setup where their outputs have slack (flow/eco_clock.tcl); the cells and
+# nets at the SRAMs' signal pins are then left untouched, weak repeaters on
+# the failing paths are sized up, and repair_timing sizes cells for setup
+# and adds hold buffers; every cell that was
 # there before is locked while the new and resized cells are legalized, so
 # that no other cell moves. Slew and capacitance are left to the global-route
 # stage: repair_design here, on this layout, put 172 buffers in 339 nets,
 # routed 2,793 nets again and left setup at -2.556 ns and 1,075 slew misses
-# after the route, against -0.579 ns and 555 before (runs/routability.rst).
+# after the route, against -0.579 ns and 555 before (runs/routability.rst);
+# with no layer adjustment in the incremental global route it ended at
+# -5.730 ns and 1,031 (ECO with no layer adjustment).
 # The wires of every net at a
 # new, resized or moved cell are taken up, the global router plans them again
 # incrementally and the detailed router, in a session of its own
@@ -33,8 +37,14 @@ source flow/views.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
+# No layer adjustment in the incremental global route: the routed wires
+# already fill the layers, and the route stage's reserve (0.2 on met1, 0.1
+# on met2) left so little capacity around them that the second timing round
+# planned u_registers/net1021, whose pins lie within 50 um, through guides
+# over 1 mm wide (0.105 to 0.577 pF); planned again with no adjustment it
+# stayed near its pins (runs/routability.rst, Second timing round).
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
@@ -129,6 +139,61 @@ report_check_types -max_slew -max_capacitance -violators > $flow_dir/9_eco_befor
 # clock-pin slew and port-register arrival (flow/eco_clock.tcl)
 source flow/eco_clock.tcl
 set clock_miss [expr {[eco_clock_survey] > 0}]
+
+# Weak repeaters on failing setup paths. Placement's repair laid chains of
+# clkbuf_1 wire buffers on long nets (13 on the register bridge's read path
+# from u_ring_bridge/acc_addr[1] to u_registers/acc_rdata[9..11], 0.25 to
+# 0.35 ns each at the slow corner), and repair_timing's sizing left them.
+# On the worst failing paths, one path at a time, each buffer of drive 1 or
+# 2 is sized to buf_6, and the change stays only where the path's endpoint
+# gains slack.
+proc eco_path_slack {endpoint} {
+    set ends [find_timing_paths -path_delay max -to [get_pins $endpoint]]
+    if {$ends eq {}} {
+        error "eco path: no path to $endpoint"
+    }
+    return [[lindex $ends 0] slack]
+}
+proc eco_path_repeaters {margin paths} {
+    set sized 0
+    set ends [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max $margin]
+    # every path is read out before any change: later queries free them
+    set work {}
+    foreach end $ends {
+        set endpoint [get_full_name [$end pin]]
+        set cells {}
+        foreach point [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $point]
+            if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} [[$inst getMaster] getName]]} {
+                lappend cells [$inst getName]
+            }
+        }
+        lappend work [list $endpoint $cells]
+    }
+    set buf6 [lindex [get_lib_cells */sky130_fd_sc_hd__buf_6] 0]
+    foreach item $work {
+        lassign $item endpoint cells
+        foreach name $cells {
+            set cell [get_cells $name]
+            if {[dict exists $::eco_untouched $name]} continue
+            set was [[[[ord::get_db_block] findInst $name] getMaster] getName]
+            if {![regexp {_[12]$} $was]} continue
+            set before [eco_path_slack $endpoint]
+            replace_cell $cell $buf6
+            set after [eco_path_slack $endpoint]
+            if {$after > $before} {
+                incr sized
+                puts [format "eco path: %s %s -> buf_6, %s %.3f -> %.3f ns" $name $was $endpoint \
+                    [expr {$before * 1e9}] [expr {$after * 1e9}]]
+            } else {
+                replace_cell $cell [lindex [get_lib_cells */$was] 0]
+            }
+        }
+    }
+    return $sized
+}
 
 # The violations that the route stage left, from its final report: the wires
 # of every signal net named there are taken up and routed again.
@@ -229,6 +294,41 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     # clock buffers for clock-pin slew, port-register arrival and setup by
     # clock skew, ahead of the data repairs
     puts "eco: [eco_clock_repair] registers with a clock buffer put in front"
+    # Cells at the SRAMs' signal pins and their nets are left as they are
+    # by the data repairs (the clock buffers above go on clock nets only and
+    # need the registers free).
+    # Sizing wire4562 on ebuf[1]'s read data took up the net from the
+    # macro's pin dout1[28] with it, and the router laid it again through
+    # guides 600 um long round the pin row (0.011 to 0.114 pF, setup at
+    # u_engine/error_stage -0.704 ns); bank[2]'s din0[27] went from 0.021 to
+    # 0.074 pF the same way (runs/routability.rst, ECO with no layer
+    # adjustment).
+    set macro_cells 0
+    set macro_nets 0
+    set ::eco_untouched {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set_dont_touch [get_nets -quiet [$net getName]]
+            incr macro_nets
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {[[$cell getMaster] isBlock]} continue
+                set_dont_touch [get_cells [$cell getName]]
+                dict set ::eco_untouched [$cell getName] 1
+                incr macro_cells
+            }
+        }
+    }
+    puts "eco: $macro_nets nets at SRAM pins and $macro_cells cell pins on them left untouched"
+
+    # weak repeaters first, while every path is timed on the extracted
+    # parasitics: after repair_timing the resized cells' nets are estimated
+    # from placement, and the read path's repeaters, at -0.579 ns on the
+    # route's wires, no longer showed as failing (routed: -0.408 ns)
+    puts "eco: [eco_path_repeaters $setup_margin 40] weak repeaters sized up on failing paths"
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal

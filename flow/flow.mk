@@ -30,6 +30,7 @@ PLACE_THREADS := 4
 CTS_THREADS := 4
 ROUTE_THREADS := 8
 DETAIL_THREADS := 12
+ECO_THREADS := 8
 STAGE_ENV := PTU_FLOW_DIR=$(FLOW_DIR) PTU_REVISION=$(REVISION) PTU_SRAM_LIB=$(SRAM_VIEW) PTU_UTILIZATION=$(UTILIZATION) PTU_LANES=$(LANES) QT_QPA_PLATFORM=offscreen
 OPENROAD_STAGE = $(STAGE_ENV) openroad -no_init -exit -threads
 
@@ -166,7 +167,7 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/stamps/route
 # timing ECO on extracted parasitics of the routed wires
 eco: $(FLOW_DIR)/9_eco.odb
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/eco
-	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/eco.tcl > $(FLOW_DIR)/9_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/9_eco.log; exit 1; }
+	$(OPENROAD_STAGE) $(ECO_THREADS) flow/eco.tcl > $(FLOW_DIR)/9_eco.log 2>&1 || { tail -40 $(FLOW_DIR)/9_eco.log; exit 1; }
 
 # Antenna ECO on the ECO's routed database: diodes for the nets still over
 # their ratio, every other cell locked, and the diodes' nets routed again by
