@@ -306,12 +306,14 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     set macro_cells 0
     set macro_nets 0
     set ::eco_untouched {}
+    set ::eco_untouched_nets {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             set_dont_touch [get_nets -quiet [$net getName]]
+            lappend ::eco_untouched_nets [$net getName]
             incr macro_nets
             foreach other [$net getITerms] {
                 set cell [$other getInst]
@@ -332,6 +334,15 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+    # the hold on the SRAM-pin cells and nets is the repairs' only: the
+    # database keeps no dont_touch (the antenna stage connects diodes to
+    # those nets)
+    foreach name $::eco_untouched_nets {
+        unset_dont_touch [get_nets -quiet $name]
+    }
+    dict for {name _} $::eco_untouched {
+        unset_dont_touch [get_cells $name]
+    }
 
     # lock every cell that repair left alone, legalize the rest, release the lock
     set held {}
