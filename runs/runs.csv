@@ -102,3 +102,9 @@ antenna eco,three rounds with own diodes at named pins of nets that have one (39
 detailed route,revision B with the cut from the north strip (three quarters) and the south strip; 462 violations after pass 14; still running when landed,d72e5ac-dirty,1,63456,,,,,,462
 sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 1 net; setup 6 endpoints; electrical 587 slew pins; goals; clocks pass),9de5ee4,1,63331,921780,-0.472,,0.048,,0
 eco,second round up to its incremental global route with the layer adjustments at 0 (trial; no route): net1021 planned near its pins (1,117 um beyond them with the adjustments); 132 nets with guides over 150 um beyond their pins,8d26f61,1,63331,,,,,,
+eco,no layer adjustment in the incremental global route (trial; 8 threads); ebuf1_dout1[28] laid again round its pin row (0.011 to 0.114 pF),a9e145d-dirty,1,63331,,-0.704,-20.692,0.047,,0
+eco,second round on the no-adjustment result (trial); read path worse,a9e145d-dirty,1,63331,,-0.628,-27.995,0.050,,0
+eco,no layer adjustment with repair_design (trial); 2793 nets laid again; 1031 slew misses; dropped,a9e145d-dirty,1,63331,,-5.730,-277.731,0.031,,0
+eco,no layer adjustment; SRAM-pin cells and nets untouched (trial),a9e145d-dirty,1,63331,,-0.408,-19.081,0.047,,0
+eco,no layer adjustment; SRAM-pin cells and nets untouched; weak repeaters on failing paths sized first (trial; adopted); 554 slew misses,a9e145d-dirty,1,63331,,-0.101,-16.796,0.049,,0
+antenna eco,one round with a diode at every gate of a net that has one (trial on the final database of 9de5ee4); net5285 to 0,a9e145d-dirty,1,63331,,-0.471,,,,0
