@@ -177,4 +177,94 @@ foreach inst [$block getInsts] {
 }
 puts [format "frozen netlist: %d cells (%d buffers), %.0f um2, %d of %d flops are scan flops" \
     $cells $buffers $cell_area $scan_flops $flops]
+# No rows at the mouth corners of channels 2 and 4. The detailed route of
+# revision B stalled with most of its violations (met1 and met2 shorts)
+# within 30 um of four macro corners: where the channel west of column 2
+# meets the middle region beside B1's port-0 face and above E0, and the same
+# two corners of the channel west of column 4 (B3, E1). Revision A meets the
+# same places first (at its pass 10: 65, 35 and 24 of its 165 violations),
+# and there cells covered 59% to 70% of a 30 um square at each corner; in
+# revision B, with 15 um less middle region, 65% to 73%. The wires of the
+# mirrored macros' port-0 data and control and of the engine's buses turn
+# round these corners, so no cell stands within 30 um of the macro's side
+# and 25 um of its face there, nor 15 um along the face. Rows are cut there
+# and the taps inside taken out, as the floorplan's row cut does at a keep-
+# out (the taps' checkerboard outside stays); a placement blockage over rows
+# and taps fails the placement check.
+source $flow_dir/floorplan.tcl
+set corner_x 30.0
+set corner_out 25.0
+set corner_in 15.0
+set corner_boxes {}
+foreach column {1 3} {
+    set edge [expr {[lindex $plan_column_x $column] + 683.1}]
+    foreach {face out in} [list $plan_north_y -1 1 $plan_south_top 1 -1] {
+        set y_out [expr {$face + $out * $corner_out}]
+        set y_in [expr {$face + $in * $corner_in}]
+        set box [list $edge [expr {min($y_out, $y_in)}] [expr {$edge + $corner_x}] [expr {max($y_out, $y_in)}]]
+        lappend corner_boxes [lmap value $box {expr {round($value * $dbu)}}]
+        puts [format "frozen netlist: no rows at a mouth corner of column %d: %.2f %.2f %.2f %.2f" $column {*}$box]
+    }
+}
+if {[llength $corner_boxes] != 4} {
+    error "frozen netlist: [llength $corner_boxes] mouth corners, expected 4"
+}
+proc overlaps {box x1 y1 x2 y2} {
+    lassign $box bx1 by1 bx2 by2
+    return [expr {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1}]
+}
+set corner_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set cell [$inst getBBox]
+    foreach box $corner_boxes {
+        if {[overlaps $box [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]} {
+            odb::dbInst_destroy $inst
+            incr corner_taps
+            break
+        }
+    }
+}
+set corner_rows 0
+foreach row [$block getRows] {
+    set span [$row getBBox]
+    set cuts {}
+    foreach box $corner_boxes {
+        if {[overlaps $box [$span xMin] [$span yMin] [$span xMax] [$span yMax]]} {
+            lappend cuts [list [lindex $box 0] [lindex $box 2]]
+        }
+    }
+    if {$cuts eq {}} continue
+    set name [$row getName]
+    set site [$row getSite]
+    lassign [$row getOrigin] x0 y0
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set pitch [$row getSpacing]
+    set end [expr {$x0 + [$row getSiteCount] * $pitch}]
+    odb::dbRow_destroy $row
+    incr corner_rows
+    set start $x0
+    set part 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cx1 cx2
+        # the last site that ends at or before the cut, the first that
+        # starts at or after it
+        set stop [expr {$x0 + int(floor(double($cx1 - $x0) / $pitch)) * $pitch}]
+        if {$stop > $start} {
+            odb::dbRow_create $block ${name}_$part $site $start $y0 $orient $direction \
+                [expr {($stop - $start) / $pitch}] $pitch
+            incr part
+        }
+        set start [expr {max($start, $x0 + int(ceil(double($cx2 - $x0) / $pitch)) * $pitch)}]
+    }
+    if {$end > $start} {
+        odb::dbRow_create $block ${name}_$part $site $start $y0 $orient $direction \
+            [expr {($end - $start) / $pitch}] $pitch
+    }
+}
+puts "frozen netlist: $corner_rows rows cut and $corner_taps taps taken out at the mouth corners"
+if {$corner_rows == 0 || $corner_taps == 0} {
+    error "frozen netlist: no row or no tap at the mouth corners"
+}
 odb::write_db $floorplan $flow_dir/4_scan.odb

@@ -108,3 +108,5 @@ eco,no layer adjustment with repair_design (trial); 2793 nets laid again; 1031 s
 eco,no layer adjustment; SRAM-pin cells and nets untouched (trial),a9e145d-dirty,1,63331,,-0.408,-19.081,0.047,,0
 eco,no layer adjustment; SRAM-pin cells and nets untouched; weak repeaters on failing paths sized first (trial; adopted); 554 slew misses,a9e145d-dirty,1,63331,,-0.101,-16.796,0.049,,0
 antenna eco,one round with a diode at every gate of a net that has one (trial on the final database of 9de5ee4); net5285 to 0,a9e145d-dirty,1,63331,,-0.471,,,,0
+global route,revision B with no rows at the four mouth corners of channels 2 and 4 (trial in a worktree); 184 overflow at channel 2's mouth,a9e145d-dirty,1,63456,,-0.263,-13.021,0.003,750,
+detailed route,revision B with no rows at the mouth corners; 355 violations after pass 11 (730 after pass 9; 1228 as committed); paused,a9e145d-dirty,1,63456,,,,,,355
