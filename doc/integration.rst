@@ -34,9 +34,9 @@ The two clocks need no phase or frequency relation. ``scan_en`` and
 The port budgets below are taken from the mean arrival of the clock at the
 block's port registers, which are planned to lie within 0.5 ns of that mean.
 On the final layout of revision A (``make check-clock`` with the extracted
-parasitics, runs/signoff_rounds.rst) the 1,199 port registers of
-``clk_core`` lie -0.300 to +0.474 ns from it at the slow corner, -0.160 to
-+0.291 ns at typical and -0.080 to +0.194 ns at fast; the sign-off's clocks
+parasitics, runs/signoff_eco.rst) the 1,199 port registers of
+``clk_core`` lie -0.293 to +0.495 ns from it at the slow corner, -0.155 to
++0.304 ns at typical and -0.077 to +0.202 ns at fast; the sign-off's clocks
 check, which takes the same registers, passes at every corner. The ECO
 stage put clock buffers in front of 68 registers after the tree was built
 (for clock-pin slew, early port registers and setup by clock skew); the
@@ -51,14 +51,14 @@ before the tree:
      - ``clk_core`` min / mean / max (ns)
      - ``clk_ring`` mean (ns)
    * - slow
-     - 6.455 / 6.948 / 7.422
-     - 1.173
+     - 6.459 / 6.944 / 7.439
+     - 1.169
    * - typical
-     - 3.610 / 3.870 / 4.162
-     - 0.664
+     - 3.613 / 3.868 / 4.172
+     - 0.663
    * - fast
-     - 2.370 / 2.516 / 2.710
-     - 0.447
+     - 2.372 / 2.515 / 2.717
+     - 0.446
 
 The chip's clock tree must allow for this latency at the block's clock
 pins. The Liberty views give it in their arcs.
@@ -352,13 +352,15 @@ Hand-off views
 Not yet signed off
 ------------------
 
-``ptu`` is not signed off. Revision A's layout routes with no routing, DRC
-or LVS fault and passes the clocks check (runs/signoff_rounds.rst), but one
-net is over its antenna ratio, setup misses by up to 0.472 ns on 6
-endpoints at the slow corner (three of them on the register bridge's read
-path under the ring-to-core crossing bound, in every mode), and slew is
-over 0.75 ns on 587 pins and capacitance over on 5 at the slow corner;
-47 of the slew misses are on clock buffers of five long nets of the
-``clk_core`` tree. Revision B's detailed route has not converged. The
+``ptu`` is not signed off. Revision A's layout routes with no routing, DRC,
+LVS or antenna fault and passes the clocks check (runs/signoff_eco.rst,
+``7d2d5a6``), but setup misses by up to 0.075 ns on 3 endpoints at the
+slow corner (the ``bc_err_data[60]`` input path, the register bridge's read
+path under the ring-to-core crossing bound, which is also the one miss in
+``shift`` and ``capture``, and one ``ebuf[1]`` read-data path by 4 ps),
+and slew is over 0.75 ns on 640 pins and capacitance over on 5 at the
+slow corner; 62 of the slew misses are on five long nets of the
+``clk_core`` tree, and the latest ``clk_core`` port register is 4 ps
+inside its 0.5 ns bound. Revision B's detailed route has not converged. The
 views above come from that layout. Every SRAM timing and power
 figure rests on the macro's typical-only model and is an estimate.

@@ -11,7 +11,7 @@ with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 83.3 MHz
 (12.0 ns) at the slow corner, and is delivered in two outlines (revision A
 and revision B) from one scan-inserted netlist.
 
-![final layout of revision A at the 24% closure outline](runs/signoff_rounds_layout.png)
+![final layout of revision A at the 24% closure outline](runs/signoff_eco_layout.png)
 
 Revision A at the closure outline (one lane): eight coefficient banks and
 two error buffers in two rows, the slices in the north strip, the bank ports
@@ -21,45 +21,50 @@ shows the cells and signal wiring of the final layout.
 
 ## Status
 
-Neither revision is signed off. Revision A's layout routes clean and its
-clocks pass; what stays open is 1 antenna net, setup misses of up to 0.472 ns on
-6 endpoints, slew on 587 pins and two goals. The figures below come
-from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-`9de5ee4` (runs/signoff_rounds.rst). The command's verdict:
+Neither revision is signed off. Revision A's layout routes clean, has no
+antenna fault and its clocks pass; what stays open is setup misses of up
+to 0.075 ns on 3 endpoints, slew on 640 pins and two goals. The figures
+below come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of commit `7d2d5a6` (runs/signoff_eco.rst). The command's verdict:
 
-    SIGNOFF OPEN ptu-reva (not signed off): 26 passed; open: antenna, slack, electrical, goals; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN ptu-reva (not signed off): 27 passed; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
 
 None of these open rows is yet one that the statement of work lets stand
 (a fault of the command, or a target missed by three well-founded attempts),
-so the closure of revision A is not done. The sign-off before it (`514ac21`,
-runs/signoff_antenna.rst) had 15 antenna nets, setup -0.464 ns on 7
-endpoints and 595 slew misses; the first sign-off of a routed layout
-(`16a4801`, runs/signoff_closure.rst) had 1,076 antenna nets and 7,678
-slew misses.
+so the closure of revision A is not done. The sign-off before it (`9de5ee4`,
+runs/signoff_rounds.rst) had 1 antenna net, setup -0.472 ns on 6 endpoints
+and 587 slew misses; the first sign-off of a routed layout (`16a4801`,
+runs/signoff_closure.rst) had 1,076 antenna nets and 7,678 slew misses.
 
 What changed the figures, and what was tried and dropped
 (runs/routability.rst, runs/runs.csv):
 
-- the antenna stage now runs rounds of diodes and route with every other
-  cell locked, and gives a net that already has a diode (which
-  `repair_antennas` skips) a diode at each pin that the check names: 195
-  nets went to 13, 1 and 1 in three rounds;
-- a slew repair in the ECO that sized drivers up and split the loads of
-  the largest buffers brought slew to 153 pins, but the nets that it laid
-  again ran far longer (one error-buffer bus from 0.227 to 0.631 pF) and
-  setup fell to -1.185 ns; it was dropped;
-- a second ECO round, which on the final database took the register
-  bridge's read path to better than -0.105 ns before a route, laid one net
-  of that path through global-route guides 1 mm wide when routed (-2.543
-  ns); it was taken out. Its guides show the cause: the ECO's incremental
-  global route plans a net that it lays again around regions that its
-  model counts as full. The longer nets of the slew repair were seen only
-  as capacitance;
-- 47 of the slew misses are on clock buffers (the inputs, and the
-  outputs that drive them) of five clk_core tree nets whose loads span up to 2.7 mm; `repair_clock_nets` with a
-  1,000 um bound clears them at the tree stage but unbalances the tree
-  (882 hold buffers against 461), and the tree builder's distance between
-  buffers does not reach them.
+- the ECO's incremental global route runs with no layer adjustment, and
+  the ECO leaves the cells and nets at the SRAMs' signal pins alone: a
+  resized buffer at `ebuf[1]`'s `dout1[28]` had taken the macro's net up
+  with it, and the router laid it again 600 um round the pin row (0.011 to
+  0.114 pF, -0.704 ns);
+- the ECO sizes the weak repeaters (drive 1 or 2) of the failing paths to
+  buf_6 before `repair_timing`, while the paths are timed on extracted
+  parasitics: the register bridge's read path went from -0.472 to -0.065
+  ns; after the ECO's route setup stood at -0.101 ns on `scan_en` paths
+  that sign-off holds constant;
+- the antenna rounds give a net that already has a diode one at every gate
+  input with none within 10 um, since each route moved `net5285`'s long
+  run to another gate: 192 nets went to 9, 1 and 0;
+- `repair_design` in the ECO with no layer adjustment laid 2,793 nets again,
+  many five times longer, and ended at -5.730 ns; a second ECO round made
+  the read path worse (-0.628 ns). Both were dropped;
+- the slew misses: of 554 after the ECO's route, 198 lie on 18 constant
+  nets of the MAC lanes (the product sign ports of `ptu_product_sum`, tied
+  in `ptu_mac_lane`, which hierarchical synthesis keeps as tie cells behind
+  buffer chains of eleven loads; `repair_design` leaves them), 62 on five
+  long `clk_core` tree nets, and the rest on nets routed longer than their
+  global routes; the antenna diodes added 86. A trial RTL change that makes
+  the signs parameters of each copy passed the bench, mutants and coverage,
+  gave 63,386 cells at synthesis with no tie load left in the lanes, and a
+  global route of 747 overflow at WNS -0.106 ns (-0.256 ns as committed);
+  it is not yet in the repository, and with it the whole flow runs again.
 
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
@@ -74,17 +79,17 @@ by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.472 ns on 6 of 25,006 endpoints in `func` (3 on the ring-to-core read path of the register bridge, 2 `ebuf[1]` read data at -0.027 ns or less, one `bc_err_data` input at -0.021 ns) | `9de5ee4`, runs/signoff_rounds.rst | open: misses | not routed |
-| hold, every corner | no violation | worst +0.048 ns (fast; SRAM views typical only) | `9de5ee4` | met | not routed |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.472 ns on the same 3 crossing endpoints; hold met | `9de5ee4` | open: misses | not routed |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.474 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`) | `9de5ee4` | met | not routed |
-| clock-pin slew | 150 ps at typical | at most 133.99 ps | `9de5ee4` | met | not routed |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 587 pins at slow (worst 2.206 ns; 47 are on clock buffers of five long clock-tree nets), capacitance over on 5 | `9de5ee4` | open: misses | not routed |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; global route 720 overflow; detailed route stalls at channel 2's mouth |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | not routed |
+| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | not routed |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | not routed |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | not routed |
+| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | not routed |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | not routed |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; no rows at the four mouth corners; global route 750 overflow; detailed route 355 violations after pass 11, not finished |
 | pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge moved |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 1 net over its antenna ratio | `9de5ee4` | open: antennas | not routed |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `9de5ee4` | met (estimate: SRAM power) | not run |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `9de5ee4` | met | check-scan and scan-shift pass at placement |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | not routed |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | not run |
+| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass at placement |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
 | anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist |
@@ -106,38 +111,36 @@ scan-inserted netlist, whose hash at revision A's sign-off is recorded
 (`flow/revision_a_scan.sha256`; revision B's build stops on any other),
 keeps its chains, and has its own sign-off configuration
 (`signoff/ptu_revb.toml`, with a `[frozen]` table and equivalence against
-that netlist); its `make signoff` also runs the pin comparison. Its global
-route leaves 720 overflow (WNS -0.226 ns), but its detailed route does not
-converge: it stood at 658 violations after pass 18, most of them shorts on
-met1 and met2 at the two macro corners of the mouth of channel 2, where the
-middle region (155 um in revision B, 170 um in revision A) meets the
-engine's channel. A trial that keeps revision A's middle region and takes
-the cut from the north strip (three quarters) and the south strip had 989
-violations after pass 9 against 1,228 and was at 462 after pass 14 when
-this work was landed; after pass 5 the same corners held the most
-violations. The floorplan script is unchanged (runs/routability.rst,
-Revision B: where its route stalls). Revision B has no views and no
-sign-off run.
+that netlist); its `make signoff` also runs the pin comparison. In every
+route of both revisions the violations gather at four macro corners where
+the middle region meets channels 2 and 4 (the east corners of B1, E0, B3
+and E1). Revision B's scan stage now cuts the rows and takes the taps out
+there (30 um along the macro's side, 25 um out from its face; revision A
+is unchanged): its detailed route stood at 730 violations after pass 9
+against 1,228 as committed and at 355 after pass 11, with 154 of its 395
+after pass 10 in a 10 um spot at B1's corner, among B1's port-0 data and
+write mask where they turn into the bottom face's pins. That route was
+paused to give the cores to revision A and did not finish here
+(runs/routability.rst, Revision B: no rows at the mouth corners).
+Revision B has no ECO, views or sign-off run.
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
 are committed under views/revision_a/ from this layout and held to their
 rebuilt copies by the sign-off's `rebuilt` check (passed); GDS, netlist,
 SPEF and the SDC of each mode are built by `make views`. The ECO,
 antenna, finish and view stages of this layout were run by `make` from the
-committed scripts; the stages before them are those of the sign-off before
-(runs/signoff_antenna.rst says how they were made).
+committed scripts; the stages before them are those of the sign-offs
+before (runs/signoff_antenna.rst says how they were made).
 
-Next work, in order: the ECO's incremental global route, which lays some
-nets that the ECO touches far from their pins (with the layer adjustments
-at 0 in the ECO session the worst such plan of the second round was near
-its pins; routed and timed, that is the next trial), and with it the
-register bridge's read path (-0.472 ns under the crossing bound) and the last `ebuf[1]` and
-`bc_err_data` misses; the clock tree's five long clk_core nets (a
-wire-length bound with the tree balanced after it); slew on the other
-pins by a larger margin at the global-route stage; `net5285`'s antenna;
-revision B's route at the mouth corners, then its ECO, views and
-sign-off; the update-rate figure; integration notes of both revisions and
-release 1.0.
+Next work, in order: the RTL change of the MAC lanes' product signs
+(198 slew pins) with a full run of revision A, and in that run the clock
+tree's five long `clk_core` nets (a wire-length bound with the tree
+balanced after it; the port registers are 4 ps inside their bound) and a
+larger slew margin at the global-route stage for the nets routed longer
+than their global routes; the last setup misses (`bc_err_data[60]`'s
+input path, the read path by 65 ps); revision B on that netlist, with the
+pin escape at B1's corner, then its ECO, views and sign-off; the
+update-rate figure; integration notes of both revisions and release 1.0.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
@@ -146,8 +149,8 @@ self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
 control logic; coverage 100% of lines and 99.8% of branches, in CI),
 gate-level simulation, equivalence, crossings, power and IR drop, the
 four-state run, constraints for `func`, `shift` and `capture`, revision A's
-routing, DRC, LVS, clocks and hold, and every flow stage through the
-hand-off views. Open: antenna (1 net), setup and electrical on revision A;
+routing, DRC, LVS, antennas, clocks and hold, and every flow stage through
+the hand-off views. Open: setup and electrical on revision A;
 revision B's route and sign-off; the outline and update-rate goals; the
 release.
 
