@@ -72,10 +72,20 @@ rule the flow therefore draws revision A at a closure outline of 24%
 (`UTILIZATION`, default 0.24; core 4,701.20 x 1,175.04 um, die 4,706.72 x
 1,180.48 um) with the same macro order and pin order.
 
-RTL freeze was declared at `38c30b4`. Since then the SRAM wrapper gained its
-scan-shift gating (30 cells, 188 um2). The outline of the freeze (core
-4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is drawn
-by `UTILIZATION=0.42`.
+RTL freeze was declared at `38c30b4` and is declared afresh at the commit
+that carries this paragraph. Since `38c30b4` the SRAM wrapper gained its
+scan-shift gating (30 cells, 188 um2), and now the MAC lanes' product signs
+are parameters of their `ptu_product_sum` copies instead of tied ports, so
+that synthesis folds them (the bench, mutants and coverage pass again).
+Synthesis now gives 63,386 cells and 641,569 um2 of cells (63,331 and
+642,859 um2 before); the closure outline at 24% is then drawn with a core
+of 4,696.60 x 1,175.04 um and a die of 4,702.12 x 1,180.48 um (4.6 um
+narrower). The layout, views and sign-off figures in this README come from
+the netlist before this change (`7d2d5a6`); no layout of the new netlist
+has been signed off, and revision B's build stops until revision A's
+netlist hash is renewed at its next sign-off. The outline of the freeze
+(core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
+drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
