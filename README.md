@@ -60,11 +60,11 @@ What changed the figures, and what was tried and dropped
   in `ptu_mac_lane`, which hierarchical synthesis keeps as tie cells behind
   buffer chains of eleven loads; `repair_design` leaves them), 62 on five
   long `clk_core` tree nets, and the rest on nets routed longer than their
-  global routes; the antenna diodes added 86. A trial RTL change that makes
-  the signs parameters of each copy passed the bench, mutants and coverage,
-  gave 63,386 cells at synthesis with no tie load left in the lanes, and a
-  global route of 747 overflow at WNS -0.106 ns (-0.256 ns as committed);
-  it is not yet in the repository, and with it the whole flow runs again.
+  global routes; the antenna diodes added 86. The RTL now makes the signs
+  parameters of each copy (see the RTL freeze below): synthesis leaves no
+  tie load in the lanes, and a trial run of the new netlist reached a
+  global route of 747 overflow at WNS -0.106 ns (-0.256 ns before); the
+  whole flow runs again on it.
 
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
@@ -142,8 +142,8 @@ antenna, finish and view stages of this layout were run by `make` from the
 committed scripts; the stages before them are those of the sign-offs
 before (runs/signoff_antenna.rst says how they were made).
 
-Next work, in order: the RTL change of the MAC lanes' product signs
-(198 slew pins) with a full run of revision A, and in that run the clock
+Next work, in order: a full run of revision A on the new netlist (the
+MAC lanes' product signs, 198 slew pins), and in that run the clock
 tree's five long `clk_core` nets (a wire-length bound with the tree
 balanced after it; the port registers are 4 ps inside their bound) and a
 larger slew margin at the global-route stage for the nets routed longer
