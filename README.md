@@ -103,7 +103,7 @@ drawn by `UTILIZATION=0.42`.
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
 | anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist |
-| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping); 78,913 placed | runs/routability.rst, `514ac21` | off the estimate, reported | 63,456 after its scan stage |
+| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,456 after its scan stage (netlist before `3f000f3`) |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
