@@ -39,8 +39,20 @@ foreach column {2 4} {
     dict set regions [dict get $channel_region $column] [list [expr {[column_right [expr {$column - 1}]] + $plan_halo_x}] \
         $channel_bottom [expr {[lindex $column_x $column] - $plan_halo_x}] $channel_top]
 }
+# The bank sequencers drive their slices in the north strip, and the placer
+# drew some of them into it (27 cells on a netlist that differs only in the
+# MAC lanes' product signs), where the plan keeps them in the middle region.
+# Each column's two sequencers get the middle region under that column as a
+# region of their own; it guides placement only and is not written to the
+# plan's regions, so that the floorplan check reads them in the middle.
+set sequencer_regions {}
+dict for {bank place} $plan_bank_place {
+    set column [lindex [dict get $plan_place_site $place] 0]
+    dict set sequencer_regions "middle_$column" [list [lindex $column_x $column] \
+        [expr {$plan_south_top + $plan_halo_y}] [column_right $column] [expr {$plan_north_y - $plan_halo_y}]]
+}
 set group_of {}
-dict for {name box} $regions {
+dict for {name box} [dict merge $regions $sequencer_regions] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     lassign $box x0 y0 x1 y1
@@ -55,8 +67,11 @@ foreach inst [$block getInsts] {
     if {[$inst isFixed] || ![[$inst getMaster] isCore]} continue
     lassign [cell_region [$inst getName]] region index
     if {$region eq "middle"} {
-        if {$index ne ""} continue
-        set region engine
+        if {$index ne ""} {
+            set region "middle_[lindex [dict get $plan_place_site [dict get $plan_bank_place $index]] 0]"
+        } else {
+            set region engine
+        }
     }
     if {$region eq "port"} {
         lassign [dict get $plan_place_site [dict get $plan_bank_place $index]] column row orientation
