@@ -20,7 +20,10 @@ module ptu_mac_lane (
   // a c - b d
   ptu_product_sum #(
     .WIDTH(16),
-    .RESULT_WIDTH(35)
+    .RESULT_WIDTH(35),
+    .FIXED_NEGATE(1'b1),
+    .NEGATE_FIRST(1'b0),
+    .NEGATE_SECOND(1'b1)
   ) u_in_phase (
     .clk                 (clk),
     .first_multiplier    (coefficient[31:16]),
@@ -38,7 +41,10 @@ module ptu_mac_lane (
   // a d + b c
   ptu_product_sum #(
     .WIDTH(16),
-    .RESULT_WIDTH(35)
+    .RESULT_WIDTH(35),
+    .FIXED_NEGATE(1'b1),
+    .NEGATE_FIRST(1'b0),
+    .NEGATE_SECOND(1'b0)
   ) u_quadrature (
     .clk                 (clk),
     .first_multiplier    (coefficient[31:16]),

@@ -1,6 +1,14 @@
 module ptu_product_sum #(
   parameter int WIDTH = 16,
-  parameter int RESULT_WIDTH = WIDTH + 17
+  parameter int RESULT_WIDTH = WIDTH + 17,
+  // With FIXED_NEGATE set, each product's sign comes from NEGATE_FIRST and
+  // NEGATE_SECOND and the negate ports are not read. Synthesis keeps this
+  // module whole, so a constant on a port stays a net inside it: in the MAC
+  // lanes it was a tie behind a buffer chain with eleven loads a net, over
+  // the slew limit on the routed layout. A parameter reaches each copy.
+  parameter bit FIXED_NEGATE = 1'b0,
+  parameter bit NEGATE_FIRST = 1'b0,
+  parameter bit NEGATE_SECOND = 1'b0
 ) (
   input  logic                      clk,
   input  logic signed [15:0]        first_multiplier,
@@ -61,8 +69,8 @@ module ptu_product_sum #(
     multiplier_bits[1] = {second_multiplier, 1'b0};
     multiplicand[0] = first_multiplicand;
     multiplicand[1] = second_multiplicand;
-    negate_product[0] = negate_first;
-    negate_product[1] = negate_second;
+    negate_product[0] = FIXED_NEGATE ? NEGATE_FIRST : negate_first;
+    negate_product[1] = FIXED_NEGATE ? NEGATE_SECOND : negate_second;
     for (int product = 0; product < 2; product++) begin
       for (int digit = 0; digit < 8; digit++) begin
         one = multiplier_bits[product][2 * digit + 1] ^ multiplier_bits[product][2 * digit];

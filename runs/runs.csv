@@ -111,5 +111,6 @@ antenna eco,one round with a diode at every gate of a net that has one (trial on
 global route,revision B with no rows at the four mouth corners of channels 2 and 4 (trial in a worktree); 184 overflow at channel 2's mouth,a9e145d-dirty,1,63456,,-0.263,-13.021,0.003,750,
 detailed route,revision B with no rows at the mouth corners; 355 violations after pass 11 (730 after pass 9; 1228 as committed); paused,a9e145d-dirty,1,63456,,,,,,355
 sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (setup 3 endpoints; electrical 640 slew pins; goals; antenna and clocks pass),7d2d5a6,1,63331,922049,-0.075,,0.044,,0
-synthesis,product signs of the MAC lanes as parameters (FIXED_NEGATE); taken out again after CI's floorplan check failed on its placement,3f000f3,1,63386,641569,,,,,
-global route,new netlist with the product signs as parameters (trial in a worktree; 28 middle-unit cells outside their region at placement),3f000f3,1,63386,,-0.106,-0.155,0.028,747,
+synthesis,product signs of the MAC lanes as parameters (FIXED_NEGATE),3f000f3,1,63386,641569,,,,,
+global route,new netlist with the product signs as parameters (trial in a worktree),3f000f3,1,63386,,-0.106,-0.155,0.028,747,
+placement,new netlist with each column's sequencers held to the middle region under it; floorplan check passes (28 middle-unit cells outside their region without),c65c328,1,63386,,-0.035,-0.399,0.056,,

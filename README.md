@@ -60,15 +60,14 @@ What changed the figures, and what was tried and dropped
   in `ptu_mac_lane`, which hierarchical synthesis keeps as tie cells behind
   buffer chains of eleven loads; `repair_design` leaves them), 62 on five
   long `clk_core` tree nets, and the rest on nets routed longer than their
-  global routes; the antenna diodes added 86. An RTL change that makes the
-  signs parameters of each copy passed the bench, mutants and coverage and
-  left no tie load in the lanes (63,386 cells), and a trial run of it
-  reached a global route of 747 overflow at WNS -0.106 ns (-0.256 ns
-  before). It was landed and taken out again: on its placement CI's
-  floorplan check failed (27 cells of the bank sequencers in the north
-  strip's region and 1 in the south strip's, where the plan keeps them in
-  the middle region). It comes back with the sequencers held to the middle
-  region (runs/routability.rst, Product signs as parameters).
+  global routes; the antenna diodes added 86. The RTL now makes the signs
+  parameters of each copy (see the RTL freeze below), and the placement
+  stage holds each column's bank sequencers to the middle region under it
+  (without that, 27 sequencer cells of the new netlist landed in the north
+  strip and CI's floorplan check failed). Synthesis leaves no tie load in
+  the lanes; a trial run reached a global route of 747 overflow at WNS
+  -0.106 ns (-0.256 ns before), and the new placement passes the floorplan
+  check. The whole flow runs again on them.
 
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
@@ -76,10 +75,20 @@ rule the flow therefore draws revision A at a closure outline of 24%
 (`UTILIZATION`, default 0.24; core 4,701.20 x 1,175.04 um, die 4,706.72 x
 1,180.48 um) with the same macro order and pin order.
 
-RTL freeze was declared at `38c30b4`. Since then the SRAM wrapper gained its
-scan-shift gating (30 cells, 188 um2). The outline of the freeze (core
-4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is drawn
-by `UTILIZATION=0.42`.
+RTL freeze was declared at `38c30b4` and is declared afresh at the commit
+that carries this paragraph. Since `38c30b4` the SRAM wrapper gained its
+scan-shift gating (30 cells, 188 um2), and now the MAC lanes' product signs
+are parameters of their `ptu_product_sum` copies instead of tied ports, so
+that synthesis folds them (the bench, mutants and coverage pass again).
+Synthesis now gives 63,386 cells and 641,569 um2 of cells (63,331 and
+642,859 um2 before); the closure outline at 24% is then drawn with a core
+of 4,696.60 x 1,175.04 um and a die of 4,702.12 x 1,180.48 um (4.6 um
+narrower). The layout, views and sign-off figures in this README come from
+the netlist and placement before this change (`7d2d5a6`); no layout of
+the new netlist has been signed off, and revision B's build stops until
+revision A's netlist hash is renewed at its next sign-off. The outline of the freeze
+(core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
+drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
@@ -97,7 +106,7 @@ by `UTILIZATION=0.42`.
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
 | anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist |
-| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,456 after its scan stage |
+| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,456 after its scan stage (netlist before `3f000f3`) |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
@@ -136,9 +145,8 @@ antenna, finish and view stages of this layout were run by `make` from the
 committed scripts; the stages before them are those of the sign-offs
 before (runs/signoff_antenna.rst says how they were made).
 
-Next work, in order: the MAC lanes' product signs as parameters (198
-slew pins) with the bank sequencers held to the middle region at
-placement, and a full run of revision A on that netlist; in that run the clock
+Next work, in order: a full run of revision A on the new netlist and
+placement (the MAC lanes' product signs, 198 slew pins), and in that run the clock
 tree's five long `clk_core` nets (a wire-length bound with the tree
 balanced after it; the port registers are 4 ps inside their bound) and a
 larger slew margin at the global-route stage for the nets routed longer
