@@ -190,9 +190,14 @@ puts [format "frozen netlist: %d cells (%d buffers), %.0f um2, %d of %d flops ar
 # and 25 um of its face there, nor 15 um along the face. Rows are cut there
 # and the taps inside taken out, as the floorplan's row cut does at a keep-
 # out (the taps' checkerboard outside stays); a placement blockage over rows
-# and taps fails the placement check.
+# and taps fails the placement check. With that cut alone the detailed route
+# still had 154 of its 395 violations (pass 10) in a 10 um spot under B1's
+# face, up to 4 um in from its corner, where the port-0 data and write-mask
+# pins escape into the face past buffers and flops standing in the first
+# rows; the cut therefore also runs 20 um along the face under the macro.
 source $flow_dir/floorplan.tcl
 set corner_x 30.0
+set corner_under 20.0
 set corner_out 25.0
 set corner_in 15.0
 set corner_boxes {}
@@ -201,7 +206,7 @@ foreach column {1 3} {
     foreach {face out in} [list $plan_north_y -1 1 $plan_south_top 1 -1] {
         set y_out [expr {$face + $out * $corner_out}]
         set y_in [expr {$face + $in * $corner_in}]
-        set box [list $edge [expr {min($y_out, $y_in)}] [expr {$edge + $corner_x}] [expr {max($y_out, $y_in)}]]
+        set box [list [expr {$edge - $corner_under}] [expr {min($y_out, $y_in)}] [expr {$edge + $corner_x}] [expr {max($y_out, $y_in)}]]
         lappend corner_boxes [lmap value $box {expr {round($value * $dbu)}}]
         puts [format "frozen netlist: no rows at a mouth corner of column %d: %.2f %.2f %.2f %.2f" $column {*}$box]
     }
