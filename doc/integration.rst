@@ -125,6 +125,85 @@ The first live edges after a release are:
      - ``ring_in_*``
      - the first word taken is the one sampled at R+2
 
+Test modes and scan chains
+--------------------------
+
+Two pins select the mode. Both must be low in functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_core``
+     - ``clk_ring``
+     - what the block does
+   * - ``func``
+     - 0
+     - 0
+     - 12.0 ns
+     - 40.0 ns
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - 50.0 ns
+     - 50.0 ns
+     - every chain shifts; clock gates open; both ports of every SRAM held
+       idle (chip selects and write enable forced inactive)
+   * - ``capture``
+     - 0
+     - 1
+     - 50.0 ns
+     - 50.0 ns
+     - registers load their functional inputs; clock gates open; the SRAMs
+       are read or written as the loaded state selects
+
+With ``test_mode`` high the reset synchronizers are bypassed, so
+``rst_core_n`` and ``rst_ring_n`` act on the registers directly and the
+tester owns them. ``scan_out[k]`` is the last flop of chain k gated by
+``scan_en``, so it is low in functional and capture mode.
+
+Scan is full, in eight chains, each in one clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ports
+   * - 0
+     - ``clk_core``
+     - 1,537
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
+     - ``clk_core``
+     - 1,536 each
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 7
+     - ``clk_ring``
+     - 332
+     - ``scan_in[7]``, ``scan_out[7]``
+
+These are the chains of the scan-inserted netlist that both revisions are
+drawn from (11,085 flops; the stitch stage orders each chain by placement
+and writes the order as ``6_scan_chains.txt``). A pattern therefore needs
+1,537 shift cycles. The budgets outside the block in the test modes are 40%
+of the 50 ns period for ``scan_in`` (input delay) and ``scan_out`` (output
+delay) and 20% for ``scan_en`` and ``test_mode`` (input delay), each taken
+from the mean arrival of its clock at the chain's registers, as in
+``func``. ``make scan-shift`` simulates a shift through every chain of the
+final netlist.
+
+The ten SRAMs are not in the chains: their read data is not loaded by a
+shift, so a test program must take the macros' outputs as unknown unless it
+has written the macros in a capture cycle first. The two clocks are
+asynchronous in every mode; the capture SDC keeps the same 12 ns bound on
+the ring-to-core crossing as ``func`` does, and the flops behind the
+crossing's synchronizers see the other domain's data in a capture cycle.
+
 Symbol strobe
 -------------
 

@@ -260,7 +260,7 @@ check-floorplan: $(FLOW_DIR)/5_place.odb flow/check_floorplan.tcl
 early: $(FLOW_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/5_place.odb --out build/flow/early$(REVISION_SUFFIX)
 
-ci-flow: place check-place early check-floorplan
+ci-flow: place check-place early check-floorplan check-feeds check-feeds-case
 
 # each bad input names its check and the message that it must fail with
 CHECK_CASES := $(wildcard tests/cases/flow/*.sdc tests/cases/flow/*.tcl)
@@ -281,6 +281,24 @@ check-cases: $(FLOW_DIR)/5_place.odb
 	        echo "$$name: fails as expected ($$expect)"; \
 	    fi; \
 	done
+
+# The sign-off configuration's supply feed points against those that the
+# grid stage wrote for the outline it drew; and its bad input, the
+# configuration with its first VDD feed point moved 1 um west.
+check-feeds: $(FLOW_DIR)/3_grid.odb
+	python3 flow/check_feeds.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/power_sources.toml
+check-feeds-case: $(FLOW_DIR)/3_grid.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@sed '0,/\["met5", 1.000, /s//["met5", 0.000, /' $(SIGNOFF_CONFIG) > $(FLOW_DIR)/cases/feeds_moved.toml
+	@if cmp -s $(SIGNOFF_CONFIG) $(FLOW_DIR)/cases/feeds_moved.toml; then \
+	    echo "feeds_moved.toml: no feed point moved"; exit 1; fi
+	@if python3 flow/check_feeds.py $(FLOW_DIR)/cases/feeds_moved.toml $(FLOW_DIR)/power_sources.toml \
+	        > $(FLOW_DIR)/cases/feeds_moved.log 2>&1; then \
+	    echo "feeds_moved.toml: check passed a bad input"; exit 1; \
+	elif ! grep -q "1 not on the grid" $(FLOW_DIR)/cases/feeds_moved.log; then \
+	    echo "feeds_moved.toml: check failed without '1 not on the grid'"; cat $(FLOW_DIR)/cases/feeds_moved.log; exit 1; \
+	else \
+	    echo "feeds_moved.toml: fails as expected (1 not on the grid)"; fi
 
 # pin comparison of the two revisions. The grid stage adds the supply pins,
 # and no later stage moves a pin, so both are compared at the grid.
@@ -326,7 +344,7 @@ pin-compare-cases: pin-defs flow/compare_pins.py $(PIN_CASES)
 # runs to its verdict, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/full$(REVISION_SUFFIX)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-scan scan-shift check-clock fourstate
+OWN_CHECKS := check-floorplan check-feeds check-scan scan-shift check-clock fourstate
 # revision B's sign-off also compares its pins with revision A's
 ifeq ($(REVISION),B)
 OWN_CHECKS += pin-compare
