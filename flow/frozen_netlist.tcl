@@ -195,24 +195,42 @@ puts [format "frozen netlist: %d cells (%d buffers), %.0f um2, %d of %d flops ar
 # face, up to 4 um in from its corner, where the port-0 data and write-mask
 # pins escape into the face past buffers and flops standing in the first
 # rows; the cut therefore also runs 20 um along the face under the macro.
+# On the netlist of ddd58a2 with that cut, the route's violations at pass 10
+# (777) gathered at the other side of the same channels instead: 177 at
+# B4's bottom-west corner (bank 6, x 3,980 to 4,000, y 620 to 640), 38 at
+# B7's top-west corner below it (bank 7) and 32 at B2's bottom-west corner
+# (bank 3), where those macros' port-0 pins turn into their faces. The cut is
+# therefore made at all eight corners where the middle region meets
+# channels 2 and 4.
 source $flow_dir/floorplan.tcl
 set corner_x 30.0
 set corner_under 20.0
 set corner_out 25.0
 set corner_in 15.0
 set corner_boxes {}
-foreach column {1 3} {
-    set edge [expr {[lindex $plan_column_x $column] + 683.1}]
+# the east corners of columns 1 and 3 (west side of channels 2 and 4) and the
+# west corners of columns 2 and 4 (their east side)
+foreach {column side} {1 east 3 east 2 west 4 west} {
+    if {$side eq "east"} {
+        set edge [expr {[lindex $plan_column_x $column] + 683.1}]
+        set x1 [expr {$edge - $corner_under}]
+        set x2 [expr {$edge + $corner_x}]
+    } else {
+        set edge [lindex $plan_column_x $column]
+        set x1 [expr {$edge - $corner_x}]
+        set x2 [expr {$edge + $corner_under}]
+    }
     foreach {face out in} [list $plan_north_y -1 1 $plan_south_top 1 -1] {
         set y_out [expr {$face + $out * $corner_out}]
         set y_in [expr {$face + $in * $corner_in}]
-        set box [list [expr {$edge - $corner_under}] [expr {min($y_out, $y_in)}] [expr {$edge + $corner_x}] [expr {max($y_out, $y_in)}]]
+        set box [list $x1 [expr {min($y_out, $y_in)}] $x2 [expr {max($y_out, $y_in)}]]
         lappend corner_boxes [lmap value $box {expr {round($value * $dbu)}}]
-        puts [format "frozen netlist: no rows at a mouth corner of column %d: %.2f %.2f %.2f %.2f" $column {*}$box]
+        puts [format "frozen netlist: no rows at a mouth corner of column %d (%s): %.2f %.2f %.2f %.2f" \
+            $column $side {*}$box]
     }
 }
-if {[llength $corner_boxes] != 4} {
-    error "frozen netlist: [llength $corner_boxes] mouth corners, expected 4"
+if {[llength $corner_boxes] != 8} {
+    error "frozen netlist: [llength $corner_boxes] mouth corners, expected 8"
 }
 proc overlaps {box x1 y1 x2 y2} {
     lassign $box bx1 by1 bx2 by2
