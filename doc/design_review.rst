@@ -362,7 +362,7 @@ The specification, section Model checking, gives the traces.
      - pipeline model (make model), testbench run bursts
 
 Review of the changed clock tree
--------------------------------
+--------------------------------
 
 The clock tree as built (specification, section Clock tree) replaced the
 plan's column taps. It was reviewed in the same way, on the clock-tree
@@ -463,10 +463,12 @@ Not yet covered
 ---------------
 
 R13 is covered by ``make pin-compare`` at the grid stage of both revisions.
-R5 (the middle region of revision B) is covered in part: revision B's
-global route leaves 720 overflow (705 for revision A), but its detailed
-route had not ended (1,368 violations after pass 17) when this work was
-landed, so R5 and revision B for R6 stay open. R8 and the clock-tree faults
+R5 (the middle region of revision B) is covered in part: on the netlist
+of ``ddd58a2``, with the rows cut at the eight corners where the middle
+region meets channels 2 and 4, revision B's global route leaves 666
+overflow (revision A: 653), but no detailed route of revision B has ended
+(runs/routability.rst, Revision B: eight corners), so R5 and revision B
+for R6 stay open. R8 and the clock-tree faults
 K1 to K10 are covered by ``make check-clock`` and the sign-off's clocks
 check, which both pass on the final layout of revision A at ``514ac21``
 (port registers within 0.469 ns of the mean; clock-pin slew at most
@@ -881,7 +883,7 @@ at 14 rows, 25.3%).
 
 
 Review of the closure changes: tie cells, repair margins, antenna repair and the ECO's clock buffers
----------------------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------------------
 
 The global-route stage now gives each constant load its own tie cell,
 repairs slew and capacitance with a 20% margin on global-route parasitics

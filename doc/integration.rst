@@ -440,6 +440,12 @@ path under the ring-to-core crossing bound, which is also the one miss in
 and slew is over 0.75 ns on 640 pins and capacitance over on 5 at the
 slow corner; 62 of the slew misses are on five long nets of the
 ``clk_core`` tree, and the latest ``clk_core`` port register is 4 ps
-inside its 0.5 ns bound. Revision B's detailed route has not converged. The
-views above come from that layout. Every SRAM timing and power
-figure rests on the macro's typical-only model and is an estimate.
+inside its 0.5 ns bound. The views above come from that layout. The
+netlist has changed since (the MAC lanes' product signs are folded by
+synthesis, ``ddd58a2``; the closure outline becomes 4.6 um narrower, core
+4,696.60 x 1,175.04 um, die 4,702.12 x 1,180.48 um, with the same pin
+order), and the layout of the new netlist has not been signed off, so the
+figures and views here will change at the next sign-off. Revision B is
+drawn from the new netlist; its detailed route has not ended. Every SRAM
+timing and power figure rests on the macro's typical-only model and is an
+estimate.

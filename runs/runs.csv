@@ -66,7 +66,7 @@ detailed route,24% closure trial; cells at the eight macro corners of the channe
 global route,24% closure outline; middle region 170 um (north strip 112 um),c69af3e-dirty,1,63331,,-0.267,-6.159,0.046,693,
 global route,21.7% outline (core 4819.88 x 1204.96 um); middle region 170 um; north strip 141.9 um (not kept),c69af3e-dirty,1,63331,,-0.236,-5.543,-0.006,610,
 detailed route,24% closure outline; middle region 170 um; the flow's route without a pass limit; one short left from pass 27 on; stopped in pass 60 (no database),c69af3e-dirty,1,63331,,-0.267,-6.159,0.046,693,1
-detailed route,24% closure outline; middle region 170 um; the flow's route stage ending after pass 30; 1,080 nets over their antenna ratio,8aab29c,1,63331,,-0.267,-6.159,0.046,693,1
+detailed route,"24% closure outline; middle region 170 um; the flow's route stage ending after pass 30; 1,080 nets over their antenna ratio",8aab29c,1,63331,,-0.267,-6.159,0.046,693,1
 global route,revision B; middle region 170 um; cut from the middle region (140.1 um left),c69af3e-dirty,1,63331,,-0.166,-1.036,0.058,940,
 global route,revision B; middle region 170 um; cut from the north strip (82 um left) (not kept),7ea5395-dirty,1,63331,,-0.173,-2.600,0.047,1678,
 global route,revision B; cut half from the north strip (97 um) and half from the middle region (155 um),4ad59c5,1,63331,,-0.300,-5.685,0.055,703,
@@ -101,7 +101,7 @@ eco,second round on the first round's routed database (stage eco2); 39 cells; 55
 antenna eco,three rounds with own diodes at named pins of nets that have one (392+63+12 diodes); 1 antenna net left (net5285); 587 slew misses,2778071,1,63331,,-0.471,-17.073,0.050,,0
 detailed route,revision B with the cut from the north strip (three quarters) and the south strip; 462 violations after pass 14; still running when landed,d72e5ac-dirty,1,63456,,,,,,462
 sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF OPEN (antenna 1 net; setup 6 endpoints; electrical 587 slew pins; goals; clocks pass),9de5ee4,1,63331,921780,-0.472,,0.048,,0
-eco,second round up to its incremental global route with the layer adjustments at 0 (trial; no route): net1021 planned near its pins (1,117 um beyond them with the adjustments); 132 nets with guides over 150 um beyond their pins,8d26f61,1,63331,,,,,,
+eco,"second round up to its incremental global route with the layer adjustments at 0 (trial; no route): net1021 planned near its pins (1,117 um beyond them with the adjustments); 132 nets with guides over 150 um beyond their pins",8d26f61,1,63331,,,,,,
 eco,no layer adjustment in the incremental global route (trial; 8 threads); ebuf1_dout1[28] laid again round its pin row (0.011 to 0.114 pF),a9e145d-dirty,1,63331,,-0.704,-20.692,0.047,,0
 eco,second round on the no-adjustment result (trial); read path worse,a9e145d-dirty,1,63331,,-0.628,-27.995,0.050,,0
 eco,no layer adjustment with repair_design (trial); 2793 nets laid again; 1031 slew misses; dropped,a9e145d-dirty,1,63331,,-5.730,-277.731,0.031,,0
@@ -114,3 +114,11 @@ sign-off,revision A at 24%; make signoff --record on a clean checkout; SIGNOFF O
 synthesis,product signs of the MAC lanes as parameters (FIXED_NEGATE),3f000f3,1,63386,641569,,,,,
 global route,new netlist with the product signs as parameters (trial in a worktree),3f000f3,1,63386,,-0.106,-0.155,0.028,747,
 placement,new netlist with each column's sequencers held to the middle region under it; floorplan check passes (28 middle-unit cells outside their region without),c65c328,1,63386,,-0.035,-0.399,0.056,,
+eco (sizing step only),drivers of nets over their slew limit sized within their family on 7d2d5a6's extracted parasitics (no route): 81 of 95 sized; 555 to 114 slew pins; cap 6 to 3,5fb6ce5,1,63331,,-0.579,,,,
+global route,revision A full run of the new netlist (sequencers held to the middle region),ddd58a2,1,63386,,-0.380,-6.156,-0.035,653,
+detailed route,revision A full run of the new netlist; 30 passes; one worker at channel 4's west edge 15 to 17 min a pass,ddd58a2,1,63386,,,,,,11
+global route,revision B from the new netlist; rows cut at four mouth corners and 20 um under the face,3bf255b,1,63501,,-0.226,-2.173,0.028,749,
+detailed route,revision B four corners cut; stopped after pass 10 (434 of 777 at the four corners across the channels),3bf255b,1,63501,,,,,,777
+placement,routability-driven global placement (trial; not adopted),d2d75e8-dirty,1,63386,,-0.053,-0.940,0.111,,
+global route,routability-driven placement (trial; not adopted),d2d75e8-dirty,1,63386,,-0.093,-0.590,0.037,803,
+global route,revision B rows cut at all eight mouth corners,d2d75e8,1,63501,,-0.237,-1.807,0.023,666,

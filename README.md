@@ -69,6 +69,41 @@ What changed the figures, and what was tried and dropped
   -0.106 ns (-0.256 ns before), and the new placement passes the floorplan
   check. The whole flow runs again on them.
 
+Since that sign-off (runs/routability.rst, from "Full run of the new
+netlist" on; runs/runs.csv):
+
+- the flow of `ddd58a2` (the new netlist below) ran by `make` through the
+  global route (653 overflow, WNS -0.380 ns, TNS -6.156 ns, hold
+  -0.035 ns) and the detailed route, which ended after its 30 passes with
+  11 violations, all in one spot at channel 4's west edge where 137 cells
+  of bank 5's port and 26 wire buffers stand at 71% to 89% density (one
+  worker there took 15 to 17 minutes a pass; the stage took 2 h 35 min).
+  Its ECO, antenna, finish and view stages had not ended when this work
+  was landed (see the end of this section), and it has no sign-off;
+- the ECO sizes the drivers of nets over their slew or capacitance limit
+  within their cell family, without buffers. On `7d2d5a6`'s extracted
+  parasitics the step alone sized 81 of 95 drivers and took the pins over
+  the slew limit from 555 to 114, setup unchanged; in the new run's ECO it
+  sized 75 of 95, and the pins over the limit went from 423 to 143 and
+  over the capacitance limit from 2 to 0 on the extracted parasitics
+  before the ECO's route;
+- the sign-off configurations' supply feed points are those of the new
+  outline (the straps end 4.6 um further west), and `make check-feeds`,
+  an own check in `make signoff` and CI, fails unless they are the grid
+  stage's (its bad input, a point moved 1 um, fails; so does the
+  configuration before the change);
+- a routability-driven placement of the new netlist (trial) gave better
+  timing at the global route (WNS -0.093 ns, TNS -0.590 ns) but more
+  overflow (803 against 653) and is not adopted.
+
+When this work was landed, revision A's ECO of the new netlist was still
+routing: its route session, which lays again the 556 nets that it took up
+(348 at resized or new cells, 208 at the route's 11 violations and at the
+cells within 5 um of them), stood at 140 violations after pass 22
+(the ECO of `7d2d5a6` reached 0 after pass 4). So no layout of the new
+netlist routes clean yet; its antenna, finish and view stages and its
+sign-off have not run, and the spot at channel 4's west edge is open.
+
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
 rule the flow therefore draws revision A at a closure outline of 24%
@@ -85,28 +120,28 @@ Synthesis now gives 63,386 cells and 641,569 um2 of cells (63,331 and
 of 4,696.60 x 1,175.04 um and a die of 4,702.12 x 1,180.48 um (4.6 um
 narrower). The layout, views and sign-off figures in this README come from
 the netlist and placement before this change (`7d2d5a6`); no layout of
-the new netlist has been signed off, and revision B's build stops until
-revision A's netlist hash is renewed at its next sign-off. The outline of the freeze
+the new netlist has been signed off. Revision B is drawn from the new
+netlist (its recorded hash renewed). The outline of the freeze
 (core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
 drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | not routed |
-| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | not routed |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | not routed |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | not routed |
-| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | not routed |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | not routed |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; no rows at the four mouth corners; global route 750 overflow; detailed route 355 violations after pass 11, not finished |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | not signed off |
+| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | not signed off |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | not signed off |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | not signed off |
+| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | not signed off |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | not signed off |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; rows cut at the eight mouth corners; global route 666 overflow; detailed route 0 violations after pass 22 (new netlist; no ECO, antenna, DRC or LVS run) |
 | pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge moved |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | not routed |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | not signed off |
 | static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | not run |
 | full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass at placement |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
 | anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist |
-| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,456 after its scan stage (netlist before `3f000f3`) |
+| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,501 after its scan stage (netlist of `ddd58a2`) |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
@@ -120,22 +155,23 @@ the hazard rule holds one commit of the workload a frame where a stream
 reads its anchor, and every other interval is 16.
 
 Revision B (11 rows cut at the south edge) is drawn from revision A's
-scan-inserted netlist, whose hash at revision A's sign-off is recorded
-(`flow/revision_a_scan.sha256`; revision B's build stops on any other),
-keeps its chains, and has its own sign-off configuration
-(`signoff/ptu_revb.toml`, with a `[frozen]` table and equivalence against
-that netlist); its `make signoff` also runs the pin comparison. In every
-route of both revisions the violations gather at four macro corners where
-the middle region meets channels 2 and 4 (the east corners of B1, E0, B3
-and E1). Revision B's scan stage now cuts the rows and takes the taps out
-there (30 um along the macro's side, 25 um out from its face; revision A
-is unchanged): its detailed route stood at 730 violations after pass 9
-against 1,228 as committed and at 355 after pass 11, with 154 of its 395
-after pass 10 in a 10 um spot at B1's corner, among B1's port-0 data and
-write mask where they turn into the bottom face's pins. That route was
-paused to give the cores to revision A and did not finish here
-(runs/routability.rst, Revision B: no rows at the mouth corners).
-Revision B has no ECO, views or sign-off run.
+scan-inserted netlist, whose hash is recorded
+(`flow/revision_a_scan.sha256`, now that of `ddd58a2`; revision B's build
+stops on any other), keeps its chains, and has its own sign-off
+configuration (`signoff/ptu_revb.toml`, with a `[frozen]` table and
+equivalence against that netlist); its `make signoff` also runs the pin
+comparison. In every route of both revisions the violations gather where
+the middle region meets channels 2 and 4, at the macro corners where the
+port-0 pins turn into the faces. Revision B's scan stage cuts the rows and
+takes the taps out there. On the new netlist, with the cut at the four
+east corners (now also 20 um along the face under the macro), 22 of the
+777 violations after pass 10 lay at those corners and 434 at the four
+corners across the same channels (B4 235, B6 75, B7 69, B2 55); the cut
+is now made at all eight (50 rows, 184 taps): global route 666 overflow
+(749 with four), WNS -0.237 ns, TNS -1.807 ns, hold +0.023 ns. Its detailed route ended with 0 violations after pass 22 (594 after pass
+10; 777 with four corners cut, stopped there), the first of revision B to
+end clean, in 1 h 47 min beside other runs. Its ECO was running when this work was landed; the ECO's measure after its slew step read setup WNS -15.792 ns (revision A's: -0.625 ns) while its setup repair started from -0.503 ns, a difference not yet traced.
+Revision B has no finished ECO and no antenna, views or sign-off run.
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
 are committed under views/revision_a/ from this layout and held to their
@@ -145,15 +181,18 @@ antenna, finish and view stages of this layout were run by `make` from the
 committed scripts; the stages before them are those of the sign-offs
 before (runs/signoff_antenna.rst says how they were made).
 
-Next work, in order: a full run of revision A on the new netlist and
-placement (the MAC lanes' product signs, 198 slew pins), and in that run the clock
-tree's five long `clk_core` nets (a wire-length bound with the tree
-balanced after it; the port registers are 4 ps inside their bound) and a
-larger slew margin at the global-route stage for the nets routed longer
-than their global routes; the last setup misses (`bc_err_data[60]`'s
-input path, the read path by 65 ps); revision B on that netlist, with the
-pin escape at B1's corner, then its ECO, views and sign-off; the
-update-rate figure; integration notes of both revisions and release 1.0.
+Next work, in order: the rest of revision A's run of the new netlist
+(the ECO's route, 140 violations after pass 22 when this work was landed, then the antenna, finish and view stages) and its `make signoff` from a clean checkout; the placement
+spot at channel 4's west edge (bank 5's port packed beside B3's port-0
+corner, its column registers now held to the middle region under column
+3), which slowed the detailed route and the ECO's route; the clock
+tree's long `clk_core` nets (on `7d2d5a6`'s layout a level-2 net spans
+1.7 mm, from its driver at x 1,757 um to leaves at x 58 um and a delay
+buffer that the balancing step hung on it at x 41 um, and one leaf drives
+a probe word's clock gate 1.7 mm away), with the tree balanced again
+after any change; revision B's ECO (its detailed route with the eight
+corners cut ended clean), antenna, views and sign-off; the update-rate
+figure; integration notes of both revisions and release 1.0.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
@@ -213,6 +252,7 @@ Every result lands under `build/`.
 | `make gds views` | GDS from KLayout; LEF abstract, Liberty at each corner, netlist, SPEF, SDC of each mode and pin order |
 | `make views-commit` | copies the abstract, the Liberty views and the pin order into views/ (`REVISION=B` into views/revision_b/) |
 | `make ci-flow` | the flow through placement with its checks and the early sign-off |
+| `make check-feeds check-feeds-case` | the sign-off configuration's supply feed points against the grid stage's, and its bad input |
 | `make check-cases` | each own flow check on its bad input |
 | `make check-scan scan-shift scan-shift-case scan-shift-gate-case` | chain check and gate-level shift simulation of every chain with every SRAM port held idle, and the simulation's two bad inputs |
 | `make check-clock check-clock-case` | latency, skew and port-register spread at each corner in each mode, and its bad input |
