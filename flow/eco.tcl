@@ -104,6 +104,12 @@ proc measure {label} {
     set hold [worst_slack -min]
     puts [format "eco: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $setup \
         [total_negative_slack -max] $hold]
+    # the worst setup endpoint as the path search finds it
+    set end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    if {$end ne ""} {
+        puts [format "eco: %s worst setup endpoint %s at %.3f ns" $label [get_full_name [$end pin]] \
+            [expr {[$end slack] * 1e9}]]
+    }
     return [list $setup $hold]
 }
 
@@ -143,6 +149,56 @@ report_check_types -max_slew -max_capacitance -violators > $flow_dir/9_eco_befor
 # clock-pin slew and port-register arrival (flow/eco_clock.tcl)
 source flow/eco_clock.tcl
 set clock_miss [expr {[eco_clock_survey] > 0}]
+
+# A buffer in front of each endpoint pin that misses hold by more than the
+# margin allows (insert_buffer -load_pins on the pin alone), after the hold
+# repair has stopped; an endpoint that it does not mend stops the ECO.
+proc eco_hold_mend {margin} {
+    set block [ord::get_db_block]
+    set cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
+    set mended 0
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+        set pin [$end pin]
+        set name [get_full_name $pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} {
+            error "eco hold: endpoint $name is no cell pin"
+        }
+        # (a path's slack reads in seconds, the margin in ns)
+        set setup_before [expr {[eco_path_slack $name] * 1e9}]
+        set result [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
+            -location [eco_clock_centre [list $inst]] -buffer_name eco_hold_${mended}_ \
+            -net_name eco_hold_${mended}_net]
+        set new [sta::sta_to_db_inst $result]
+        if {$new eq "NULL"} {
+            error "eco hold: insert_buffer made no instance in front of $name"
+        }
+        set done 0
+        foreach cell $cells {
+            # too little delay: the next, slower cell in its place
+            if {[[$new getMaster] getName] ne $cell} {
+                $new swapMaster [[ord::get_db] findMaster $cell]
+            }
+            set hold [expr {[[lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0] slack] * 1e9}]
+            set setup [expr {[eco_path_slack $name] * 1e9}]
+            if {$hold >= $margin} {
+                if {$setup < min($setup_before, $margin)} {
+                    error [format "eco hold: %s in front of %s meets hold but takes setup from %.3f to %.3f ns" \
+                        $cell $name $setup_before $setup]
+                }
+                puts [format "eco hold: %s (%s) in front of %s, hold %.3f ns, setup %.3f -> %.3f ns" \
+                    [$new getName] $cell $name $hold $setup_before $setup]
+                set done 1
+                break
+            }
+        }
+        if {!$done} {
+            error "eco hold: no cell of $cells mends hold at $name"
+        }
+        incr mended
+    }
+    return $mended
+}
 
 # Weak repeaters on failing setup paths. Placement's repair laid chains of
 # clkbuf_1 wire buffers on long nets (13 on the register bridge's read path
@@ -461,15 +517,24 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     puts "eco: [eco_path_repeaters $setup_margin 40] weak repeaters sized up on failing paths"
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-    # the hold on the SRAM-pin cells and nets is the repairs' only: the
-    # database keeps no dont_touch (the antenna stage connects diodes to
-    # those nets)
+    # the hold on the SRAM-pin cells and nets is setup repair's only: hold
+    # repair stops with RSZ-3009 (insertBufferBeforeLoads: no loads
+    # specified) where a failing endpoint is a pin of a held cell (revision
+    # B's ECO on d2d75e8: the scan input of bank 5's sram_din0[22], -0.003 ns
+    # at the fast corner), and the database keeps no dont_touch (the antenna
+    # stage connects diodes to those nets)
     foreach name $::eco_untouched_nets {
         unset_dont_touch [get_nets -quiet $name]
     }
     dict for {name _} $::eco_untouched {
         unset_dont_touch [get_cells $name]
+    }
+    # should the hold repair stop all the same, the endpoints that it leaves
+    # are mended one at a time
+    set hold_stopped [catch {repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal} message]
+    if {$hold_stopped} {
+        puts "eco: hold repair stopped: $message"
+        puts "eco: [eco_hold_mend $hold_margin] hold endpoints given a delay cell in front"
     }
 
     # lock every cell that repair left alone, legalize the rest, release the lock
