@@ -290,4 +290,135 @@ puts "frozen netlist: $corner_rows rows cut and $corner_taps taps taken out at t
 if {$corner_rows == 0 || $corner_taps == 0} {
     error "frozen netlist: no row or no tap at the mouth corners"
 }
+# Taps along the cuts. A row shares its lower well with the row below and
+# its upper well with the row above, and the floorplan's checkerboard of taps
+# (14 um) serves each well from both rows. Where a cut takes the row across
+# one well away, only the row's own taps serve that well, 27.6 um apart: the
+# first sign-off of revision B found 9 cells beside the cuts up to 27.6 um
+# from a tap (at most 15). Over every stretch of a row that has no row across
+# one of its wells, within 30 um of a cut, and 14 um beyond that stretch,
+# the row's own taps are put at most 13.8 um apart (30 sites): a cell that
+# fits between two of them then has one within 13.34 um of its far edge on
+# that well.
+set tap_master [$floorplan findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tap_width [$tap_master getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tap_pitch [expr {30 * $site_width}]
+set reach [expr {round(14.0 * $dbu)}]
+set near [expr {round(30.0 * $dbu)}]
+set segments {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] $row]
+}
+set row_taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    dict lappend row_taps [$box yMin] [$box xMin]
+}
+set cut_taps 0
+dict for {y list} $segments {
+    foreach segment $list {
+        lassign $segment s e row
+        set height [expr {[[$row getBBox] yMax] - $y}]
+        # stretches of this segment with no row across the lower or the upper well
+        set bare {}
+        foreach across [list [expr {$y - $height}] [expr {$y + $height}]] {
+            set covered {}
+            if {[dict exists $segments $across]} {
+                foreach other [dict get $segments $across] {
+                    lassign $other a b
+                    if {$b > $s && $a < $e} {
+                        lappend covered [list [expr {max($a, $s)}] [expr {min($b, $e)}]]
+                    }
+                }
+            }
+            set x $s
+            foreach interval [lsort -integer -index 0 $covered] {
+                lassign $interval a b
+                if {$a > $x} {
+                    lappend bare [list $x $a]
+                }
+                set x [expr {max($x, $b)}]
+            }
+            if {$x < $e} {
+                lappend bare [list $x $e]
+            }
+        }
+        foreach stretch $bare {
+            lassign $stretch u v
+            # only beside a cut, not along a macro's edge
+            set beside 0
+            foreach box $corner_boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$u < $bx2 + $near && $v > $bx1 - $near && $y < $by2 + $near && $y + $height > $by1 - $near} {
+                    set beside 1
+                    set u [expr {max($u, $bx1 - $near)}]
+                    set v [expr {min($v, $bx2 + $near)}]
+                    break
+                }
+            }
+            if {!$beside} continue
+            set u [expr {max($s, $u - $reach)}]
+            set v [expr {min($e, $v + $reach)}]
+            set taps [expr {[dict exists $row_taps $y] ? [lsort -integer [dict get $row_taps $y]] : {}}]
+            # the last tap at or before the stretch's start
+            set last ""
+            foreach t $taps {
+                if {$t <= $u} {
+                    set last $t
+                }
+            }
+            if {$last eq ""} {
+                set last [expr {$s + (($u - $s) / $site_width) * $site_width}]
+                if {[lsearch -exact $taps $last] < 0} {
+                    set inst [odb::dbInst_create $block $tap_master "TAP_CUT_$cut_taps"]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $last $y
+                    $inst setPlacementStatus LOCKED
+                    dict lappend row_taps $y $last
+                    lappend taps $last
+                    set taps [lsort -integer $taps]
+                    incr cut_taps
+                }
+            }
+            while {$last + $tap_width < $v} {
+                set next ""
+                foreach t $taps {
+                    if {$t > $last} {
+                        set next $t
+                        break
+                    }
+                }
+                if {$next ne "" && $next - $last <= $tap_pitch} {
+                    set last $next
+                    continue
+                }
+                set x [expr {$last + $tap_pitch}]
+                if {$x + $tap_width > $e} {
+                    set x [expr {$e - $tap_width}]
+                }
+                if {$x <= $last || [lsearch -exact $taps $x] >= 0} {
+                    break
+                }
+                set inst [odb::dbInst_create $block $tap_master "TAP_CUT_$cut_taps"]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $y
+                $inst setPlacementStatus LOCKED
+                dict lappend row_taps $y $x
+                lappend taps $x
+                set taps [lsort -integer $taps]
+                incr cut_taps
+                set last $x
+            }
+        }
+    }
+}
+$block globalConnect 0 0
+puts "frozen netlist: $cut_taps taps put along the cuts"
+if {$cut_taps == 0} {
+    error "frozen netlist: no tap put along the cuts"
+}
+
 odb::write_db $floorplan $flow_dir/4_scan.odb
