@@ -60,8 +60,28 @@ before the tree:
      - 2.372 / 2.515 / 2.717
      - 0.446
 
+Revision B has its own tree (``make check-clock REVISION=B`` on its final
+layout, runs/signoff_revb.rst); its 1,198 ``clk_core`` port registers lie
+-0.311 to +0.380 ns from the mean at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - revision B ``clk_core`` min / mean / max (ns)
+     - ``clk_ring`` mean (ns)
+   * - slow
+     - 6.211 / 6.864 / 7.432
+     - 1.248
+   * - typical
+     - 3.488 / 3.833 / 4.156
+     - 0.702
+   * - fast
+     - 2.281 / 2.488 / 2.682
+     - 0.474
+
 The chip's clock tree must allow for this latency at the block's clock
-pins. The Liberty views give it in their arcs.
+pins. The Liberty views of each revision give it in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -387,23 +407,38 @@ um) does not route, so revision A is drawn at the closure outline of 24%:
 
    * - item
      - revision A
+     - revision B
    * - core (um)
      - 4,701.20 x 1,175.04
+     - 4,696.60 x 1,145.12
    * - die (um)
      - 4,706.72 x 1,180.48
+     - 4,702.12 x 1,150.56
    * - die area (um2)
      - 5,556,189
+     - 5,410,070
    * - utilization
      - 24% synthesized
+     - 11 rows (29.92 um) cut from the south
 
-Revision B moves the south edge north by 11 rows (29.92 um); its north and
-west pins and the order and x position of its south pins are those of
-revision A (``make pin-compare``). It has not been routed yet.
+The revision A figures are those of its last sign-off (``7d2d5a6``); its
+layout of the new netlist (``ddd58a2``) is drawn 4.6 um narrower (core
+4,696.60 x 1,175.04 um, die 4,702.12 x 1,180.48 um). Revision B is drawn
+from that new netlist. It moves the south edge north by 11 rows; its north
+and west pins and the order and x position of its south pins are those of
+revision A (``make pin-compare`` passes in its sign-off: 1,153 pins each,
+north 1,026, south 67, west 58, east 0, the south pins 29.920 um further
+north). Its rows and taps are cut at the eight corners where the middle
+region meets channels 2 and 4, which is inside the block and changes no
+pin.
 
 Hand-off views
 --------------
 
-``make views`` writes, under ``build/flow/lanes1/``:
+``make views`` writes, under ``build/flow/lanes1/`` (revision A) and, with
+``REVISION=B``, under ``build/flow/lanes1_revb/`` (revision B); the
+abstract, the Liberty views and the pin order of each are committed under
+``views/revision_a/`` and ``views/revision_b/`` (``make views-commit``):
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +480,16 @@ netlist has changed since (the MAC lanes' product signs are folded by
 synthesis, ``ddd58a2``; the closure outline becomes 4.6 um narrower, core
 4,696.60 x 1,175.04 um, die 4,702.12 x 1,180.48 um, with the same pin
 order), and the layout of the new netlist has not been signed off, so the
-figures and views here will change at the next sign-off. Revision B is
-drawn from the new netlist; its detailed route has not ended. Every SRAM
+figures and views here will change at the next sign-off. Revision B, drawn from the new
+netlist, has had its first sign-off (runs/signoff_revb.rst): routing, DRC,
+LVS, antenna, clocks, hold, equivalence with revision A's netlist and
+the pin comparison pass; setup misses by up to 0.421 ns on 28 endpoints
+in ``func`` at the slow corner (``bc_err_data[8]`` into the ingress's
+completion logic, then ``ebuf[1]``'s read data into the engine), slew is
+over on 344 pins and capacitance on 4 at the slow corner, and 9 cells
+beside the cut corners are too far from a well tap, which the next layout
+of revision B is to mend; its views under ``views/revision_b/`` come from
+that layout. The static drop of revision B is 0.855% (VDD) and 0.906%
+(VSS) of the supply at 169.3 mW, from its own feed points. Every SRAM
 timing and power figure rests on the macro's typical-only model and is an
 estimate.

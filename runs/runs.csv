@@ -122,3 +122,6 @@ detailed route,revision B four corners cut; stopped after pass 10 (434 of 777 at
 placement,routability-driven global placement (trial; not adopted),d2d75e8-dirty,1,63386,,-0.053,-0.940,0.111,,
 global route,routability-driven placement (trial; not adopted),d2d75e8-dirty,1,63386,,-0.093,-0.590,0.037,803,
 global route,revision B rows cut at all eight mouth corners,d2d75e8,1,63501,,-0.237,-1.807,0.023,666,
+clock tree,revision A; densest 20 um squares spread after the stitch (100 over 75% to 7),a1257aa,1,63386,,-0.121,-1.269,0.098,,
+global route,revision A; densest squares spread after the stitch,a1257aa,1,63386,,-0.328,-3.581,-0.046,689,
+eco,revision B; hold repair with the SRAM-pin cells released (route 0 violations; 324 slew pins),a1257aa,1,63501,,-0.445,-4.620,0.051,,0

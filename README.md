@@ -21,20 +21,45 @@ shows the cells and signal wiring of the final layout.
 
 ## Status
 
-Neither revision is signed off. Revision A's layout routes clean, has no
-antenna fault and its clocks pass; what stays open is setup misses of up
-to 0.075 ns on 3 endpoints, slew on 640 pins and two goals. The figures
-below come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+Neither revision is signed off.
+
+Revision B has had its first sign-off: `make signoff REVISION=B
+SIGNOFF_FLAGS=--record` on a clean checkout of `84bea31`
+(runs/signoff_revb.rst), on the layout that the committed scripts of
+`a1257aa` drew from revision A's netlist of `ddd58a2`. The command's
+verdict:
+
+    VERDICT_B2
+
+Its routing, DRC, LVS, antenna, clocks, hold, equivalence with revision
+A's netlist ([frozen] and equiv) and every own check pass, the pin
+comparison among them; open are setup (-0.421 ns on 28 endpoints in
+`func` at the slow corner), slew (344 pins) and capacitance (4 pins), the
+two goals, and the reach of well taps beside the rows that its scan stage
+cuts (9 cells up to 27.6 um from a tap, 15 allowed). The scan stage now
+puts taps along those cuts (`d859c1a`); revision B has not been drawn
+again with them. The same sign-off at `a1257aa`, before the tap item was
+listed, ended SIGNOFF FAIL on that item alone among the unlisted ones.
+
+Revision A's latest sign-off is still that of `7d2d5a6`, before the
+netlist changed: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
 of commit `7d2d5a6` (runs/signoff_eco.rst). The command's verdict:
 
     SIGNOFF OPEN ptu-reva (not signed off): 27 passed; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
 
-None of these open rows is yet one that the statement of work lets stand
-(a fault of the command, or a target missed by three well-founded attempts),
-so the closure of revision A is not done. The sign-off before it (`9de5ee4`,
-runs/signoff_rounds.rst) had 1 antenna net, setup -0.472 ns on 6 endpoints
-and 587 slew misses; the first sign-off of a routed layout (`16a4801`,
-runs/signoff_closure.rst) had 1,076 antenna nets and 7,678 slew misses.
+Its layout routes clean, has no antenna fault and its clocks pass; what
+stays open is setup misses of up to 0.075 ns on 3 endpoints, slew on 640
+pins and two goals. The layout of the new netlist (`ddd58a2`) has no
+sign-off: its detailed route ends with violations in one spot at channel
+4's west edge where bank 5's port cells stand packed (see below).
+
+None of the open rows of either revision is yet one that the statement of
+work lets stand (a fault of the command, or a target missed by three
+well-founded attempts), so the closure is not done. The sign-off before
+`7d2d5a6` (`9de5ee4`, runs/signoff_rounds.rst) had 1 antenna net, setup
+-0.472 ns on 6 endpoints and 587 slew misses; the first sign-off of a
+routed layout (`16a4801`, runs/signoff_closure.rst) had 1,076 antenna nets
+and 7,678 slew misses.
 
 What changed the figures, and what was tried and dropped
 (runs/routability.rst, runs/runs.csv):
@@ -96,13 +121,30 @@ netlist" on; runs/runs.csv):
   timing at the global route (WNS -0.093 ns, TNS -0.590 ns) but more
   overflow (803 against 653) and is not adopted.
 
-When this work was landed, revision A's ECO of the new netlist was still
-routing: its route session, which lays again the 556 nets that it took up
-(348 at resized or new cells, 208 at the route's 11 violations and at the
-cells within 5 um of them), stood at 140 violations after pass 22
-(the ECO of `7d2d5a6` reached 0 after pass 4). So no layout of the new
-netlist routes clean yet; its antenna, finish and view stages and its
-sign-off have not run, and the spot at channel 4's west edge is open.
+The ECO of that route stalled (138 violations after its pass 24, the ECO
+of `7d2d5a6` reached 0 after pass 4) and was stopped. Since then
+(runs/routability.rst, from "Revision A: densest squares spread after the
+stitch" on):
+
+- the stitch stage, after its chains and repair, pads the cells of every
+  20 um square over 75% of its rows and legalizes them again (up to four
+  rounds): 100 such squares (worst 111%) became 7 (worst 92%), and the
+  netlist is unchanged (`6_scan.v` is written over only when its content
+  changes, so revision B is not drawn again). From there the tree had
+  WNS -0.121 ns and TNS -1.269 ns (-0.246 and -3.902 before), the global
+  route 689 overflow (653), WNS -0.328 ns, TNS -3.581 ns (-0.380, -6.156),
+  hold -0.046 ns. The tree and the route stage's repair packed the spot
+  again (its worst square back at 112% at the global route), and
+  A_DR_RESULT So the spot is not mended by spreading after the stitch; it
+  has to be mended where bank 5's port is placed, which changes the scan
+  order and so the netlist, and revision B with it;
+- the ECO's hold repair runs with the SRAM-pin cells released: held, it
+  stopped with RSZ-3009 on revision B at the scan input of a register that
+  drives an SRAM pin. Should it stop again, the endpoints left get a delay
+  cell one at a time (not yet run on a layout);
+- revision B was taken through its ECO (0 violations; setup -0.445 ns,
+  hold +0.051 ns, 324 slew pins on the stage's extraction), three antenna
+  rounds (13, 3, 0 nets), finish, views and its first sign-off (above).
 
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
@@ -118,29 +160,30 @@ that synthesis folds them (the bench, mutants and coverage pass again).
 Synthesis now gives 63,386 cells and 641,569 um2 of cells (63,331 and
 642,859 um2 before); the closure outline at 24% is then drawn with a core
 of 4,696.60 x 1,175.04 um and a die of 4,702.12 x 1,180.48 um (4.6 um
-narrower). The layout, views and sign-off figures in this README come from
+narrower). Revision A's layout, views and sign-off figures in this README come from
 the netlist and placement before this change (`7d2d5a6`); no layout of
-the new netlist has been signed off. Revision B is drawn from the new
-netlist (its recorded hash renewed). The outline of the freeze
+revision A on the new netlist has been signed off. Revision B is drawn
+from the new netlist (its recorded hash renewed), and its figures in the
+table below come from its sign-off at `84bea31`. The outline of the freeze
 (core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
 drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | not signed off |
-| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | not signed off |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | not signed off |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | not signed off |
-| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | not signed off |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | not signed off |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; rows cut at the eight mouth corners; global route 666 overflow; detailed route 0 violations after pass 22 (new netlist; no ECO, antenna, DRC or LVS run) |
-| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge moved |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | not signed off |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | not run |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass at placement |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | setup -0.421 ns on 28 of 25,005 endpoints in `func` (`bc_err_data[8]` input, `ebuf[1]` read data, bank 1's port), `84bea31` |
+| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | worst +0.045 ns (fast), `84bea31` |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | `shift` and `capture`: setup +0.045 ns; hold met, `84bea31` |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | port registers within 0.380 ns of the mean (1,198 of `clk_core`, 290 of `clk_ring`), `84bea31` |
+| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | at most 124.83 ps, `84bea31` |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | slew over on 344 pins at slow (worst 4.011 ns), capacitance over on 4, `84bea31` |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,070 um2; rows cut at the eight mouth corners; routing 0, DRC 0, LVS 0 opens and shorts, 0 antenna nets; 9 cells too far from a tap beside the cuts (open; taps along the cuts added in `d859c1a`, not yet drawn), `84bea31` |
+| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off, `84bea31` |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 antenna nets, `84bea31` |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | 0.855% VDD, 0.906% VSS (16.3 mV) at 169.3 mW, from its own strap ends, `84bea31` |
+| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass on its final layout, `84bea31` |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
-| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist |
+| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `84bea31` |
 | cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,501 after its scan stage (netlist of `ddd58a2`) |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
@@ -168,10 +211,16 @@ east corners (now also 20 um along the face under the macro), 22 of the
 777 violations after pass 10 lay at those corners and 434 at the four
 corners across the same channels (B4 235, B6 75, B7 69, B2 55); the cut
 is now made at all eight (50 rows, 184 taps): global route 666 overflow
-(749 with four), WNS -0.237 ns, TNS -1.807 ns, hold +0.023 ns. Its detailed route ended with 0 violations after pass 22 (594 after pass
-10; 777 with four corners cut, stopped there), the first of revision B to
-end clean, in 1 h 47 min beside other runs. Its ECO was running when this work was landed; the ECO's measure after its slew step read setup WNS -15.792 ns (revision A's: -0.625 ns) while its setup repair started from -0.503 ns, a difference not yet traced.
-Revision B has no finished ECO and no antenna, views or sign-off run.
+(749 with four), WNS -0.237 ns, TNS -1.807 ns, hold +0.023 ns, and the
+detailed route ended with 0 violations after pass 22, the first of
+revision B to end clean. Its ECO, antenna, finish and view stages and its
+sign-off followed (above). The cut left 9 cells beside it too far from a
+tap; the scan stage now puts taps along the cuts (`d859c1a`), so revision
+B's next layout is drawn with them.
+
+The views of revision B (LEF abstract, Liberty at three corners, pin
+order) are committed under views/revision_b/ from that layout and were
+held to their rebuilt copies in its sign-off (`rebuilt` passed).
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
 are committed under views/revision_a/ from this layout and held to their
@@ -181,18 +230,22 @@ antenna, finish and view stages of this layout were run by `make` from the
 committed scripts; the stages before them are those of the sign-offs
 before (runs/signoff_antenna.rst says how they were made).
 
-Next work, in order: the rest of revision A's run of the new netlist
-(the ECO's route, 140 violations after pass 22 when this work was landed, then the antenna, finish and view stages) and its `make signoff` from a clean checkout; the placement
-spot at channel 4's west edge (bank 5's port packed beside B3's port-0
-corner, its column registers now held to the middle region under column
-3), which slowed the detailed route and the ECO's route; the clock
+Next work, in order: the placement spot at channel 4's west edge in
+revision A (bank 5's port cells pulled between B3's port-0 pins and its
+column registers, held to the middle region under column 3, pile up
+against the west edge of the channel's placement region; spreading them
+after the stitch did not last through the tree and the route stage's
+repair), mended where the port is placed, which changes the scan order
+and therefore the netlist: revision A and then revision B (with its new
+taps along the cuts) are drawn again in full, and `flow/revision_a_scan.sha256`
+is renewed; then revision A's ECO, antenna, finish, views and sign-off;
+the setup misses on the `bc_err_data` inputs (the ingress's completion
+logic after the 4.8 ns input delay) and `ebuf[1]`'s read data; the clock
 tree's long `clk_core` nets (on `7d2d5a6`'s layout a level-2 net spans
 1.7 mm, from its driver at x 1,757 um to leaves at x 58 um and a delay
 buffer that the balancing step hung on it at x 41 um, and one leaf drives
 a probe word's clock gate 1.7 mm away), with the tree balanced again
-after any change; revision B's ECO (its detailed route with the eight
-corners cut ended clean), antenna, views and sign-off; the update-rate
-figure; integration notes of both revisions and release 1.0.
+after any change; the slew misses; the update-rate figure; release 1.0.
 
 Closed so far: the specification, interface and integration notes (doc/),
 the design review with every fault and its cover, the two Murphi models
@@ -200,11 +253,13 @@ the design review with every fault and its cover, the two Murphi models
 self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
 control logic; coverage 100% of lines and 99.8% of branches, in CI),
 gate-level simulation, equivalence, crossings, power and IR drop, the
-four-state run, constraints for `func`, `shift` and `capture`, revision A's
-routing, DRC, LVS, antennas, clocks and hold, and every flow stage through
-the hand-off views. Open: setup and electrical on revision A;
-revision B's route and sign-off; the outline and update-rate goals; the
-release.
+four-state run, constraints for `func`, `shift` and `capture`, revision
+A's routing, DRC, LVS, antennas, clocks and hold (`7d2d5a6`), revision B's
+routing, DRC, LVS, antennas, clocks, hold, equivalence and pin comparison
+(`84bea31`), and every flow stage through the hand-off views of both
+revisions. Open: setup and electrical on both revisions; revision A's
+layout of the new netlist; revision B's tap reach beside its cuts; the
+outline and update-rate goals; the release.
 
 ## Tools
 
