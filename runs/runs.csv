@@ -125,3 +125,4 @@ global route,revision B rows cut at all eight mouth corners,d2d75e8,1,63501,,-0.
 clock tree,revision A; densest 20 um squares spread after the stitch (100 over 75% to 7),a1257aa,1,63386,,-0.121,-1.269,0.098,,
 global route,revision A; densest squares spread after the stitch,a1257aa,1,63386,,-0.328,-3.581,-0.046,689,
 eco,revision B; hold repair with the SRAM-pin cells released (route 0 violations; 324 slew pins),a1257aa,1,63501,,-0.445,-4.620,0.051,,0
+detailed route,revision A; densest squares spread after the stitch (39 violations after pass 30 at bank 5's port; 11 before),a1257aa,1,63386,,,,,,39

@@ -11,25 +11,38 @@ counts: detailed route 0 violations after pass 22; the ECO of ``a1257aa``
 and hold +0.051 ns on its own extraction; three antenna rounds (13, 3, 0
 nets over their ratio); finish and views.
 
-``make signoff REVISION=B SIGNOFF_FLAGS=--record`` ran twice on a clean
-checkout whose build folder was the cache that holds those stages, with
-the command's verdicts:
+The sign-off ran three times on a clean checkout whose build folder was
+the cache that holds those stages, each time on the same layout:
 
-- at ``a1257aa``, with the pending rows of revision A only:
+- ``make signoff REVISION=B SIGNOFF_FLAGS=--record`` at ``a1257aa``, with
+  the pending rows of revision A only. Every own check of ``make signoff``
+  passed: check-floorplan, check-feeds, check-scan, scan-shift (8 chains,
+  10 macros idle through 4,611 shift cycles), check-clock, fourstate and
+  pin-compare (1,153 pins in each revision; north 1,026, south 67, west
+  58, east 0; the south edge moved north by 29.920 um; 0 faults). The
+  command's verdict:
 
       SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: placement, slack, electrical, goals; not applicable: levels, faults, record
 
-- at ``84bea31``, whose pending rows add revision B's figures and its
-  tap reach (the finish stage ran again there, since its input stamp
-  differed from a finish trial that was dropped; see Tap reach below):
+- the same at ``84bea31``, whose pending rows gave revision B's figures in
+  the rows named ``ptu:``, and its tap reach as ``ptu-revb:placement:taps``
+  (the finish stage ran again there, since its input stamp differed from
+  a finish trial that was dropped; see Tap reach below). The rows named
+  ``ptu:`` do not cover the configuration ``ptu-revb``:
 
-      VERDICT_RUN2
+      SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: slack, electrical, goals; open: placement; not applicable: levels, faults, record
 
-Both runs read the same layout. Every own check of ``make signoff`` passed
-in the first: check-floorplan, check-feeds, check-scan, scan-shift
-(8 chains, 10 macros idle through 4,611 shift cycles), check-clock,
-fourstate and pin-compare (1,153 pins in each revision; north 1,026, south
-67, west 58, east 0; the south edge moved north by 29.920 um; 0 faults).
+  Its own checks were stopped after check-floorplan, check-feeds and
+  check-scan (pass), when the checkout moved on to the next commit.
+
+- at ``63c41ab``, whose pending rows name revision B's items
+  ``ptu-revb:``, the command alone, as ``make signoff`` calls it
+  (``signoff run signoff/ptu_revb.toml -D flow=lanes1_revb -D
+  revision_a=lanes1 --record``): from ``d859c1a`` on, revision B's scan
+  stage puts taps along its cuts, so ``make`` at that commit would draw
+  revision B again. The own checks are those of the first run:
+
+      SIGNOFF OPEN ptu-revb (not signed off): 27 passed; open: placement, slack, electrical, goals; not applicable: levels, faults, record
 
 Classes
 -------
@@ -79,6 +92,13 @@ Figures recorded (runs/signoff.csv): cell area 910,054 um2, core area
 cells in the netlist that the configuration names for synthesis (revision
 A's scan-inserted netlist, with its scan and repair cells), 87,482 timed
 endpoints.
+
+Pictures: the final layout (runs/signoff_revb_layout.png, cells and
+signal wiring, written by the finish stage) and the static drop over the
+block (runs/signoff_revb_drop.png, ``make drop-map REVISION=B`` from the
+command's voltage files of the run at ``63c41ab``: 543,994 nodes, worst
+16.3 mV against 54.0 mV, highest in the middle of the block between the
+west and east feed points).
 
 Clock latency at the block's registers (``make check-clock REVISION=B``,
 extracted parasitics), ``clk_core`` min / mean / max: slow 6.211 / 6.864 /

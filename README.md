@@ -23,13 +23,17 @@ shows the cells and signal wiring of the final layout.
 
 Neither revision is signed off.
 
-Revision B has had its first sign-off: `make signoff REVISION=B
-SIGNOFF_FLAGS=--record` on a clean checkout of `84bea31`
-(runs/signoff_revb.rst), on the layout that the committed scripts of
-`a1257aa` drew from revision A's netlist of `ddd58a2`. The command's
-verdict:
+Revision B has had its first sign-off (runs/signoff_revb.rst), on the
+layout that the committed scripts of `a1257aa` drew from revision A's
+netlist of `ddd58a2`: `make signoff REVISION=B SIGNOFF_FLAGS=--record` on
+a clean checkout of `a1257aa` (every own check passed, the pin comparison
+among them), then the command alone, as `make signoff` calls it, on a
+clean checkout of `63c41ab`, whose pending rows name revision B's open
+items (from `d859c1a` on the scan stage of revision B puts taps along its
+cuts, so `make` there would draw revision B again). The command's verdict
+at `63c41ab`:
 
-    VERDICT_B2
+    SIGNOFF OPEN ptu-revb (not signed off): 27 passed; open: placement, slack, electrical, goals; not applicable: levels, faults, record
 
 Its routing, DRC, LVS, antenna, clocks, hold, equivalence with revision
 A's netlist ([frozen] and equiv) and every own check pass, the pin
@@ -38,8 +42,10 @@ comparison among them; open are setup (-0.421 ns on 28 endpoints in
 two goals, and the reach of well taps beside the rows that its scan stage
 cuts (9 cells up to 27.6 um from a tap, 15 allowed). The scan stage now
 puts taps along those cuts (`d859c1a`); revision B has not been drawn
-again with them. The same sign-off at `a1257aa`, before the tap item was
-listed, ended SIGNOFF FAIL on that item alone among the unlisted ones.
+again with them. The same sign-off at `a1257aa`, before any of revision B's
+items was listed, ended SIGNOFF FAIL (failed: placement, slack,
+electrical, goals): the rows of revision A, named `ptu:`, do not cover
+revision B's configuration (`ptu-revb`).
 
 Revision A's latest sign-off is still that of `7d2d5a6`, before the
 netlist changed: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
@@ -135,7 +141,9 @@ stitch" on):
   route 689 overflow (653), WNS -0.328 ns, TNS -3.581 ns (-0.380, -6.156),
   hold -0.046 ns. The tree and the route stage's repair packed the spot
   again (its worst square back at 112% at the global route), and
-  A_DR_RESULT So the spot is not mended by spreading after the stitch; it
+  the detailed route ended after its 30 passes with 39 violations
+(11 before), all in that spot, moved about 40 um east and south (433
+after pass 9 against 1,219 before, but the last passes gained little). So the spot is not mended by spreading after the stitch; it
   has to be mended where bank 5's port is placed, which changes the scan
   order and so the netlist, and revision B with it;
 - the ECO's hold repair runs with the SRAM-pin cells released: held, it
@@ -164,26 +172,26 @@ narrower). Revision A's layout, views and sign-off figures in this README come f
 the netlist and placement before this change (`7d2d5a6`); no layout of
 revision A on the new netlist has been signed off. Revision B is drawn
 from the new netlist (its recorded hash renewed), and its figures in the
-table below come from its sign-off at `84bea31`. The outline of the freeze
+table below come from its sign-off (`a1257aa` layout, command at `63c41ab`). The outline of the freeze
 (core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
 drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | setup -0.421 ns on 28 of 25,005 endpoints in `func` (`bc_err_data[8]` input, `ebuf[1]` read data, bank 1's port), `84bea31` |
-| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | worst +0.045 ns (fast), `84bea31` |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | `shift` and `capture`: setup +0.045 ns; hold met, `84bea31` |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | port registers within 0.380 ns of the mean (1,198 of `clk_core`, 290 of `clk_ring`), `84bea31` |
-| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | at most 124.83 ps, `84bea31` |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | slew over on 344 pins at slow (worst 4.011 ns), capacitance over on 4, `84bea31` |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,070 um2; rows cut at the eight mouth corners; routing 0, DRC 0, LVS 0 opens and shorts, 0 antenna nets; 9 cells too far from a tap beside the cuts (open; taps along the cuts added in `d859c1a`, not yet drawn), `84bea31` |
-| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off, `84bea31` |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 antenna nets, `84bea31` |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | 0.855% VDD, 0.906% VSS (16.3 mV) at 169.3 mW, from its own strap ends, `84bea31` |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass on its final layout, `84bea31` |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | setup -0.421 ns on 28 of 25,005 endpoints in `func` (`bc_err_data[8]` input, `ebuf[1]` read data, bank 1's port), `63c41ab` |
+| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | worst +0.045 ns (fast), `63c41ab` |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | `shift` and `capture`: setup +0.045 ns; hold met, `63c41ab` |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | port registers within 0.380 ns of the mean (1,198 of `clk_core`, 290 of `clk_ring`), `63c41ab` |
+| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | at most 124.83 ps, `63c41ab` |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | slew over on 344 pins at slow (worst 4.011 ns), capacitance over on 4, `63c41ab` |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,070 um2; rows cut at the eight mouth corners; routing 0, DRC 0, LVS 0 opens and shorts, 0 antenna nets; 9 cells too far from a tap beside the cuts (open; taps along the cuts added in `d859c1a`, not yet drawn), `63c41ab` |
+| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off (`a1257aa`) |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 antenna nets, `63c41ab` |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | 0.855% VDD, 0.906% VSS (16.3 mV) at 169.3 mW, from its own strap ends, `63c41ab` |
+| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass on its final layout (own checks of `make signoff REVISION=B` at `a1257aa`) |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
-| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `84bea31` |
+| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `63c41ab` |
 | cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,501 after its scan stage (netlist of `ddd58a2`) |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
@@ -256,7 +264,7 @@ gate-level simulation, equivalence, crossings, power and IR drop, the
 four-state run, constraints for `func`, `shift` and `capture`, revision
 A's routing, DRC, LVS, antennas, clocks and hold (`7d2d5a6`), revision B's
 routing, DRC, LVS, antennas, clocks, hold, equivalence and pin comparison
-(`84bea31`), and every flow stage through the hand-off views of both
+(`63c41ab`), and every flow stage through the hand-off views of both
 revisions. Open: setup and electrical on both revisions; revision A's
 layout of the new netlist; revision B's tap reach beside its cuts; the
 outline and update-rate goals; the release.
