@@ -419,16 +419,37 @@ puts "eco: the route left $drc_count violations, on [dict size $drc_nets] signal
 
 # The route stage's last violation stayed at one place from pass 27 to pass
 # 59, and routing its two nets again in the ECO left it there, so the nets
-# of every cell within 5 um of a violation are taken up too. The search
-# visits every cell for each violation, so it is made for a few violations
-# only.
+# of every cell within 5 um of a violation that stands alone (no other
+# violation within 10 um of its box) are taken up too. Where violations lie
+# in a cluster, only their own nets are taken up: the router's later passes
+# rip up the wires round each violation that stays, and the sweep took up
+# 208 nets round 11 violations in bank 5's port spot of revision A, whose
+# route then ran from 4,926 violations after its first pass to 176 after
+# its fourteenth (runs/routability.rst). The search visits every cell for
+# each violation, so it is made for a few violations only.
 set dbu [$block getDbUnitsPerMicron]
 set near_nets 0
 if {$drc_count > 50} {
     puts "eco: $drc_count violations, too many to search for the cells near them"
     set drc_boxes {}
 }
+set alone_boxes {}
 foreach box $drc_boxes {
+    lassign $box x1 y1 x2 y2
+    set others 0
+    foreach other $drc_boxes {
+        if {$other eq $box} continue
+        lassign $other u1 v1 u2 v2
+        if {$u2 >= $x1 - 10 && $u1 <= $x2 + 10 && $v2 >= $y1 - 10 && $v1 <= $y2 + 10} {
+            incr others
+        }
+    }
+    if {$others == 0} {
+        lappend alone_boxes $box
+    }
+}
+puts "eco: [llength $alone_boxes] of [llength $drc_boxes] violations stand alone"
+foreach box $alone_boxes {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     set margin [expr {5 * $dbu}]
     foreach inst [$block getInsts] {
@@ -446,7 +467,7 @@ foreach box $drc_boxes {
         }
     }
 }
-puts "eco: $near_nets more nets at cells within 5 um of a violation"
+puts "eco: $near_nets more nets at cells within 5 um of a violation that stands alone"
 set antennas [check_antennas]
 puts "eco: the route left $antennas nets over their antenna ratio"
 if {!$timing_miss && !$electrical_miss && !$clock_miss && $drc_count == 0 && $antennas == 0} {
