@@ -34,6 +34,23 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# The incremental global route writes the guides of nets that this stage
+# does not change too. On revision A's ECO of 364940f, whose taken-up nets
+# were routed within the route stage's guides (widened to reach a moved
+# pin, flow/eco_guides.tcl), it wrote port_scan_en's guides again without
+# the met2 box that joined scan_enable_buffer_3_8/A, and the antenna route
+# stopped at once on that net and one other (DRT-0218, guide is not
+# connected to design); with every guide widened to whole gcells first,
+# on 9 nets. The guides of every net are therefore saved here and given
+# back after the incremental route to each net that the stage leaves
+# alone: its wires were routed within them.
+set all_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set all_nets [$net getName] $net
+}
+set all_guides [eco_guides_save $all_nets]
+puts "antenna: guides of [dict size $all_guides] nets saved"
 global_route -start_incremental
 
 # repair_antennas leaves a net alone once it has a diode (GRT-0243): after
@@ -160,5 +177,21 @@ puts "antenna: [llength $diodes] diodes on [dict size $nets] nets, wires of $tak
 global_route -end_incremental -allow_congestion
 lassign [eco_guides_restore $nets $saved_guides] kept planned
 puts "antenna: $kept nets routed again within their earlier guides, $planned within new ones"
+set given 0
+dict for {name records} $all_guides {
+    if {[dict exists $nets $name]} continue
+    set net [dict get $all_nets $name]
+    $net clearGuides
+    foreach record $records {
+        lassign $record layer via x1 y1 x2 y2 congested jumper term
+        set box [odb::Rect]
+        $box init $x1 $y1 $x2 $y2
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+    incr given
+}
+puts "antenna: guides given back to $given nets that the stage leaves alone"
 global_connect
 write_db $flow_dir/9_eco_pre.odb
