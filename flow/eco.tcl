@@ -256,6 +256,181 @@ proc eco_path_repeaters {margin paths} {
     return $sized
 }
 
+# Chains of wire buffers on failing paths, thinned. The placement stage's
+# repair_design puts a repeater every 120 to 130 um along a long net (it
+# sizes them up afterwards), and a read of ebuf[1]'s dout1[29] into
+# u_engine/error_stage crossed 1.7 mm through 13 buf_8 stages of 0.25 ns
+# each, with 24 to 42 fF on each stage's net: the stage delay is the
+# buffer's own, not the wire's. On the worst failing paths, a run of
+# buffers in which each buffer's output feeds only the next keeps its first
+# and last buffer, and an inner buffer only where the distance from the
+# last kept buffer to the next stage's input would exceed eco_chain_reach;
+# the others are removed. A buffer at a port, at an SRAM pin or on a clock
+# net stays. The guides of a removed group's nets are kept together for the
+# net that remains, so that the detailed router lays it along the same
+# corridor (flow/eco_guides.tcl). On revision A's ECO database of 364940f
+# (extracted wires, the remaining nets on placement estimates) the rule
+# removed 65 buffers on 8 chains and took the worst setup slack from -0.341
+# ns (that read path) to -0.015 ns, on the scan enable's paths, which
+# sign-off holds constant (runs/routability.rst, Wire-buffer chains).
+set eco_chain_reach 500
+proc eco_chain_inst_xy {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc eco_chain_is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+proc eco_chain_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc eco_chain_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc eco_chain_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+# a buffer that must stay: at a port, at an SRAM pin, on a clock net, or
+# held by the ECO
+proc eco_chain_fixed {inst} {
+    if {[dict exists $::eco_untouched [$inst getName]]} { return 1 }
+    foreach net [list [eco_chain_input $inst] [eco_chain_output $inst]] {
+        if {$net eq "NULL"} { return 1 }
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} { return 1 }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+        }
+    }
+    return 0
+}
+proc eco_path_chains {margin paths} {
+    global eco_chain_reach
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ends [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max $margin]
+    # the runs of every path, read out before any change
+    set runs {}
+    set seen {}
+    foreach end $ends {
+        # the path's pins run from the endpoint back to the startpoint and
+        # on through the launching clock's tree: the cells are read back to
+        # the launching register, SRAM or input port, then put in order
+        set cells {}
+        set first 1
+        foreach point [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $point]
+            if {$iterm eq "NULL"} {
+                if {$first} { set first 0; continue }
+                break
+            }
+            set first 0
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] && ([$master isSequential] || [$master isBlock])} break
+            if {[$iterm isInputSignal]} {
+                set cells [linsert $cells 0 [$iterm getInst]]
+            }
+        }
+        set run {}
+        foreach inst [concat $cells [list NULL]] {
+            set extend 0
+            if {$inst ne "NULL" && [eco_chain_is_buffer $inst]} {
+                if {$run eq {}} {
+                    set extend 1
+                } else {
+                    set net [eco_chain_output [lindex $run end]]
+                    set loads [eco_chain_loads $net]
+                    if {[llength $loads] == 1 && [[lindex $loads 0] getInst] eq $inst} { set extend 1 }
+                }
+            }
+            if {$extend} {
+                lappend run $inst
+                continue
+            }
+            if {[llength $run] >= 3 && ![dict exists $seen [[lindex $run 0] getName]]} {
+                foreach member $run { dict set seen [$member getName] 1 }
+                lappend runs [list [get_full_name [$end pin]] $run]
+            }
+            set run {}
+            if {$inst ne "NULL" && [eco_chain_is_buffer $inst]} { set run [list $inst] }
+        }
+    }
+    set removed_total 0
+    set groups_total 0
+    foreach item $runs {
+        lassign $item endpoint run
+        set before [eco_path_slack $endpoint]
+        # the groups of inner buffers to remove, each ended by a kept one
+        set groups {}
+        set group {}
+        set last [eco_chain_inst_xy [lindex $run 0]]
+        for {set index 1} {$index < [llength $run] - 1} {incr index} {
+            set inst [lindex $run $index]
+            set next [eco_chain_inst_xy [lindex $run [expr {$index + 1}]]]
+            set span [expr {(abs([lindex $next 0] - [lindex $last 0]) + abs([lindex $next 1] - [lindex $last 1])) / double($dbu)}]
+            if {[eco_chain_fixed $inst] || $span > $eco_chain_reach} {
+                if {$group ne {}} { lappend groups [list $group $inst] }
+                set group {}
+                set last [eco_chain_inst_xy $inst]
+            } else {
+                lappend group $inst
+            }
+        }
+        if {$group ne {}} { lappend groups [list $group [lindex $run end]] }
+        set removed 0
+        foreach entry $groups {
+            lassign $entry group kept
+            # the nets of the group, and their guides, before removal
+            set nets {}
+            foreach inst $group {
+                foreach net [list [eco_chain_input $inst] [eco_chain_output $inst]] {
+                    dict set nets [$net getName] $net
+                }
+            }
+            set records {}
+            dict for {name saved} [eco_guides_save $nets] {
+                set records [concat $records $saved]
+            }
+            set names [lmap inst $group {$inst getName}]
+            foreach name $names {
+                if {[get_cells -quiet $name] eq ""} {
+                    error "eco chain: buffer $name is not in the design"
+                }
+            }
+            if {$names eq {}} {
+                error "eco chain: empty group"
+            }
+            remove_buffers {*}$names
+            foreach name $names {
+                if {[$block findInst $name] ne "NULL"} {
+                    error "eco chain: buffer $name was not removed"
+                }
+            }
+            set net [eco_chain_input $kept]
+            dict set ::eco_chain_guides [$net getName] $records
+            # the net that remains is timed on its placement estimate, not
+            # on the extracted part that it kept
+            est::estimate_parasitic_net [get_nets [$net getName]]
+            incr removed [llength $names]
+            incr groups_total
+        }
+        incr removed_total $removed
+        set after [eco_path_slack $endpoint]
+        puts [format "eco chain: %d buffers, %d removed in %d groups, %s %.3f -> %.3f ns" \
+            [llength $run] $removed [llength $groups] $endpoint [expr {$before * 1e9}] [expr {$after * 1e9}]]
+    }
+    return [list [llength $runs] $removed_total $groups_total]
+}
+
 # Drivers of nets over their slew or capacitance limit, sized up. The
 # route stage's repair works on global routes, and nets that the detailed
 # router laid longer come out over the limit; a buffer would split a routed
@@ -536,6 +711,9 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     # parasitics: after repair_timing the resized cells' nets are estimated
     # from placement, and the read path's repeaters, at -0.579 ns on the
     # route's wires, no longer showed as failing (routed: -0.408 ns)
+    set ::eco_chain_guides {}
+    lassign [eco_path_chains $setup_margin 200] chain_runs chain_removed chain_groups
+    puts "eco: $chain_runs wire-buffer chains on failing paths, $chain_removed buffers removed in $chain_groups groups"
     puts "eco: [eco_path_repeaters $setup_margin 40] weak repeaters sized up on failing paths"
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
@@ -604,6 +782,16 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
             dict set nets [$net getName] $net
         }
     }
+    # the nets that remain of thinned chains (their buffers are gone, so
+    # no changed cell names them if the buffers at their ends stayed as
+    # they were)
+    dict for {name records} $::eco_chain_guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco chain: net $name that remains of a chain is not in the database"
+        }
+        dict set nets $name $net
+    }
     set lost 0
     dict for {name net} $nets {
         if {[dict exists $wired $name] && [$net getWire] eq "NULL"} {
@@ -613,6 +801,10 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     puts "eco: $lost nets at changed cells lost their wires during repair"
     # the route stage's guides of these nets (flow/eco_guides.tcl)
     set saved_guides [eco_guides_save $nets]
+    # a thinned chain's net takes the guides of all the nets it replaced
+    dict for {name records} $::eco_chain_guides {
+        dict set saved_guides $name $records
+    }
     set taken 0
     dict for {name net} $nets {
         set wire [$net getWire]
