@@ -67,9 +67,10 @@ Review of the plan
      - medium
      - Four rounded terms an anchor on the correction bus, each bank applies
        its probe signs. Banks 0 to 3 lie west of the engine and 4 to 7 east.
-     - not yet covered. The demand table of the specification gives 147
-       wires against 247 tracks in revision B, and global routing has not
-       been run
+     - revision B's detailed route (``make REVISION=B route`` at
+       ``6ccdbeb``, netlist of ``ddd58a2``): 0 violations after 30 passes,
+       from a global route with 658 overflow (runs/routability.rst,
+       Revision B: detailed route)
    * - R6
      - The strips would hold 85% of the logic, at 76% to 91% density.
      - high
@@ -77,8 +78,9 @@ Review of the plan
        in the middle region. Strip heights and densities are derived from
        the units' area.
      - floorplan check in CI (65% a region) and the placement run of
-       revision A. Not yet covered for revision B, whose strips are at 71%
-       before placement
+       revision A; for revision B, whose strips are at 71% before
+       placement, its detailed route of ``6ccdbeb`` (0 violations after 30
+       passes)
    * - R7
      - B4 and B7 have port-1 control pins on their east faces and no channel
        east of column 4.
@@ -459,16 +461,16 @@ below has been made yet. Each stays open until the named run passes.
      - Bound these endpoints from the ports in the repair view.
      - clock-tree stage setup report
 
-Not yet covered
----------------
+Cases covered by later runs
+---------------------------
 
 R13 is covered by ``make pin-compare`` at the grid stage of both revisions.
-R5 (the middle region of revision B) is covered in part: on the netlist
-of ``ddd58a2``, with the rows cut at the eight corners where the middle
-region meets channels 2 and 4, revision B's global route leaves 666
-overflow (revision A: 653), but no detailed route of revision B has ended
-(runs/routability.rst, Revision B: eight corners), so R5 and revision B
-for R6 stay open. R8 and the clock-tree faults
+R5 and R6 for revision B are covered by revision B's detailed route at
+``6ccdbeb`` on the netlist of ``ddd58a2`` (rows cut at the eight corners
+where the middle region meets channels 2 and 4, taps along the cuts): its
+global route left 658 overflow (revision A: 653) and its detailed route
+ended with 0 violations after 30 passes (runs/routability.rst, Revision B:
+detailed route). R8 and the clock-tree faults
 K1 to K10 are covered by ``make check-clock`` and the sign-off's clocks
 check, which both pass on the final layout of revision A at ``514ac21``
 (port registers within 0.469 ns of the mean; clock-pin slew at most

@@ -300,10 +300,8 @@ proc eco_chain_loads {net} {
     }
     return $loads
 }
-# a buffer that must stay: at a port, at an SRAM pin, on a clock net, or
-# held by the ECO
+# a buffer that must stay: at a port, at an SRAM pin or on a clock net
 proc eco_chain_fixed {inst} {
-    if {[dict exists $::eco_untouched [$inst getName]]} { return 1 }
     foreach net [list [eco_chain_input $inst] [eco_chain_output $inst]] {
         if {$net eq "NULL"} { return 1 }
         if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} { return 1 }
@@ -664,6 +662,30 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
     }
 
+    # Wire-buffer chains are thinned before the incremental global route:
+    # removing a buffer inside it stops the router (GRT-0703, no segment
+    # connects to the pin position). The net that remains of each group
+    # loses its wire and takes the guides of the nets it replaced at once.
+    set ::eco_chain_guides {}
+    lassign [eco_path_chains $setup_margin 200] chain_runs chain_removed chain_groups
+    puts "eco: $chain_runs wire-buffer chains on failing paths, $chain_removed buffers removed in $chain_groups groups"
+    dict for {name records} $::eco_chain_guides {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        foreach record $records {
+            lassign $record layer via x1 y1 x2 y2 congested jumper term
+            set box [odb::Rect]
+            $box init $x1 $y1 $x2 $y2
+            set guide [odb::dbGuide_create $net $layer $via $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $term
+        }
+    }
+    lassign [measure "after thinning chains"] setup hold
+
     # Setup is repaired by sizing only: rebuffering builds its trees from the
     # global routes of the incremental session and stopped there (RSZ-0074) on
     # a net that the routed database joins through its wires.
@@ -711,9 +733,6 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     # parasitics: after repair_timing the resized cells' nets are estimated
     # from placement, and the read path's repeaters, at -0.579 ns on the
     # route's wires, no longer showed as failing (routed: -0.408 ns)
-    set ::eco_chain_guides {}
-    lassign [eco_path_chains $setup_margin 200] chain_runs chain_removed chain_groups
-    puts "eco: $chain_runs wire-buffer chains on failing paths, $chain_removed buffers removed in $chain_groups groups"
     puts "eco: [eco_path_repeaters $setup_margin 40] weak repeaters sized up on failing paths"
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
         -skip_buffering -skip_gate_cloning
@@ -794,6 +813,7 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     }
     set lost 0
     dict for {name net} $nets {
+        if {[dict exists $::eco_chain_guides $name]} continue
         if {[dict exists $wired $name] && [$net getWire] eq "NULL"} {
             incr lost
         }
