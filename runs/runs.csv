@@ -141,3 +141,7 @@ global route,revision B; taps along the cuts within their rows; no spread (658 o
 clock tree,revision A; trial: -distance_between_buffers 500 (level-2 clk_core nets still 2.1 to 2.5 mm; latency +0.36 ns),8d66a96,1,63386,,0.021,0.000,0.100,,
 eco,revision A (stitch-spread route of a1257aa's flow; 39 violations); guides kept; 288 nets at the violations taken up (stalled at 224 after pass 13; stopped),52436fc,1,63386,,,,,,224
 eco,revision A (route of ddd58a2's flow; 11 violations); guides kept; 208 nets at and near the violations taken up (176 after pass 13; not ended when landed),291e1b7,1,63386,,,,,,176
+eco,revision A (route of ddd58a2's flow; 11 violations); only the nets at the violations taken up in a cluster (51 nets; 208 before); route 0 violations after pass 30,364940f,1,63386,,-0.341,-3.520,0.052,,0
+antenna,revision A; guides of the nets that the stage leaves alone given back (199 nets over their ratio; 12; 2; 1 after three rounds); each round's route 0 violations,141792e,1,63386,,,,,,0
+eco,revision A; trial on the ECO's database: wire-buffer chains on failing paths thinned to one buffer in 500 um (65 buffers removed on 8 chains; remaining nets on placement estimates),7f640e1,1,63386,,-0.015,-0.146,,,
+route,revision B (taps along the cuts within their rows); detailed route 0 violations after pass 30 (2 h 21 min at 12 threads),6ccdbeb,1,63386,,,,,658,0
