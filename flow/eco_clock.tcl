@@ -21,8 +21,9 @@
 # 3. Setup by clock skew. A flip-flop that misses setup at its data pin while
 #    the paths that it starts have at least 0.6 ns of slack gets its clock
 #    later by a buffer (0.34 to 0.44 ns at the slow corner for clkbuf_2 to
-#    clkbuf_8 at their group loads, by the Liberty tables). Port registers,
-#    clock gates and latches are left. The worst path of the first sign-off
+#    clkbuf_8 at their group loads, by the Liberty tables). Clock gates and
+#    latches are left, and port registers unless their late arrival stays
+#    within 0.45 ns of the mean after the step. The worst path of the first sign-off
 #    came from an SRAM's read data across 14 wire buffers into the engine's
 #    error_stage registers, whose own outputs have slack.
 # The hold misses that the later clocks cause are repaired by the hold
@@ -33,6 +34,7 @@ source flow/port_registers.tcl
 set eco_clock_slew_bound 0.135
 set eco_clock_early 0.45
 set eco_clock_skew_need 0.6
+set eco_clock_skew_step 0.44
 
 proc eco_clock_typical_slew {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -139,7 +141,7 @@ proc eco_clock_survey {} {
 }
 
 proc eco_clock_repair {} {
-    global eco_clock_slew_bound eco_clock_early eco_clock_skew_need
+    global eco_clock_slew_bound eco_clock_early eco_clock_skew_need eco_clock_skew_step
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set moved {}
@@ -221,7 +223,6 @@ proc eco_clock_repair {} {
         # flip-flops only: a clock gate's or a latch's clock would move every
         # register behind it; port registers keep their place in the window
         if {![string match {sky130_fd_sc_hd__*df*} [[$inst getMaster] getName]]} continue
-        if {[dict exists $ports [get_full_name $sta_inst]]} continue
         set clock_iterm NULL
         set output_slack 1e9
         foreach iterm [$inst getITerms] {
@@ -234,10 +235,25 @@ proc eco_clock_repair {} {
             }
         }
         if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        # A port register goes later only where its late arrival stays
+        # within eco_clock_early of the mean after the largest step (0.44
+        # ns). Revision B's input bc_err_data[8] reached
+        # u_ingress/report_dropped at -0.512 ns after its ECO of 9f2dcdb: the
+        # input delay counts from the mean late arrival (7.19 ns), and the
+        # register's clock, an input-port register's, was captured at 6.14
+        # ns (its early arrival).
+        if {[dict exists $ports [get_full_name $sta_inst]]} {
+            set arrival [get_property [get_pins [$clock_iterm getName /]] arrival_max_rise]
+            if {$arrival + $eco_clock_skew_step > $mean + $eco_clock_early} {
+                puts [format "eco clock: port register %s misses setup by %.3f ns; its clock at %.3f ns has no room in the window, left" \
+                    [$inst getName] [expr {$miss_slack * 1e9}] $arrival]
+                continue
+            }
+        }
         set need $eco_clock_skew_need
         if {$output_slack < $need} {
             puts [format "eco clock: %s misses setup by %.3f ns; its outputs have %.3f ns, less than %.2f, left" \
-                [$inst getName] $miss_slack $output_slack $need]
+                [$inst getName] [expr {$miss_slack * 1e9}] $output_slack $need]
             continue
         }
         dict set moved [$inst getName] 1
