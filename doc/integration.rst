@@ -34,12 +34,14 @@ The two clocks need no phase or frequency relation. ``scan_en`` and
 The port budgets below are taken from the mean arrival of the clock at the
 block's port registers, which are planned to lie within 0.5 ns of that mean.
 On the final layout of revision A (``make check-clock`` with the extracted
-parasitics, runs/signoff_eco.rst) the 1,199 port registers of
-``clk_core`` lie -0.293 to +0.495 ns from it at the slow corner, -0.155 to
-+0.304 ns at typical and -0.077 to +0.202 ns at fast; the sign-off's clocks
-check, which takes the same registers, passes at every corner. The ECO
-stage put clock buffers in front of 68 registers after the tree was built
-(for clock-pin slew, early port registers and setup by clock skew); the
+parasitics, in the sign-off of ``141792e``, runs/signoff_cluster.rst) the
+1,198 port registers of ``clk_core`` lie -0.272 to +0.410 ns from it at
+the slow corner, -0.140 to +0.212 ns at typical and -0.070 to +0.136 ns
+at fast; the sign-off's clocks check, which takes the same registers,
+passes its port-register items at every corner (its clock-pin slew item
+fails on one register of that layout, see the record). The ECO stage put
+clock buffers in front of 65 registers after the tree was built (for
+clock-pin slew, early port registers and setup by clock skew); the
 latencies below include them. The insertion delay of ``clk_core`` is large,
 because a trunk of four buffers runs from the west pin to the block centre
 before the tree:
@@ -51,14 +53,14 @@ before the tree:
      - ``clk_core`` min / mean / max (ns)
      - ``clk_ring`` mean (ns)
    * - slow
-     - 6.459 / 6.944 / 7.439
-     - 1.169
+     - 6.263 / 6.804 / 7.612
+     - 1.277
    * - typical
-     - 3.613 / 3.868 / 4.172
-     - 0.663
+     - 3.499 / 3.798 / 4.261
+     - 0.722
    * - fast
-     - 2.372 / 2.515 / 2.717
-     - 0.446
+     - 2.291 / 2.465 / 2.757
+     - 0.487
 
 Revision B has its own tree (``make check-clock REVISION=B`` on its final
 layout, runs/signoff_revb.rst); its 1,198 ``clk_core`` port registers lie
@@ -412,18 +414,17 @@ um) does not route, so revision A is drawn at the closure outline of 24%:
      - 4,701.20 x 1,175.04
      - 4,696.60 x 1,145.12
    * - die (um)
-     - 4,706.72 x 1,180.48
+     - 4,702.12 x 1,180.48
      - 4,702.12 x 1,150.56
    * - die area (um2)
-     - 5,556,189
+     - 5,550,759
      - 5,410,070
    * - utilization
      - 24% synthesized
      - 11 rows (29.92 um) cut from the south
 
-The revision A figures are those of its last sign-off (``7d2d5a6``); its
-layout of the new netlist (``ddd58a2``) is drawn 4.6 um narrower (core
-4,696.60 x 1,175.04 um, die 4,702.12 x 1,180.48 um). Revision B is drawn
+The revision A figures are those of its sign-off of ``141792e``, on the
+netlist of ``ddd58a2``. Revision B is drawn
 from that new netlist. It moves the south edge north by 11 rows; its north
 and west pins and the order and x position of its south pins are those of
 revision A (``make pin-compare`` passes in its sign-off: 1,153 pins each,
@@ -466,30 +467,17 @@ abstract, the Liberty views and the pin order of each are committed under
 Not yet signed off
 ------------------
 
-``ptu`` is not signed off. Revision A's layout routes with no routing, DRC,
-LVS or antenna fault and passes the clocks check (runs/signoff_eco.rst,
-``7d2d5a6``), but setup misses by up to 0.075 ns on 3 endpoints at the
-slow corner (the ``bc_err_data[60]`` input path, the register bridge's read
-path under the ring-to-core crossing bound, which is also the one miss in
-``shift`` and ``capture``, and one ``ebuf[1]`` read-data path by 4 ps),
-and slew is over 0.75 ns on 640 pins and capacitance over on 5 at the
-slow corner; 62 of the slew misses are on five long nets of the
-``clk_core`` tree, and the latest ``clk_core`` port register is 4 ps
-inside its 0.5 ns bound. The views above come from that layout. The
-netlist has changed since (the MAC lanes' product signs are folded by
-synthesis, ``ddd58a2``; the closure outline becomes 4.6 um narrower, core
-4,696.60 x 1,175.04 um, die 4,702.12 x 1,180.48 um, with the same pin
-order), and the layout of the new netlist has not been signed off, so the
-figures and views here will change at the next sign-off. Revision B, drawn from the new
-netlist, has had its first sign-off (runs/signoff_revb.rst): routing, DRC,
-LVS, antenna, clocks, hold, equivalence with revision A's netlist and
-the pin comparison pass; setup misses by up to 0.421 ns on 28 endpoints
-in ``func`` at the slow corner (``bc_err_data[8]`` into the ingress's
-completion logic, then ``ebuf[1]``'s read data into the engine), slew is
-over on 344 pins and capacitance on 4 at the slow corner, and 9 cells
-beside the cut corners are too far from a well tap, which the next layout
-of revision B is to mend; its views under ``views/revision_b/`` come from
-that layout. The static drop of revision B is 0.855% (VDD) and 0.906%
-(VSS) of the supply at 169.3 mW, from its own feed points. Every SRAM
+``ptu`` is not signed off. Revision A's latest layout (runs/signoff_cluster.rst,
+``141792e``, netlist of ``ddd58a2``) routes with no routing, DRC or LVS
+fault, and its port registers lie within 0.412 ns of the mean; one net at
+the SRAM pin ``ebuf[0]`` ``addr0[6]`` breaks its antenna ratio, one
+register clock pin has 695.5 ps of slew at typical, setup misses by up to
+0.334 ns on 22 endpoints at the slow corner (the reads of ``ebuf[1]``
+into the engine), hold misses by up to 0.063 ns on 4 to 5 endpoints
+(inside bank 2's port, behind a long gated branch of the ``clk_core``
+tree) in every mode, and slew is over 0.75 ns on 266 pins and capacitance
+on 1 at the slow corner. The views of revision A under
+``views/revision_a/`` come from that layout. The static drop is 0.878%
+(VDD) and 0.886% (VSS) of the supply at 169.0 mW. REVB_INTEGRATION Every SRAM
 timing and power figure rests on the macro's typical-only model and is an
 estimate.

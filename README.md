@@ -23,173 +23,58 @@ shows the cells and signal wiring of the final layout.
 
 Neither revision is signed off.
 
-Where the work stands (runs/routability.rst, from "Revision A: channel 4
-in one part per port" on; runs/runs.csv):
+Revision A's latest sign-off is its first on the netlist of `ddd58a2`:
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `141792e`
+(runs/signoff_cluster.rst). The command's verdict:
 
-- Revision A's detailed route leaves its last violations in one spot of
-  bank 5's port, where channel 4 crosses the middle region (met1 and met2
-  shorts among the port's own nets). Three changes were tried against it
-  and dropped with their figures: one placement region per bank port in
-  channel 4 (first global route 3,673 overflow against 695), the densest
-  squares spread again after the global-route repair (1,647 violations
-  after pass 10 against 905, 980 of them in the spot), and channel 4's
-  region drawn over the middle region under B3 (the placer counts no
-  macro inside a region: bank 5's port spread over E1, WNS -12.2 ns). The
-  spread after the stitch is taken out too: its route ended with 39
-  violations, the route without it with 11 (`ddd58a2`'s flow, reproduced
-  exactly through its global route, same reports).
-- The ECO and antenna stages route the nets that they take up within the
-  guides that the stage before gave them, wherever those still reach every
-  pin (within 10 um). On revision B's routed database of `a1257aa` the ECO
-  then left 2 nets grown to over twice their capacitance (16 before), 204
-  slew pins (324) and 3 capacitance pins (8), setup -0.437 ns (-0.445),
-  route 0 violations. The incremental global route's `-infinite_cap` had
-  no effect and is not used.
-- Revision B's taps along its cuts now stand within their rows (216 of 276
-  had stood off them, under the macros, which its placement check
-  refused); revision B was drawn again to its global route: 658 overflow,
-  WNS -0.221 ns, hold +0.017 ns. Its detailed route has not run.
-- Revision A's flow now reproduces, through its global route, the run of
-  `ddd58a2` whose detailed route ended with 11 violations, and that route
-  is taken over (runs/routability.rst, "Revision A: the stitch's spread
-  taken out; ECO on both routes"). Its ECO with the guides kept takes up
-  the wires of 208 nets at and round those 11 violations (its rule takes
-  the nets of every cell within 5 um of one) and stood at 176 violations
-  after its pass 13 when the work was landed; the ECO on the stitch-spread
-  route (39 violations) stalled at 224 after its pass 13 and was stopped.
-  The next trial routes only the nets at the violations.
+    SIGNOFF FAIL ptu-reva (not signed off): 24 passed; failed: antenna, clocks, rebuilt; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
 
-Revision B has had its first sign-off (runs/signoff_revb.rst), on the
-layout that the committed scripts of `a1257aa` drew from revision A's
-netlist of `ddd58a2`: `make signoff REVISION=B SIGNOFF_FLAGS=--record` on
-a clean checkout of `a1257aa` (every own check passed, the pin comparison
-among them), then the command alone, as `make signoff` calls it, on a
-clean checkout of `63c41ab`, whose pending rows name revision B's open
-items (from `d859c1a` on the scan stage of revision B puts taps along its
-cuts, so `make` there would draw revision B again). The command's verdict
-at `63c41ab`:
+Routing (0 violations, 0 opens, 0 shorts), DRC, LVS, taps, port-register
+spread (0.412 ns at slow), IR drop (0.886%), power and every own check
+pass. Failed: one antenna net at an SRAM address pin (`ebuf[0]`'s
+`addr0[6]`, ratio 18,615 against 14,598, after three antenna rounds), one
+register clock pin at 695.5 ps of slew at typical (on a `clk_core` tree
+net whose loads all lie 1.5 mm from its driver), and `rebuilt` (the views
+committed then were those of `7d2d5a6`; they are committed from this
+layout since). Open: setup -0.334 ns on 22 endpoints (the reads of
+`ebuf[1]` into `u_engine/error_stage`, through 13 wire buffers over
+1.7 mm), hold -0.063 ns on 4 to 5 endpoints (a capture clock 1.32 ns late
+through the gated branch's long level-2 tree net), 266 slew pins at slow
+(640 at `7d2d5a6`; worst `scan_out[6]`, whose last buffer stands 2 mm from
+the pin) and 1 capacitance pin, and the two goals.
 
-    SIGNOFF OPEN ptu-revb (not signed off): 27 passed; open: placement, slack, electrical, goals; not applicable: levels, faults, record
+REVB_PARAGRAPH
 
-Its routing, DRC, LVS, antenna, clocks, hold, equivalence with revision
-A's netlist ([frozen] and equiv) and every own check pass, the pin
-comparison among them; open are setup (-0.421 ns on 28 endpoints in
-`func` at the slow corner), slew (344 pins) and capacitance (4 pins), the
-two goals, and the reach of well taps beside the rows that its scan stage
-cuts (9 cells up to 27.6 um from a tap, 15 allowed). The scan stage now
-puts taps along those cuts (`d859c1a`); revision B has not been drawn
-again with them. The same sign-off at `a1257aa`, before any of revision B's
-items was listed, ended SIGNOFF FAIL (failed: placement, slack,
-electrical, goals): the rows of revision A, named `ptu:`, do not cover
-revision B's configuration (`ptu-revb`).
+What this work changed (runs/routability.rst, from "Revision A: ECO at
+the violations only" on; runs/runs.csv):
 
-Revision A's latest sign-off is still that of `7d2d5a6`, before the
-netlist changed: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of commit `7d2d5a6` (runs/signoff_eco.rst). The command's verdict:
+- the ECO takes up the nets round a violation only where it stands alone;
+  in a cluster only the violations' own nets. Revision A's route of 11
+  violations (10 in one cluster at bank 5's port) then routed clean in its
+  ECO (0 after pass 30; taking up 208 nets there had stood at 176 after
+  pass 13);
+- the antenna stage gives back, after its incremental global route, the
+  guides of every net that it does not change: that route had written
+  `port_scan_en`'s guides again without the box that joined a moved pin,
+  and the antenna route stopped (DRT-0218);
+- the ECO thins chains of wire buffers on failing paths (the placement's
+  repair puts one every 120 to 130 um; `ebuf[1]`'s read crosses 1.7 mm
+  through 13 `buf_8` of 0.25 ns each) to one buffer in 500 um, the
+  remaining net routed within the guides of the nets that it replaced. On
+  revision A's ECO database it took the reads of `ebuf[1]` from -0.341 to
+  +1.55 ns and more (trial, placement estimates on the changed nets);
+  revision B's ECO ran with it (below). Revision A's ECO with it had routed
+  to pass 8 when this work was landed (ECO_A_CHAIN);
+- a port register may take a later clock in the ECO where its late arrival
+  stays within 0.45 ns of the mean (trial on revision B's ECO database:
+  `u_ingress/report_dropped` -0.512 to -0.37 ns); not yet in a layout;
+- revision B's detailed route ended with 0 violations after 30 passes
+  (2 h 21 min), which covers the review cases R5 and R6 for revision B.
 
-    SIGNOFF OPEN ptu-reva (not signed off): 27 passed; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
-
-Its layout routes clean, has no antenna fault and its clocks pass; what
-stays open is setup misses of up to 0.075 ns on 3 endpoints, slew on 640
-pins and two goals. The layout of the new netlist (`ddd58a2`) has no
-sign-off: its detailed route ends with violations in one spot at channel
-4's west edge where bank 5's port cells stand packed (see below).
-
-None of the open rows of either revision is yet one that the statement of
-work lets stand (a fault of the command, or a target missed by three
-well-founded attempts), so the closure is not done. The sign-off before
-`7d2d5a6` (`9de5ee4`, runs/signoff_rounds.rst) had 1 antenna net, setup
--0.472 ns on 6 endpoints and 587 slew misses; the first sign-off of a
-routed layout (`16a4801`, runs/signoff_closure.rst) had 1,076 antenna nets
-and 7,678 slew misses.
-
-What changed the figures, and what was tried and dropped
-(runs/routability.rst, runs/runs.csv):
-
-- the ECO's incremental global route runs with no layer adjustment, and
-  the ECO leaves the cells and nets at the SRAMs' signal pins alone: a
-  resized buffer at `ebuf[1]`'s `dout1[28]` had taken the macro's net up
-  with it, and the router laid it again 600 um round the pin row (0.011 to
-  0.114 pF, -0.704 ns);
-- the ECO sizes the weak repeaters (drive 1 or 2) of the failing paths to
-  buf_6 before `repair_timing`, while the paths are timed on extracted
-  parasitics: the register bridge's read path went from -0.472 to -0.065
-  ns; after the ECO's route setup stood at -0.101 ns on `scan_en` paths
-  that sign-off holds constant;
-- the antenna rounds give a net that already has a diode one at every gate
-  input with none within 10 um, since each route moved `net5285`'s long
-  run to another gate: 192 nets went to 9, 1 and 0;
-- `repair_design` in the ECO with no layer adjustment laid 2,793 nets again,
-  many five times longer, and ended at -5.730 ns; a second ECO round made
-  the read path worse (-0.628 ns). Both were dropped;
-- the slew misses: of 554 after the ECO's route, 198 lie on 18 constant
-  nets of the MAC lanes (the product sign ports of `ptu_product_sum`, tied
-  in `ptu_mac_lane`, which hierarchical synthesis keeps as tie cells behind
-  buffer chains of eleven loads; `repair_design` leaves them), 62 on five
-  long `clk_core` tree nets, and the rest on nets routed longer than their
-  global routes; the antenna diodes added 86. The RTL now makes the signs
-  parameters of each copy (see the RTL freeze below), and the placement
-  stage holds each column's bank sequencers to the middle region under it
-  (without that, 27 sequencer cells of the new netlist landed in the north
-  strip and CI's floorplan check failed). Synthesis leaves no tie load in
-  the lanes; a trial run reached a global route of 747 overflow at WNS
-  -0.106 ns (-0.256 ns before), and the new placement passes the floorplan
-  check. The whole flow runs again on them.
-
-Since that sign-off (runs/routability.rst, from "Full run of the new
-netlist" on; runs/runs.csv):
-
-- the flow of `ddd58a2` (the new netlist below) ran by `make` through the
-  global route (653 overflow, WNS -0.380 ns, TNS -6.156 ns, hold
-  -0.035 ns) and the detailed route, which ended after its 30 passes with
-  11 violations, all in one spot at channel 4's west edge where 137 cells
-  of bank 5's port and 26 wire buffers stand at 71% to 89% density (one
-  worker there took 15 to 17 minutes a pass; the stage took 2 h 35 min).
-  Its ECO, antenna, finish and view stages had not ended when this work
-  was landed (see the end of this section), and it has no sign-off;
-- the ECO sizes the drivers of nets over their slew or capacitance limit
-  within their cell family, without buffers. On `7d2d5a6`'s extracted
-  parasitics the step alone sized 81 of 95 drivers and took the pins over
-  the slew limit from 555 to 114, setup unchanged; in the new run's ECO it
-  sized 75 of 95, and the pins over the limit went from 423 to 143 and
-  over the capacitance limit from 2 to 0 on the extracted parasitics
-  before the ECO's route;
-- the sign-off configurations' supply feed points are those of the new
-  outline (the straps end 4.6 um further west), and `make check-feeds`,
-  an own check in `make signoff` and CI, fails unless they are the grid
-  stage's (its bad input, a point moved 1 um, fails; so does the
-  configuration before the change);
-- a routability-driven placement of the new netlist (trial) gave better
-  timing at the global route (WNS -0.093 ns, TNS -0.590 ns) but more
-  overflow (803 against 653) and is not adopted.
-
-The ECO of that route stalled (138 violations after its pass 24, the ECO
-of `7d2d5a6` reached 0 after pass 4) and was stopped. Since then
-(runs/routability.rst, from "Revision A: densest squares spread after the
-stitch" on):
-
-- (taken out again since, see the top of this section) the stitch stage,
-  after its chains and repair, padded the cells of every
-  20 um square over 75% of its rows and legalizes them again (up to four
-  rounds): 100 such squares (worst 111%) became 7 (worst 92%), and the
-  netlist is unchanged (`6_scan.v` is written over only when its content
-  changes, so revision B is not drawn again). From there the tree had
-  WNS -0.121 ns and TNS -1.269 ns (-0.246 and -3.902 before), the global
-  route 689 overflow (653), WNS -0.328 ns, TNS -3.581 ns (-0.380, -6.156),
-  hold -0.046 ns. The tree and the route stage's repair packed the spot
-  again (its worst square back at 112% at the global route), and
-  the detailed route ended after its 30 passes with 39 violations
-(11 before), all in that spot, moved about 40 um east and south (433
-after pass 9 against 1,219 before, but the last passes gained little). So the spot is not mended by spreading after the stitch; it
-  has to be mended where bank 5's port is placed, which changes the scan
-  order and so the netlist, and revision B with it;
-- the ECO's hold repair runs with the SRAM-pin cells released: held, it
-  stopped with RSZ-3009 on revision B at the scan input of a register that
-  drives an SRAM pin. Should it stop again, the endpoints left get a delay
-  cell one at a time (not yet run on a layout);
-- revision B was taken through its ECO (0 violations; setup -0.445 ns,
-  hold +0.051 ns, 324 slew pins on the stage's extraction), three antenna
-  rounds (13, 3, 0 nets), finish, views and its first sign-off (above).
+Earlier history (the routability attempts, the netlist changes, the ECO
+and antenna rules and every sign-off before) is in runs/routability.rst,
+runs/synthesis.rst and the runs/signoff_*.rst records; runs/runs.csv has
+one line a run.
 
 No plan has routed at 42%. The 42% outline was tried with five floorplans
 (126,201 to 216,301 global-route overflow). Under the statement of work's
@@ -205,31 +90,30 @@ that synthesis folds them (the bench, mutants and coverage pass again).
 Synthesis now gives 63,386 cells and 641,569 um2 of cells (63,331 and
 642,859 um2 before); the closure outline at 24% is then drawn with a core
 of 4,696.60 x 1,175.04 um and a die of 4,702.12 x 1,180.48 um (4.6 um
-narrower). Revision A's layout, views and sign-off figures in this README come from
-the netlist and placement before this change (`7d2d5a6`); no layout of
-revision A on the new netlist has been signed off. Revision B is drawn
-from the new netlist (its recorded hash renewed), and its figures in the
-table below come from its sign-off (`a1257aa` layout, command at `63c41ab`). The outline of the freeze
+narrower). Both revisions are drawn from this netlist (revision A's
+scan-inserted netlist has the recorded hash), and the figures in the table
+below come from revision A's sign-off of `141792e` and revision B's
+REVB_RUN. The outline of the freeze
 (core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
 drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.075 ns on 3 of 25,006 endpoints in `func` (`bc_err_data[60]` input -0.075 ns, the register bridge's ring-to-core read path -0.065 ns, `ebuf[1]` read data -0.004 ns) | `7d2d5a6`, runs/signoff_eco.rst | open: misses | setup -0.421 ns on 28 of 25,005 endpoints in `func` (`bc_err_data[8]` input, `ebuf[1]` read data, bank 1's port), `63c41ab` |
-| hold, every corner | no violation | worst +0.044 ns (fast; SRAM views typical only) | `7d2d5a6` | met | worst +0.045 ns (fast), `63c41ab` |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup -0.065 ns on the same crossing endpoint; hold met | `7d2d5a6` | open: misses | `shift` and `capture`: setup +0.045 ns; hold met, `63c41ab` |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.496 ns of the mean arrival (1,199 of `clk_core`, 289 of `clk_ring`; 4 ps inside the bound) | `7d2d5a6` | met | port registers within 0.380 ns of the mean (1,198 of `clk_core`, 290 of `clk_ring`), `63c41ab` |
-| clock-pin slew | 150 ps at typical | at most 133.99 ps | `7d2d5a6` | met | at most 124.83 ps, `63c41ab` |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 640 pins at slow (worst 2.206 ns, on constant nets of the MAC lanes; 62 on five long clock-tree nets), capacitance over on 5 | `7d2d5a6` | open: misses | slew over on 344 pins at slow (worst 4.011 ns), capacitance over on 4, `63c41ab` |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,556,189 um2 against 4,398,346 | runs/routability.rst | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,070 um2; rows cut at the eight mouth corners; routing 0, DRC 0, LVS 0 opens and shorts, 0 antenna nets; 9 cells too far from a tap beside the cuts (open; taps along the cuts added in `d859c1a` and kept within their rows in `0c698ad`, drawn to the global route only), `63c41ab` |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.334 ns on 22 of 25,005 endpoints in `func` (the reads of `ebuf[1]` into `u_engine/error_stage`); +2.240 ns typical, +3.283 ns fast | `141792e`, runs/signoff_cluster.rst | open: misses | setup -0.421 ns on 28 of 25,005 endpoints in `func` (`bc_err_data[8]` input, `ebuf[1]` read data, bank 1's port), `63c41ab` |
+| hold, every corner | no violation | -0.063 ns (slow, typical), -0.023 ns (fast) on 4 to 5 endpoints: `bank[2].u_bank_port/burst_second` into a scan input behind the gated branch's long tree net | `141792e` | open: misses | worst +0.045 ns (fast), `63c41ab` |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.489 ns; hold the same misses as `func` | `141792e` | open: misses (hold) | `shift` and `capture`: setup +0.045 ns; hold met, `63c41ab` |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.412 ns of the mean arrival at slow (1,198 of `clk_core`; `clk_ring` 0.032 ns of 290) | `141792e` | met | port registers within 0.380 ns of the mean (1,198 of `clk_core`, 290 of `clk_ring`), `63c41ab` |
+| clock-pin slew | 150 ps at typical | 695.5 ps at `bank[0].u_bank_port/sram_din0[23]/CLK` (1 of 11,085 pins; a tree net whose loads lie 1.5 mm from its driver) | `141792e` | open: fails | at most 124.83 ps, `63c41ab` |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 266 pins at slow, 15 at typical, 1 at fast (worst `scan_out[6]` 2.116 ns), capacitance over on 1 pin at slow | `141792e` | open: misses | slew over on 344 pins at slow (worst 4.011 ns), capacitance over on 4, `63c41ab` |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,550,759 um2 (4,702.12 x 1,180.48 um) against 4,398,346 | runs/routability.rst, `141792e` | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,070 um2; rows cut at the eight mouth corners; routing 0, DRC 0, LVS 0 opens and shorts, 0 antenna nets; 9 cells too far from a tap beside the cuts (open; taps along the cuts added in `d859c1a` and kept within their rows in `0c698ad`, drawn to the global route only), `63c41ab` |
 | pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off (`a1257aa`) |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 nets over their antenna ratio | `7d2d5a6` | met | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 antenna nets, `63c41ab` |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.88% (15.9 mV) at 169.8 mW, fed at the met5 strap ends | `7d2d5a6` | met (estimate: SRAM power) | 0.855% VDD, 0.906% VSS (16.3 mV) at 169.3 mW, from its own strap ends, `63c41ab` |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift`, `7d2d5a6` | met | check-scan and scan-shift pass on its final layout (own checks of `make signoff REVISION=B` at `a1257aa`) |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 1 net over its antenna ratio (`ebuf[0]`'s `addr0[6]`) | `141792e` | open: antenna fails | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 antenna nets, `63c41ab` |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.878% VDD, 0.886% VSS (15.9 mV) at 169.0 mW, fed at the met5 strap ends | `141792e` | met (estimate: SRAM power) | 0.855% VDD, 0.906% VSS (16.3 mV) at 169.3 mW, from its own strap ends, `63c41ab` |
+| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` in the sign-off of `141792e` | met | check-scan and scan-shift pass on its final layout (own checks of `make signoff REVISION=B` at `a1257aa`) |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
 | anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `63c41ab` |
-| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`); 78,913 placed (`514ac21`) | runs/routability.rst | off the estimate, reported | 63,501 after its scan stage (netlist of `ddd58a2`) |
+| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`; the command counts 63,376); 80,301 placed in the final layout (`141792e`) | runs/routability.rst, runs/signoff_cluster.rst | off the estimate, reported | 63,501 after its scan stage (netlist of `ddd58a2`) |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
@@ -268,42 +152,51 @@ order) are committed under views/revision_b/ from that layout and were
 held to their rebuilt copies in its sign-off (`rebuilt` passed).
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
-are committed under views/revision_a/ from this layout and held to their
-rebuilt copies by the sign-off's `rebuilt` check (passed); GDS, netlist,
-SPEF and the SDC of each mode are built by `make views`. The ECO,
-antenna, finish and view stages of this layout were run by `make` from the
-committed scripts; the stages before them are those of the sign-offs
-before (runs/signoff_antenna.rst says how they were made).
+are committed under views/revision_a/, generated by `make views` from the
+layout of `141792e` after its sign-off, whose `rebuilt` check had compared
+the rebuilt views with those of `7d2d5a6` and failed. They describe that
+layout; the flow at the head of this repository draws a later one (its ECO
+changed), and its sign-off compares them with its own rebuilt views, so
+they are committed again (`make views-commit`) from the layout that is
+signed off. GDS, netlist, SPEF and the
+SDC of each mode are built by `make views` and not committed.
 
-Next work, in order: revision A's ECO, antenna, finish and views on the
-route without the spread (see above for where its ECO stands), then `make
-signoff` from a clean checkout, and `flow/revision_a_scan.sha256` kept
-(the netlist is unchanged); revision B's detailed route from its global
-route of 658 overflow, then its ECO, antenna, finish, views and sign-off
-with the taps along its cuts; bank 5's port spot in channel 4, if the ECO
-does not clear it, mended where its wiring is made (its own nets on met1
-and met2; neither spreading its cells nor regions helped); the setup
-misses on the `bc_err_data` inputs (the ingress's completion logic after
-the 4.8 ns input delay) and `ebuf[1]`'s read data; the clock tree's long
-`clk_core` nets (level-2 nets of 2.1 to 2.5 mm, one `clkbuf_16` driving 7
-to 12 loads; the tree builder's `-distance_between_buffers` does not buffer
-them), with the tree balanced again after any change; the slew misses; the
-update-rate figure; release 1.0.
+Next work, in order:
+
+1. Revision A's layout with the ECO of the head (the chains thinned, port
+   registers' clocks): its ECO had routed to pass 8 in a separate build
+   cache when this work was landed; then antenna, finish, `make
+   views-commit` and `make signoff` from a clean checkout.
+2. The long `clk_core` tree nets, at the tree stage: the gated branch's
+   level-2 nets (one `clkbuf_16` over 2.1 to 2.5 mm and up to 526 fF,
+   0.70 ns slew at slow) make the hold misses (a capture clock 1.32 ns
+   late) and slew misses, and a level-5 net whose loads all lie 1.5 mm
+   from its driver made the clock-pin slew fail; the ECO's clock step
+   leaves a net whose register pins lie in one square of 150 um, whatever
+   the driver's distance.
+3. The `scan_out` ports: the stitch places each chain's output buffer at
+   its last flop, not at the pin (`scan_out[6]`'s last buffer stands 2 mm
+   from it, 2.116 ns of slew); a buffer at the pin, without breaking the
+   chains.
+4. The antenna net at `ebuf[0]`'s `addr0[6]` (met3 side area), which three
+   rounds with diodes at the pin left at 18,615 against 14,598.
+5. Revision B's sign-off with its new layout (see above), then the same
+   classes.
+6. The update-rate figure (32 against 16; the hazard rule holds one commit
+   a frame), and release 1.0 (`signoff run --release` needs no open row).
 
 Closed so far: the specification, interface and integration notes (doc/),
-the design review with every fault and its cover, the two Murphi models
-(`make model`), the bit-exact reference model (model/), the RTL, the
-self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
-control logic; coverage 100% of lines and 99.8% of branches, in CI),
-gate-level simulation, equivalence, crossings, power and IR drop, the
-four-state run, constraints for `func`, `shift` and `capture`, revision
-A's routing, DRC, LVS, antennas, clocks and hold (`7d2d5a6`), revision B's
-routing, DRC, LVS, antennas, clocks, hold, equivalence and pin comparison
-(`63c41ab`), and every flow stage through the hand-off views of both
-revisions. Open: setup and electrical on both revisions; revision A's
-layout of the new netlist (routed with 11 violations; its ECO and later
-stages); revision B's layout with its taps along the cuts (global route
-only); the outline and update-rate goals; the release.
+the design review with every fault and its cover (R5 and R6 of revision B
+now by its detailed route), the two Murphi models (`make model`), the
+bit-exact reference model (model/), the RTL, the self-checking testbench
+(nine runs pass; mutants 100% and 95% in control logic; coverage 100% of
+lines and 99.8% of branches, in CI), gate-level simulation, equivalence,
+crossings, power and IR drop, the four-state run, constraints for `func`,
+`shift` and `capture`, routing, DRC and LVS of both revisions' latest
+layouts, port-register spread, and every flow stage through the hand-off
+views of both revisions. Open: setup, hold, clock-pin slew, antenna and
+electrical on revision A's latest layout (REVB_OPEN); the outline and
+update-rate goals; the release.
 
 ## Tools
 
