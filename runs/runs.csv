@@ -145,3 +145,6 @@ eco,revision A (route of ddd58a2's flow; 11 violations); only the nets at the vi
 antenna,revision A; guides of the nets that the stage leaves alone given back (199 nets over their ratio; 12; 2; 1 after three rounds); each round's route 0 violations,141792e,1,63386,,,,,,0
 eco,revision A; trial on the ECO's database: wire-buffer chains on failing paths thinned to one buffer in 500 um (65 buffers removed on 8 chains; remaining nets on placement estimates),7f640e1,1,63386,,-0.015,-0.146,,,
 route,revision B (taps along the cuts within their rows); detailed route 0 violations after pass 30 (2 h 21 min at 12 threads),6ccdbeb,1,63386,,,,,658,0
+eco,revision B; chains thinned (97 buffers removed in 43 groups on 14 chains); route 0 violations after pass 12,9f2dcdb,1,63386,,-0.512,-6.456,0.055,,0
+antenna,revision B; 222 nets over their ratio; 15; 2; 0 after three rounds; each route 0 violations,9f2dcdb,1,63386,,-0.516,-10.730,0.024,,0
+eco,revision A (route of ddd58a2's flow; 11 violations); chains thinned (157 buffers removed in 60 groups on 18 chains); route 5 violations after pass 30 (bank 5's port spot),b6b0e51,1,63386,,0.054,0.000,0.056,,5

@@ -64,7 +64,9 @@ the violations only" on; runs/runs.csv):
   revision A's ECO database it took the reads of `ebuf[1]` from -0.341 to
   +1.55 ns and more (trial, placement estimates on the changed nets);
   revision B's ECO ran with it (below). Revision A's ECO with it had routed
-  to pass 8 when this work was landed (ECO_A_CHAIN);
+  to the end of its route when this work was landed: setup +0.054 ns,
+  TNS 0, hold +0.056 ns on its extraction, 5 route violations left in bank
+  5's port spot, antenna stage running;
 - a port register may take a later clock in the ECO where its late arrival
   stays within 0.45 ns of the mean (trial on revision B's ECO database:
   `u_ingress/report_dropped` -0.512 to -0.37 ns); not yet in a layout;
