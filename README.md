@@ -166,9 +166,12 @@ SDC of each mode are built by `make views` and not committed.
 Next work, in order:
 
 1. Revision A's layout with the ECO of the head (the chains thinned, port
-   registers' clocks): its ECO had routed to pass 8 in a separate build
-   cache when this work was landed; then antenna, finish, `make
-   views-commit` and `make signoff` from a clean checkout.
+   registers' clocks): the ECO with the chains thinned (`b6b0e51`, a
+   separate build cache) met timing on its extraction but left 5 route
+   violations in bank 5's port spot, where channel 4 crosses the middle
+   region; that spot is to be mended where its wiring is made (its own
+   nets on met1 and met2), then the ECO of the head, antenna, finish,
+   `make views-commit` and `make signoff` from a clean checkout.
 2. The long `clk_core` tree nets, at the tree stage: the gated branch's
    level-2 nets (one `clkbuf_16` over 2.1 to 2.5 mm and up to 526 fF,
    0.70 ns slew at slow) make the hold misses (a capture clock 1.32 ns
