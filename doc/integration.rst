@@ -63,8 +63,10 @@ before the tree:
      - 0.487
 
 Revision B has its own tree (``make check-clock REVISION=B`` on its final
-layout, runs/signoff_revb.rst); its 1,198 ``clk_core`` port registers lie
--0.311 to +0.380 ns from the mean at the slow corner:
+layout, in its sign-off of ``4d98b82``, runs/signoff_revb_chains.rst); its
+1,198 ``clk_core`` port registers lie -0.452 to +0.367 ns from the mean at
+the slow corner, -0.234 to +0.221 ns at typical and -0.137 to +0.131 ns
+at fast:
 
 .. list-table::
    :header-rows: 1
@@ -73,14 +75,14 @@ layout, runs/signoff_revb.rst); its 1,198 ``clk_core`` port registers lie
      - revision B ``clk_core`` min / mean / max (ns)
      - ``clk_ring`` mean (ns)
    * - slow
-     - 6.211 / 6.864 / 7.432
-     - 1.248
+     - 6.099 / 6.889 / 7.444
+     - 1.275
    * - typical
-     - 3.488 / 3.833 / 4.156
-     - 0.702
+     - 3.418 / 3.841 / 4.168
+     - 0.718
    * - fast
-     - 2.281 / 2.488 / 2.682
-     - 0.474
+     - 2.233 / 2.489 / 2.687
+     - 0.484
 
 The chip's clock tree must allow for this latency at the block's clock
 pins. The Liberty views of each revision give it in their arcs.
@@ -478,6 +480,15 @@ into the engine), hold misses by up to 0.063 ns on 4 to 5 endpoints
 tree) in every mode, and slew is over 0.75 ns on 266 pins and capacitance
 on 1 at the slow corner. The views of revision A under
 ``views/revision_a/`` come from that layout. The static drop is 0.878%
-(VDD) and 0.886% (VSS) of the supply at 169.0 mW. REVB_INTEGRATION Every SRAM
+(VDD) and 0.886% (VSS) of the supply at 169.0 mW. Revision B's
+latest layout (runs/signoff_revb_chains.rst, ``4d98b82``) routes with no
+routing, DRC, LVS or antenna fault, passes the clocks check (port
+registers within 0.448 ns of the mean, clock-pin slew 127.0 ps), meets
+hold and the test modes, and is proved equal to revision A's netlist;
+setup misses by up to 0.511 ns on 27 endpoints at the slow corner
+(``bc_err_data[8]`` into the ingress), and slew is over on 211 pins and
+capacitance on 1 at the slow corner. Its views under ``views/revision_b/``
+come from that layout. Its static drop is 0.856% (VDD) and 0.907% (VSS)
+at 169.5 mW, from its own feed points. Every SRAM
 timing and power figure rests on the macro's typical-only model and is an
 estimate.

@@ -43,7 +43,24 @@ through the gated branch's long level-2 tree net), 266 slew pins at slow
 (640 at `7d2d5a6`; worst `scan_out[6]`, whose last buffer stands 2 mm from
 the pin) and 1 capacitance pin, and the two goals.
 
-REVB_PARAGRAPH
+Revision B's latest sign-off is its second: `make signoff REVISION=B
+SIGNOFF_FLAGS=--record` on a clean checkout of `4d98b82` (its views
+committed from its layout drawn by the flow of `9f2dcdb`;
+runs/signoff_revb_chains.rst). The command's verdict:
+
+    SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: placement; open: slack, electrical, goals; not applicable: levels, faults, record
+
+The one failure is a stale pending row: the taps along the cuts now bring
+every cell within 13.8 um of a tap, and the command fails a pending row
+under which nothing fails; the row is removed since (`ede7741`), with no
+sign-off run after it. Routing, DRC, LVS, antenna (0 nets), clocks
+(port registers within 0.448 ns; clock-pin slew 127.0 ps), hold (+0.021
+ns at fast), shift and capture (+0.004 ns), frozen, equivalence with
+revision A's netlist, rebuilt views, IR drop (0.907%) and the own checks
+(the pin comparison among them) pass. Open: setup -0.511 ns on 27 endpoints
+(`bc_err_data[8]` into `u_ingress/report_dropped`; the reads of `ebuf[1]`
+no longer fail), slew on 211 pins at slow, 10 at typical and none at fast
+(344, 54, 13 before), 1 capacitance pin, and the two goals.
 
 What this work changed (runs/routability.rst, from "Revision A: ECO at
 the violations only" on; runs/runs.csv):
@@ -95,27 +112,27 @@ of 4,696.60 x 1,175.04 um and a die of 4,702.12 x 1,180.48 um (4.6 um
 narrower). Both revisions are drawn from this netlist (revision A's
 scan-inserted netlist has the recorded hash), and the figures in the table
 below come from revision A's sign-off of `141792e` and revision B's
-REVB_RUN. The outline of the freeze
+sign-off of `4d98b82`. The outline of the freeze
 (core 4,183.70 x 1,044.48 um, die 4,189.22 x 1,049.92 um, 4,398,346 um2) is
 drawn by `UTILIZATION=0.42`.
 
 | target | specification | revision A, measured | run | state | revision B |
 | --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.334 ns on 22 of 25,005 endpoints in `func` (the reads of `ebuf[1]` into `u_engine/error_stage`); +2.240 ns typical, +3.283 ns fast | `141792e`, runs/signoff_cluster.rst | open: misses | setup -0.421 ns on 28 of 25,005 endpoints in `func` (`bc_err_data[8]` input, `ebuf[1]` read data, bank 1's port), `63c41ab` |
-| hold, every corner | no violation | -0.063 ns (slow, typical), -0.023 ns (fast) on 4 to 5 endpoints: `bank[2].u_bank_port/burst_second` into a scan input behind the gated branch's long tree net | `141792e` | open: misses | worst +0.045 ns (fast), `63c41ab` |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.489 ns; hold the same misses as `func` | `141792e` | open: misses (hold) | `shift` and `capture`: setup +0.045 ns; hold met, `63c41ab` |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.412 ns of the mean arrival at slow (1,198 of `clk_core`; `clk_ring` 0.032 ns of 290) | `141792e` | met | port registers within 0.380 ns of the mean (1,198 of `clk_core`, 290 of `clk_ring`), `63c41ab` |
-| clock-pin slew | 150 ps at typical | 695.5 ps at `bank[0].u_bank_port/sram_din0[23]/CLK` (1 of 11,085 pins; a tree net whose loads lie 1.5 mm from its driver) | `141792e` | open: fails | at most 124.83 ps, `63c41ab` |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 266 pins at slow, 15 at typical, 1 at fast (worst `scan_out[6]` 2.116 ns), capacitance over on 1 pin at slow | `141792e` | open: misses | slew over on 344 pins at slow (worst 4.011 ns), capacitance over on 4, `63c41ab` |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,550,759 um2 (4,702.12 x 1,180.48 um) against 4,398,346 | runs/routability.rst, `141792e` | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,070 um2; rows cut at the eight mouth corners; routing 0, DRC 0, LVS 0 opens and shorts, 0 antenna nets; 9 cells too far from a tap beside the cuts (open; taps along the cuts added in `d859c1a` and kept within their rows in `0c698ad`, drawn to the global route only), `63c41ab` |
-| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off (`a1257aa`) |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 1 net over its antenna ratio (`ebuf[0]`'s `addr0[6]`) | `141792e` | open: antenna fails | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 0 antenna nets, `63c41ab` |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.878% VDD, 0.886% VSS (15.9 mV) at 169.0 mW, fed at the met5 strap ends | `141792e` | met (estimate: SRAM power) | 0.855% VDD, 0.906% VSS (16.3 mV) at 169.3 mW, from its own strap ends, `63c41ab` |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` in the sign-off of `141792e` | met | check-scan and scan-shift pass on its final layout (own checks of `make signoff REVISION=B` at `a1257aa`) |
+| core clock, slow corner with OCV | 12.0 ns | setup -0.334 ns on 22 of 25,005 endpoints in `func` (the reads of `ebuf[1]` into `u_engine/error_stage`); +2.240 ns typical, +3.283 ns fast | `141792e`, runs/signoff_cluster.rst | open: misses | setup -0.511 ns on 27 of 25,005 endpoints in `func` (`bc_err_data[8]` into `u_ingress/report_dropped`), `4d98b82` |
+| hold, every corner | no violation | -0.063 ns (slow, typical), -0.023 ns (fast) on 4 to 5 endpoints: `bank[2].u_bank_port/burst_second` into a scan input behind the gated branch's long tree net | `141792e` | open: misses | worst +0.021 ns (fast), `4d98b82` |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.489 ns; hold the same misses as `func` | `141792e` | open: misses (hold) | `shift` and `capture`: setup +0.004 ns; hold met, `4d98b82` |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.412 ns of the mean arrival at slow (1,198 of `clk_core`; `clk_ring` 0.032 ns of 290) | `141792e` | met | port registers within 0.448 ns of the mean (1,198 of `clk_core`; `clk_ring` 0.019 ns of 290), `4d98b82` |
+| clock-pin slew | 150 ps at typical | 695.5 ps at `bank[0].u_bank_port/sram_din0[23]/CLK` (1 of 11,085 pins; a tree net whose loads lie 1.5 mm from its driver) | `141792e` | open: fails | at most 127.0 ps, `4d98b82` |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 266 pins at slow, 15 at typical, 1 at fast (worst `scan_out[6]` 2.116 ns), capacitance over on 1 pin at slow | `141792e` | open: misses | slew over on 211 pins at slow, 10 at typical, 0 at fast (worst 1.82 ns), capacitance over on 1, `4d98b82` |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,550,759 um2 (4,702.12 x 1,180.48 um) against 4,398,346 | runs/routability.rst, `141792e` | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,071 um2; rows cut at the eight mouth corners with taps along the cuts; every cell within 13.8 um of a tap, `4d98b82` |
+| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off (`4d98b82`) |
+| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 1 net over its antenna ratio (`ebuf[0]`'s `addr0[6]`) | `141792e` | open: antenna fails | 0 routing violations; DRC 0; LVS 0 opens and shorts; 0 antenna nets, `4d98b82` |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.878% VDD, 0.886% VSS (15.9 mV) at 169.0 mW, fed at the met5 strap ends | `141792e` | met (estimate: SRAM power) | 0.856% VDD, 0.907% VSS (16.3 mV) at 169.5 mW, from its own strap ends, `4d98b82` |
+| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; shift simulation passes every chain | `make check-scan scan-shift` in the sign-off of `141792e` | met | check-scan and scan-shift pass on its final layout (own checks of its sign-off at `4d98b82`) |
 | stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
-| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `63c41ab` |
-| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`; the command counts 63,376); 80,301 placed in the final layout (`141792e`) | runs/routability.rst, runs/signoff_cluster.rst | off the estimate, reported | 63,501 after its scan stage (netlist of `ddd58a2`) |
+| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `4d98b82` |
+| cells | about 38,000 (estimate) | 63,331 synthesized at one lane (ABC speed mapping), 63,386 with the product signs as parameters (`3f000f3`; the command counts 63,376); 80,301 placed in the final layout (`141792e`) | runs/routability.rst, runs/signoff_cluster.rst | off the estimate, reported | 77,903 placed in its final layout, `4d98b82` |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
@@ -143,15 +160,17 @@ east corners (now also 20 um along the face under the macro), 22 of the
 corners across the same channels (B4 235, B6 75, B7 69, B2 55); the cut
 is now made at all eight (50 rows, 184 taps): global route 666 overflow
 (749 with four), WNS -0.237 ns, TNS -1.807 ns, hold +0.023 ns, and the
-detailed route ended with 0 violations after pass 22, the first of
-revision B to end clean. Its ECO, antenna, finish and view stages and its
-sign-off followed (above). The cut left 9 cells beside it too far from a
-tap; the scan stage now puts taps along the cuts (`d859c1a`), so revision
-B's next layout is drawn with them.
+detailed route of `a1257aa` ended with 0 violations after pass 22. The
+cut left 9 cells beside it too far from a tap; the scan stage now puts
+taps along the cuts within their rows (`d859c1a`, `0c698ad`), and the
+layout drawn with them (`6ccdbeb` to its route, `9f2dcdb` from its ECO)
+routed with 0 violations after 30 passes and has every cell within 13.8 um
+of a tap.
 
 The views of revision B (LEF abstract, Liberty at three corners, pin
-order) are committed under views/revision_b/ from that layout and were
-held to their rebuilt copies in its sign-off (`rebuilt` passed).
+order) are committed under views/revision_b/ from that layout (`4d98b82`,
+generated by `make views`) and were held to their rebuilt copies in its
+sign-off (`rebuilt` passed).
 
 The views of revision A (LEF abstract, Liberty at three corners, pin order)
 are committed under views/revision_a/, generated by `make views` from the
@@ -185,8 +204,9 @@ Next work, in order:
    chains.
 4. The antenna net at `ebuf[0]`'s `addr0[6]` (met3 side area), which three
    rounds with diodes at the pin left at 18,615 against 14,598.
-5. Revision B's sign-off with its new layout (see above), then the same
-   classes.
+5. Revision B: its setup misses at the `bc_err_data` inputs (the ECO's
+   port-register clock step of `9079a6c` is not yet in its layout) and
+   its slew misses, and a sign-off without the stale tap row.
 6. The update-rate figure (32 against 16; the hazard rule holds one commit
    a frame), and release 1.0 (`signoff run --release` needs no open row).
 
@@ -200,7 +220,8 @@ crossings, power and IR drop, the four-state run, constraints for `func`,
 `shift` and `capture`, routing, DRC and LVS of both revisions' latest
 layouts, port-register spread, and every flow stage through the hand-off
 views of both revisions. Open: setup, hold, clock-pin slew, antenna and
-electrical on revision A's latest layout (REVB_OPEN); the outline and
+electrical on revision A's latest layout, setup and electrical on revision
+B's; the outline and
 update-rate goals; the release.
 
 ## Tools
