@@ -11,17 +11,20 @@ with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 83.3 MHz
 (12.0 ns) at the slow corner, and is delivered in two outlines (revision A
 and revision B) from one scan-inserted netlist.
 
-![final layout of revision A at the 24% closure outline](runs/signoff_eco_layout.png)
+![final layout of revision A at the 24% closure outline](runs/signoff_cluster_layout.png)
 
 Revision A at the closure outline (one lane): eight coefficient banks and
 two error buffers in two rows, the slices in the north strip, the bank ports
 in the west column and in the channels beside columns 2 and 4 with the
 engine, and the ring, bridge and registers in the west column. The picture
-shows the cells and signal wiring of the final layout.
+shows the cells and signal wiring of the final layout of `141792e`.
 
 ## Status
 
-Neither revision is signed off.
+Neither revision is signed off. The figures in this section and its table
+come from revision A's sign-off at `141792e` and revision B's at
+`4d98b82`, unless a line names another run; the text was last brought up
+to date at the commit that carries this sentence's latest change.
 
 Revision A's latest sign-off is its first on the netlist of `ddd58a2`:
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `141792e`
@@ -80,7 +83,7 @@ the violations only" on; runs/runs.csv):
   remaining net routed within the guides of the nets that it replaced. On
   revision A's ECO database it took the reads of `ebuf[1]` from -0.341 to
   +1.55 ns and more (trial, placement estimates on the changed nets);
-  revision B's ECO ran with it (below). Revision A's ECO with it had routed
+  revision B's ECO ran with it (above). Revision A's ECO with it had routed
   to the end of its route when this work was landed: setup +0.054 ns,
   TNS 0, hold +0.056 ns on its extraction, 5 route violations left in bank
   5's port spot, antenna stage running;
