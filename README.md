@@ -23,8 +23,7 @@ shows the cells and signal wiring of the final layout of `141792e`.
 
 Neither revision is signed off. The figures in this section and its table
 come from revision A's sign-off at `141792e` and revision B's at
-`4d98b82`, unless a line names another run; the text was last brought up
-to date at the commit that carries this sentence's latest change.
+`4d98b82`, unless a line names another run.
 
 Revision A's latest sign-off is its first on the netlist of `ddd58a2`:
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `141792e`
