@@ -143,8 +143,6 @@ module ptu_engine #(
       leave_k <= '0;
       last_anchor <= '0;
       rd_req_valid <= 1'b0;
-      rd_req_anchor <= '0;
-      rd_req_noread <= 1'b0;
       set_take <= 1'b0;
       leave_start <= 1'b0;
       load_done <= 1'b0;
@@ -161,8 +159,6 @@ module ptu_engine #(
       commit_writing <= cm_req_valid && cm_req_ready;
       case (state)
         IDLE: begin
-          rd_req_anchor <= '0;
-          rd_req_noread <= 1'b0;
           last_anchor <= 8'd255;
           if (slots_idle) begin
             if (leave_valid) begin
@@ -185,19 +181,15 @@ module ptu_engine #(
               state <= LOAD_REQUEST;
               last_anchor <= load_first + load_count;
               rd_req_valid <= 1'b1;
-              rd_req_anchor <= load_first;
-              rd_req_noread <= 1'b1;
             end else if (read_valid) begin
               state <= READ_REQUEST;
               rd_req_valid <= 1'b1;
-              rd_req_anchor <= read_anchor;
             end
           end
         end
         UPDATE_RUN: begin
           if (grant) begin
             rd_req_valid <= rd_req_anchor != 8'd255;
-            rd_req_anchor <= rd_req_anchor + 8'd1;
           end
           if (final_commit) begin
             state <= FINISH;
@@ -237,7 +229,6 @@ module ptu_engine #(
             end else begin
               state <= SM_REQUEST;
               rd_req_valid <= 1'b1;
-              rd_req_anchor <= rd_req_anchor + 8'd1;
             end
           end
         end
@@ -254,7 +245,6 @@ module ptu_engine #(
             end else begin
               state <= LOAD_REQUEST;
               rd_req_valid <= 1'b1;
-              rd_req_anchor <= rd_req_anchor + 8'd1;
             end
           end
         end
@@ -293,6 +283,44 @@ module ptu_engine #(
     end
   end
 
+  // The fields of the read request, kept out of the asynchronous reset with
+  // the other fields that the hazard unit and the columns sample, so that
+  // they change only with the job and no edge takes some of them cleared and
+  // others not; in reset the job state is IDLE, which clears them.
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        rd_req_anchor <= '0;
+        rd_req_noread <= 1'b0;
+        if (slots_idle && !leave_valid && !set_valid) begin
+          if (load_valid) begin
+            rd_req_anchor <= load_first;
+            rd_req_noread <= 1'b1;
+          end else if (read_valid) begin
+            rd_req_anchor <= read_anchor;
+          end
+        end
+      end
+      UPDATE_RUN: begin
+        if (grant) begin
+          rd_req_anchor <= rd_req_anchor + 8'd1;
+        end
+      end
+      SM_CORRECT: begin
+        if (phase_done && rd_req_anchor != 8'd255) begin
+          rd_req_anchor <= rd_req_anchor + 8'd1;
+        end
+      end
+      LOAD_SEND: begin
+        if (load_last_send && rd_req_anchor != last_anchor) begin
+          rd_req_anchor <= rd_req_anchor + 8'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // slot of the anchor in fetch, and the anchor of every slot
   logic [1:0] fetch_slot;
   logic [7:0] fetch_anchor;
@@ -306,18 +334,19 @@ module ptu_engine #(
     if (!rst_n) begin
       grant_delay <= '0;
       fetch_update <= 1'b0;
-      fetch_slot <= '0;
     end else begin
       grant_delay <= {grant_delay[4:0], grant && !rd_req_noread};
       if (grant) begin
         fetch_update <= state == UPDATE_RUN;
-        fetch_slot <= rd_req_slot;
       end
     end
   end
 
+  // the fetch slot is the slot of a release and of the corrections: without
+  // the asynchronous reset, like the request fields
   always_ff @(posedge gated_clk) begin
     if (grant) begin
+      fetch_slot <= rd_req_slot;
       fetch_anchor <= rd_req_anchor;
       slot_anchor[rd_req_slot] <= rd_req_anchor;
     end
@@ -1014,40 +1043,35 @@ module ptu_engine #(
   assign correct_send = result_valid && product_op[2] == OP_CORRECT_Q;
   assign correct_last = correct_send && product_index[2] == 4'd15;
 
+  // Only the valid bit has the asynchronous reset: the columns sample the
+  // fields with it, and fields cleared at another edge than the valid bit
+  // would send a correction to another slot or entry.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cr_valid <= 1'b0;
-      cr_kind <= KIND_TERM;
-      cr_index <= '0;
-      cr_slot <= '0;
-      cr_probe <= '0;
     end else begin
       cr_valid <= term_valid || correct_send || state == LOAD_SEND;
-      if (term_valid) begin
-        cr_kind <= KIND_TERM;
-        cr_index <= {2'b00, term_row};
-        cr_slot <= term_slot;
-        cr_probe <= probe_code;
-      end else if (correct_send) begin
-        cr_kind <= product_zero[2] ? KIND_ZERO : KIND_LOAD;
-        cr_index <= product_index[2];
-        cr_slot <= fetch_slot;
-        cr_probe <= '0;
-      end else if (state == LOAD_SEND) begin
-        cr_kind <= KIND_LOAD;
-        cr_index <= load_entry;
-        cr_slot <= fetch_slot;
-        cr_probe <= '0;
-      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (term_valid) begin
+      cr_kind <= KIND_TERM;
+      cr_index <= {2'b00, term_row};
+      cr_slot <= term_slot;
+      cr_probe <= probe_code;
       cr_data <= {term_word[1], term_word[0]};
     end else if (correct_send) begin
+      cr_kind <= product_zero[2] ? KIND_ZERO : KIND_LOAD;
+      cr_index <= product_index[2];
+      cr_slot <= fetch_slot;
+      cr_probe <= '0;
       cr_data <= product_zero[2] ? '0 : {corrected_i, entry_saturated};
     end else if (state == LOAD_SEND) begin
+      cr_kind <= KIND_LOAD;
+      cr_index <= load_entry;
+      cr_slot <= fetch_slot;
+      cr_probe <= '0;
       cr_data <= stage_rdata;
     end
   end
@@ -1107,19 +1131,26 @@ module ptu_engine #(
     end
   end
 
+  // Only the valid bits have the asynchronous reset. The hazard unit samples
+  // a request's valid bit, slot and anchor at one edge, so the slot and
+  // anchor change only when the queue moves, and a request granted after the
+  // fall of the reset carries its own slot and anchor.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int position = 0; position < 4; position++) begin
         queue_valid[position] <= 1'b0;
-        queue_slot[position] <= '0;
-        queue_anchor[position] <= '0;
       end
     end else begin
       for (int position = 0; position < 4; position++) begin
         queue_valid[position] <= next_valid[position];
-        queue_slot[position] <= next_slot[position];
-        queue_anchor[position] <= next_anchor[position];
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int position = 0; position < 4; position++) begin
+      queue_slot[position] <= next_slot[position];
+      queue_anchor[position] <= next_anchor[position];
     end
   end
 

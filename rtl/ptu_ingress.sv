@@ -39,6 +39,7 @@ module ptu_ingress (
   logic [1:0]    header_line;
   logic          header_valid;
   logic          header_accept;
+  logic          data_live;
   logic          beat_write;
   logic          beat_final;
   logic          beat_complete;
@@ -65,10 +66,13 @@ module ptu_ingress (
                       & active_mask[header_line]
                       & ~bc_err_last;
   assign header_accept = take & (state == HEADER) & header_valid;
-  assign beat_write = take & (state == DATA);
+  // a report whose line is inactive at any cycle of its data state leaves
+  // it: the rest of the report is discarded, writes nothing and counts no drop
+  assign data_live = (state == DATA) & active_mask[report_line];
+  assign beat_write = take & data_live;
   assign beat_final = (beat == LAST_BEAT);
   assign beat_complete = beat_write & bc_err_last & beat_final;
-  assign drop = take & (((state == HEADER) & ~header_valid) | ((state == DATA) & (bc_err_last ^ beat_final)));
+  assign drop = take & (((state == HEADER) & ~header_valid) | (data_live & (bc_err_last ^ beat_final)));
 
   // report state
   always_comb begin
@@ -86,7 +90,7 @@ module ptu_ingress (
       DATA: begin
         if (take && bc_err_last) begin
           state_next = HEADER;
-        end else if (take && beat_final) begin
+        end else if ((take && beat_final) || !active_mask[report_line]) begin
           state_next = DISCARD;
         end
       end
