@@ -218,8 +218,9 @@ and writes the order as ``6_scan_chains.txt``). A pattern therefore needs
 of the 50 ns period for ``scan_in`` (input delay) and ``scan_out`` (output
 delay) and 20% for ``scan_en`` and ``test_mode`` (input delay), each taken
 from the mean arrival of its clock at the chain's registers, as in
-``func``. ``make scan-shift`` simulates a shift through every chain of the
-final netlist.
+``func``. ``make check-scan`` traces every chain in the final database, and
+``make scan-shift`` simulates a shift through every chain of the final
+netlist. The sign-off of each revision runs both.
 
 The ten SRAMs are not in the chains: their read data is not loaded by a
 shift, so a test program must take the macros' outputs as unknown unless it

@@ -1,24 +1,42 @@
-.PHONY: check-scan scan-shift scan-shift-case scan-shift-gate-case
+.PHONY: check-scan scan-shift check-scan-stitch scan-shift-stitch scan-shift-case scan-shift-gate-case
 
-# chain check on the stitched design; its bad input runs with check-cases
-check-scan: $(FLOW_DIR)/6_stitch.odb flow/check_scan.tcl
+# Chain check and shift simulation of the final layout, which is what is
+# delivered: every stage after the stitch edits the shift paths (tree, hold
+# repair, route, ECO, antenna). The stitch-stage forms serve the flow and
+# the bad inputs.
+check-scan: $(FLOW_DIR)/9_final.odb flow/check_scan.tcl
+	PTU_CHECK_DB=$(FLOW_DIR)/9_final.odb $(OPENROAD_STAGE) 4 flow/check_scan.tcl > $(FLOW_DIR)/check_scan_final.log 2>&1 || { grep -A20 "^FAIL" $(FLOW_DIR)/check_scan_final.log; tail -5 $(FLOW_DIR)/check_scan_final.log; exit 1; }
+	grep "^chain\|^check" $(FLOW_DIR)/check_scan_final.log
+
+check-scan-stitch: $(FLOW_DIR)/6_stitch.odb flow/check_scan.tcl
 	$(OPENROAD_STAGE) 4 flow/check_scan.tcl > $(FLOW_DIR)/check_scan.log 2>&1 || { grep -A20 "^FAIL" $(FLOW_DIR)/check_scan.log; tail -5 $(FLOW_DIR)/check_scan.log; exit 1; }
 	grep "^chain\|^check" $(FLOW_DIR)/check_scan.log
 
 check-cases: $(FLOW_DIR)/6_stitch.odb
 
-# scan shift simulation of the scan-inserted netlist, kit cells at unit delay
+# scan shift simulation, kit cells at unit delay (flops only, so the clock
+# trees of the final netlist add no skew)
 SHIFT_DIR = $(FLOW_DIR)/shift
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SHIFT_SOURCES = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
 	$(BENCH_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SHIFT_COMPILE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 -s ptu_scan_tb
 
-scan-shift: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.sv
+# $(1) netlist, $(2) name of the run under $(SHIFT_DIR)
+define shift_run
 	mkdir -p $(SHIFT_DIR)
-	$(SHIFT_COMPILE) -o $(SHIFT_DIR)/shift.vvp $(SHIFT_SOURCES) $(FLOW_DIR)/6_scan.v tb/scan/ptu_scan_tb.sv \
-	    > $(SHIFT_DIR)/shift.build.log 2>&1 || { tail -20 $(SHIFT_DIR)/shift.build.log; exit 1; }
-	vvp -n $(SHIFT_DIR)/shift.vvp +chains=$(FLOW_DIR)/6_scan_chains.txt > $(SHIFT_DIR)/shift.log 2>&1 || true
+	$(SHIFT_COMPILE) -o $(SHIFT_DIR)/$(2).vvp $(SHIFT_SOURCES) $(1) tb/scan/ptu_scan_tb.sv \
+	    > $(SHIFT_DIR)/$(2).build.log 2>&1 || { tail -20 $(SHIFT_DIR)/$(2).build.log; exit 1; }
+	vvp -n $(SHIFT_DIR)/$(2).vvp +chains=$(FLOW_DIR)/6_scan_chains.txt > $(SHIFT_DIR)/$(2).log 2>&1 || true
+endef
+
+scan-shift: $(FLOW_DIR)/9_final.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.sv
+	$(call shift_run,$(FLOW_DIR)/9_final.v,final)
+	grep "^chain [0-9]*:\|^macro [^ ]*:\|^SCAN" $(SHIFT_DIR)/final.log
+	grep -q "^SCAN PASS" $(SHIFT_DIR)/final.log
+
+scan-shift-stitch: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.sv
+	$(call shift_run,$(FLOW_DIR)/6_scan.v,shift)
 	grep "^chain [0-9]*:\|^macro [^ ]*:\|^SCAN" $(SHIFT_DIR)/shift.log
 	grep -q "^SCAN PASS" $(SHIFT_DIR)/shift.log
 
@@ -28,9 +46,7 @@ SWAPPED_CHAIN = 2
 scan-shift-case: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.sv tb/scan/swap_links.py
 	mkdir -p $(SHIFT_DIR)
 	python3 tb/scan/swap_links.py $(FLOW_DIR)/6_scan.v $(FLOW_DIR)/6_scan_chains.txt $(SHIFT_DIR)/6_scan_swapped.v $(SWAPPED_CHAIN)
-	$(SHIFT_COMPILE) -o $(SHIFT_DIR)/swapped.vvp $(SHIFT_SOURCES) $(SHIFT_DIR)/6_scan_swapped.v tb/scan/ptu_scan_tb.sv \
-	    > $(SHIFT_DIR)/swapped.build.log 2>&1 || { tail -20 $(SHIFT_DIR)/swapped.build.log; exit 1; }
-	vvp -n $(SHIFT_DIR)/swapped.vvp +chains=$(FLOW_DIR)/6_scan_chains.txt > $(SHIFT_DIR)/swapped.log 2>&1 || true
+	$(call shift_run,$(SHIFT_DIR)/6_scan_swapped.v,swapped)
 	grep "^chain [0-9]*:\|^SCAN" $(SHIFT_DIR)/swapped.log
 	@if grep -q "^SCAN PASS" $(SHIFT_DIR)/swapped.log; then echo "scan-shift-case: the simulation passed a bad input"; exit 1; fi
 	@failing=$$(grep -c "^chain [0-9]*: .*FAIL$$" $(SHIFT_DIR)/swapped.log); \
@@ -45,9 +61,7 @@ UNGATED_PIN = csb0
 scan-shift-gate-case: $(FLOW_DIR)/6_stitch.odb $(BENCH_MODELS)/.done tb/scan/ptu_scan_tb.sv tb/scan/ungate_macro.py
 	mkdir -p $(SHIFT_DIR)
 	python3 tb/scan/ungate_macro.py $(FLOW_DIR)/6_scan.v $(SHIFT_DIR)/6_scan_ungated.v '$(UNGATED_MACRO)' $(UNGATED_PIN)
-	$(SHIFT_COMPILE) -o $(SHIFT_DIR)/ungated.vvp $(SHIFT_SOURCES) $(SHIFT_DIR)/6_scan_ungated.v tb/scan/ptu_scan_tb.sv \
-	    > $(SHIFT_DIR)/ungated.build.log 2>&1 || { tail -20 $(SHIFT_DIR)/ungated.build.log; exit 1; }
-	vvp -n $(SHIFT_DIR)/ungated.vvp +chains=$(FLOW_DIR)/6_scan_chains.txt > $(SHIFT_DIR)/ungated.log 2>&1 || true
+	$(call shift_run,$(SHIFT_DIR)/6_scan_ungated.v,ungated)
 	grep "^chain [0-9]*:\|^macro [^ ]*:\|^SCAN" $(SHIFT_DIR)/ungated.log
 	@if ! grep -qxF 'SCAN FAIL: 0 of 8 chains, macro pins not held high: $(UNGATED_MACRO) $(UNGATED_PIN)' $(SHIFT_DIR)/ungated.log; then \
 	    echo "scan-shift-gate-case: $(UNGATED_MACRO) $(UNGATED_PIN) alone expected to fail"; exit 1; fi
