@@ -300,7 +300,12 @@ reports have written.
 The other registers come out of reset as ``CONTROL`` = 0 (step size 1),
 ``LINES`` = ``F``, ``PROBE_LENGTH`` = 128 and every ``PROBE`` word zero. With
 the probe store at zero every s(j) is zero, so update passes change nothing
-until the probe sequences are written.
+until the probe sequences are written. An update pass is stable only while
+2^-m times the number of lines with a nonzero probe element is below 2, so
+``MU_SHIFT`` must be at least 1 with two or three such lines and at least 2
+with four. The step P - mu (P e) s^T has the eigenvalue 1 - mu n along s,
+with n the number of lines whose probe element is +1 or -1, and with the
+reset value and four probed lines the precoder diverges to saturation.
 
 Probe length
 ------------

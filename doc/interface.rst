@@ -110,7 +110,7 @@ Ports
      - 16
      - ``clk_ring``
      - west
-     - ring word out
+     - ring word out, undefined while ``ring_out_valid`` is low
    * - ``ring_out_valid``
      - out
      - 1
@@ -122,7 +122,7 @@ Ports
      - 1
      - ``clk_ring``
      - west
-     - first word of a packet
+     - first word of a packet, undefined while ``ring_out_valid`` is low
    * - ``scan_en``
      - in
      - 1
@@ -212,7 +212,8 @@ line's complete flag with the report's count.
 A line's complete flag is clear while the line is inactive, so making a line
 inactive clears it, and making it active again does not restore it. A report
 of a line that is made inactive before its last beat completes nothing and
-is not counted as dropped.
+is not counted as dropped, also when the line is active again at that beat,
+and whatever its later beats.
 
 A set is latched at the edge after the flags and the active mask first show
 every active line complete with one count N, with at least one line active.
@@ -253,8 +254,10 @@ latency, and with up to three more while an answer goes out.
      - write data[15:0]
      - read data[15:0], zero for a write
 
-Operation 1 is a write and operation 2 a read. Destination ``4'hF`` is the
-ring master, and the node never consumes such a packet.
+Operation 1 is a write and operation 2 a read. An unknown operation is
+answered ``ERROR``, also while the core is in reset or a request is pending.
+Destination ``4'hF`` is the ring master, and the node never consumes such a
+packet.
 
 .. list-table::
    :header-rows: 1
@@ -271,12 +274,14 @@ ring master, and the node never consumes such a packet.
      - unknown operation or address, a refused register access, or a
        packet with a gap or a missing word
 
-``BUSY``, ``RESET`` and ``ERROR`` answers and the answers of the node's own
-registers (from ``16'hFF00``) are written in place of the request as it
-passes, so they need no storage, leave three cycles after the request would
-have passed, and are never refused. Refusals with ``BUSY`` or ``RESET`` are
-counted in ``RING_REFUSED``, also a ``RESET`` answer of an accepted access
-that a core reset cut. Data in a refusal is zero.
+``BUSY`` and ``RESET`` answers, ``ERROR`` answers to an unknown operation or
+a refused node-register access, and the answers of the node registers (from
+``16'hFF00``) are written in place of the request as it passes, so they need
+no storage, leave three cycles after the request would have passed, and are
+never refused. Refused core accesses are answered through the bridge.
+Refusals with ``BUSY`` or ``RESET`` are counted in ``RING_REFUSED``, also a
+``RESET`` answer of an accepted access that a core reset cut. Data in every
+answer other than ``OK`` to a read is zero.
 
 One accepted request at a time goes to the core. It is pending from its
 acceptance until its answer starts to go out, and for as long after that as
@@ -298,11 +303,15 @@ are the only cases in which a request is not answered.
 Registers
 ---------
 
-Registers are 32 bits wide. Addresses from ``16'hFF00`` are in the ring node
-and answer also while the core is in reset and while a request is pending.
-All others are in the core and are answered through the bridge. Counters
-saturate at ``16'hFFFF``, and a write to a counter clears it and wins over an
-event in the same cycle. A write to a read-only register, a read of a
+Registers are 32 bits wide. Bits outside a register's listed fields read as
+zero and are ignored on write (``COMMIT`` refuses a write with any of bits
+31:16 set). Addresses from ``16'hFF00`` are in the ring node and answer also
+while the core is in reset and while a request is pending. All others are in
+the core and are answered through the bridge. Counters saturate at
+``16'hFFFF``, and a write to a counter clears it and wins over an event in
+the same cycle. ``STROBES_IGNORED`` counts a strobe at the second edge after
+the edge that samples it, and ``REPORTS_DROPPED`` a report at the edge after
+the beat that drops it. A write to a read-only register, a read of a
 write-only one or any other address is answered with ``ERROR`` and changes
 nothing.
 
@@ -337,7 +346,8 @@ nothing.
      -
      - [1:0] line k: queue a Sherman-Morrison pass for line k, which is
        inactive from the start of the pass. Answered when queued, and with
-       ``ERROR`` when line k is inactive or another ``LEAVE`` is queued.
+       ``ERROR`` when line k is inactive or another ``LEAVE`` is queued. A
+       queued ``LEAVE`` runs even if its line has been made inactive since.
    * - ``0004``
      - ``STATUS``
      - RO
@@ -345,7 +355,8 @@ nothing.
      - [0] update pass running, [1] Sherman-Morrison pass queued or
        running, [2] stream running, [3] set latched and not yet taken by a
        pass, [7:4] complete flags, [11:8] active mask. Bits 0 and 1 stay
-       high until the pass's last commit is written.
+       high until the pass's last commit is written. At a pass start bit 0
+       rises one edge before bit 3 falls.
    * - ``0005``
      - ``LAST_COUNT``
      - RO
@@ -481,10 +492,10 @@ Where requests meet
    * - ring ``READ`` after a pass
      - returns the pass's values, because the pass ends when its last
        commit is written
-   * - ring request while another request of the node is pending or its
-       answer waits
+   * - ring request while another accepted request of the node is pending
+       or its answer waits
      - answered ``BUSY`` in place and counted, and the pending one is not
-       affected
+       affected. A cut request's waiting ``ERROR`` answer refuses nothing.
    * - node register access while a request is pending
      - answered in place, never ``BUSY``
    * - second cut request while a cut answer waits
@@ -503,8 +514,8 @@ Where requests meet
      - acts on the next pass, because the running pass uses the mask, step
        size and probe elements latched at its start
    * - ``PROBE_LENGTH`` write against a set latch
-     - a write executed before the latch edge acts on that set, a later one
-       on the next set
+     - a write executed at or before the latch edge acts on that set, a
+       later one on the next set
    * - ``PROBE`` write while a set is latched and not yet taken
      - may or may not act on that set
    * - ``LEAVE`` during an update pass

@@ -645,6 +645,9 @@ stages, one carry resolve of 42 bits and the write of its result. The old
 entry rides in the addend row of a correction, so the tree forms P - c with
 its rounding offset directly. A pass takes 256 anchors of 128, 112 or 108
 cycles, about 32,800, 28,700 and 27,700 cycles at one, two and three lanes.
+With g the edge that captures an anchor's read grant and no commit held, a
+Sherman-Morrison anchor's commit grant is captured at g + 120, g + 116 and
+g + 111.
 
 Ring load and read
 ~~~~~~~~~~~~~~~~~~
@@ -654,7 +657,10 @@ reading the bank, sends the sixteen staged entries as ``LOAD`` corrections
 at g+1 to g+16, requests the commit and requests the next anchor. A ring
 read (``READ``) fetches the anchor like a Sherman-Morrison anchor, writes the
 sixteen entries to the staging registers in sixteen cycles and then frees
-its slot through the release input of the hazard unit.
+its slot through the release input of the hazard unit. With g the edge
+that captures an anchor's read grant and no commit held, a ring-load
+anchor's commit grant is captured at g + 24, g + 28 and g + 21 at one, two
+and three lanes.
 
 Hazard rule
 -----------
@@ -728,7 +734,9 @@ that anchor's read grant, and ready is high again after the sixth.
 
 The engine runs one job at a time, in this order of priority: a
 Sherman-Morrison pass, an update pass of the latched set, a ring load, a
-ring read. It starts a job only when every slot is free. A job ends two
+ring read. It starts a job only when every slot is free. A waiting job
+starts, with its first read request, at the edge after the previous job
+ends. A job ends two
 edges after the edge that captures the grant of its last commit, when word 1
 of that burst has been written and every slot is free, or when a ring read has filled the staging
 registers. ``STATUS`` bits 0 and 1 are high until then, and a ``READ``
@@ -888,10 +896,16 @@ the first ``clk_ring`` edge after c5:
    * - c1, c2
      - request through the core synchronizer
    * - c3
-     - core half takes the access (busy set, ``acc_valid`` for one cycle)
+     - core half takes the access (busy set, ``acc_valid`` for one cycle).
+       A ring reset that falls before c1 drops the request, and one that
+       falls after c1 lets the access complete.
    * - c4
-     - ``ptu_registers`` executes the access, ``acc_done`` high after c4,
-       or after the job's done pulse for ``COMMIT`` and ``READ``
+     - ``ptu_registers`` executes the access. A read returns the register
+       state after c3, and a write takes effect at c4. ``acc_done`` is high
+       after c4, for ``COMMIT`` after g + 1 with g the edge that captures
+       its last anchor's commit grant, and for ``READ`` after the edge that
+       writes the sixteenth staging entry (g + 39, g + 31 and g + 29 after
+       its read grant at one, two and three lanes).
    * - c5
      - response held, acknowledge raised, busy cleared
    * - r1, r2
@@ -970,8 +984,9 @@ Ring node
 ---------
 
 The node decodes a request at the edge t+3 that samples its fourth word
-(word 0 at edge t). Refusals (``BUSY``, ``RESET``), ``ERROR`` answers and
-the answers of the node registers are written in place. Word 0 of the
+(word 0 at edge t). The answers that are written in place, and those that
+go through the bridge, are given in Interface of chirripo-ptu, Register
+ring. Word 0 of the
 answer enters the output register at t+3 and words 1 to 3 follow at t+4 to
 t+6, so the answer and the traffic behind it leave three cycles later than
 the request would have passed. Passing words wait in a delay buffer of
