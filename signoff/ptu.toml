@@ -15,8 +15,8 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 workload = "test=workload"
 # feed points at the west and east ends of every met5 strap, as written by
 # flow/grid.tcl (power_sources.toml) for the revision A closure outline at 24%
-sources.VDD = [["met5", 1.000, 1170.960], ["met5", 4701.120, 1170.960], ["met5", 1.000, 1143.760], ["met5", 4701.120, 1143.760], ["met5", 1.000, 1116.560], ["met5", 4701.120, 1116.560], ["met5", 1.000, 1089.360], ["met5", 4701.120, 1089.360], ["met5", 1.000, 1062.160], ["met5", 4701.120, 1062.160], ["met5", 1.000, 1034.960], ["met5", 4701.120, 1034.960], ["met5", 1.000, 1007.760], ["met5", 4701.120, 1007.760], ["met5", 1.000, 980.560], ["met5", 4701.120, 980.560], ["met5", 1.000, 953.360], ["met5", 4701.120, 953.360], ["met5", 1.000, 926.160], ["met5", 4701.120, 926.160], ["met5", 1.000, 898.960], ["met5", 4701.120, 898.960], ["met5", 1.000, 871.760], ["met5", 4701.120, 871.760], ["met5", 1.000, 844.560], ["met5", 4701.120, 844.560], ["met5", 1.000, 817.360], ["met5", 4701.120, 817.360], ["met5", 1.000, 790.160], ["met5", 4701.120, 790.160], ["met5", 1.000, 762.960], ["met5", 4701.120, 762.960], ["met5", 1.000, 735.760], ["met5", 4701.120, 735.760], ["met5", 1.000, 708.560], ["met5", 4701.120, 708.560], ["met5", 1.000, 681.360], ["met5", 4701.120, 681.360], ["met5", 1.000, 654.160], ["met5", 4701.120, 654.160], ["met5", 1.000, 626.960], ["met5", 4701.120, 626.960], ["met5", 1.000, 599.760], ["met5", 4701.120, 599.760], ["met5", 1.000, 572.560], ["met5", 4701.120, 572.560], ["met5", 1.000, 545.360], ["met5", 4701.120, 545.360], ["met5", 1.000, 518.160], ["met5", 4701.120, 518.160], ["met5", 1.000, 490.960], ["met5", 4701.120, 490.960], ["met5", 1.000, 463.760], ["met5", 4701.120, 463.760], ["met5", 1.000, 436.560], ["met5", 4701.120, 436.560], ["met5", 1.000, 409.360], ["met5", 4701.120, 409.360], ["met5", 1.000, 382.160], ["met5", 4701.120, 382.160], ["met5", 1.000, 354.960], ["met5", 4701.120, 354.960], ["met5", 1.000, 327.760], ["met5", 4701.120, 327.760], ["met5", 1.000, 300.560], ["met5", 4701.120, 300.560], ["met5", 1.000, 273.360], ["met5", 4701.120, 273.360], ["met5", 1.000, 246.160], ["met5", 4701.120, 246.160], ["met5", 1.000, 218.960], ["met5", 4701.120, 218.960], ["met5", 1.000, 191.760], ["met5", 4701.120, 191.760], ["met5", 1.000, 164.560], ["met5", 4701.120, 164.560], ["met5", 1.000, 137.360], ["met5", 4701.120, 137.360], ["met5", 1.000, 110.160], ["met5", 4701.120, 110.160], ["met5", 1.000, 82.960], ["met5", 4701.120, 82.960], ["met5", 1.000, 55.760], ["met5", 4701.120, 55.760], ["met5", 1.000, 28.560], ["met5", 4701.120, 28.560]]
-sources.VSS = [["met5", 1.000, 1157.360], ["met5", 4701.120, 1157.360], ["met5", 1.000, 1130.160], ["met5", 4701.120, 1130.160], ["met5", 1.000, 1102.960], ["met5", 4701.120, 1102.960], ["met5", 1.000, 1075.760], ["met5", 4701.120, 1075.760], ["met5", 1.000, 1048.560], ["met5", 4701.120, 1048.560], ["met5", 1.000, 1021.360], ["met5", 4701.120, 1021.360], ["met5", 1.000, 994.160], ["met5", 4701.120, 994.160], ["met5", 1.000, 966.960], ["met5", 4701.120, 966.960], ["met5", 1.000, 939.760], ["met5", 4701.120, 939.760], ["met5", 1.000, 912.560], ["met5", 4701.120, 912.560], ["met5", 1.000, 885.360], ["met5", 4701.120, 885.360], ["met5", 1.000, 858.160], ["met5", 4701.120, 858.160], ["met5", 1.000, 830.960], ["met5", 4701.120, 830.960], ["met5", 1.000, 803.760], ["met5", 4701.120, 803.760], ["met5", 1.000, 776.560], ["met5", 4701.120, 776.560], ["met5", 1.000, 749.360], ["met5", 4701.120, 749.360], ["met5", 1.000, 722.160], ["met5", 4701.120, 722.160], ["met5", 1.000, 694.960], ["met5", 4701.120, 694.960], ["met5", 1.000, 667.760], ["met5", 4701.120, 667.760], ["met5", 1.000, 640.560], ["met5", 4701.120, 640.560], ["met5", 1.000, 613.360], ["met5", 4701.120, 613.360], ["met5", 1.000, 586.160], ["met5", 4701.120, 586.160], ["met5", 1.000, 558.960], ["met5", 4701.120, 558.960], ["met5", 1.000, 531.760], ["met5", 4701.120, 531.760], ["met5", 1.000, 504.560], ["met5", 4701.120, 504.560], ["met5", 1.000, 477.360], ["met5", 4701.120, 477.360], ["met5", 1.000, 450.160], ["met5", 4701.120, 450.160], ["met5", 1.000, 422.960], ["met5", 4701.120, 422.960], ["met5", 1.000, 395.760], ["met5", 4701.120, 395.760], ["met5", 1.000, 368.560], ["met5", 4701.120, 368.560], ["met5", 1.000, 341.360], ["met5", 4701.120, 341.360], ["met5", 1.000, 314.160], ["met5", 4701.120, 314.160], ["met5", 1.000, 286.960], ["met5", 4701.120, 286.960], ["met5", 1.000, 259.760], ["met5", 4701.120, 259.760], ["met5", 1.000, 232.560], ["met5", 4701.120, 232.560], ["met5", 1.000, 205.360], ["met5", 4701.120, 205.360], ["met5", 1.000, 178.160], ["met5", 4701.120, 178.160], ["met5", 1.000, 150.960], ["met5", 4701.120, 150.960], ["met5", 1.000, 123.760], ["met5", 4701.120, 123.760], ["met5", 1.000, 96.560], ["met5", 4701.120, 96.560], ["met5", 1.000, 69.360], ["met5", 4701.120, 69.360], ["met5", 1.000, 42.160], ["met5", 4701.120, 42.160]]
+sources.VDD = [["met5", 1.000, 1170.960], ["met5", 4698.360, 1170.960], ["met5", 1.000, 1143.760], ["met5", 4698.360, 1143.760], ["met5", 1.000, 1116.560], ["met5", 4698.360, 1116.560], ["met5", 1.000, 1089.360], ["met5", 4698.360, 1089.360], ["met5", 1.000, 1062.160], ["met5", 4698.360, 1062.160], ["met5", 1.000, 1034.960], ["met5", 4698.360, 1034.960], ["met5", 1.000, 1007.760], ["met5", 4698.360, 1007.760], ["met5", 1.000, 980.560], ["met5", 4698.360, 980.560], ["met5", 1.000, 953.360], ["met5", 4698.360, 953.360], ["met5", 1.000, 926.160], ["met5", 4698.360, 926.160], ["met5", 1.000, 898.960], ["met5", 4698.360, 898.960], ["met5", 1.000, 871.760], ["met5", 4698.360, 871.760], ["met5", 1.000, 844.560], ["met5", 4698.360, 844.560], ["met5", 1.000, 817.360], ["met5", 4698.360, 817.360], ["met5", 1.000, 790.160], ["met5", 4698.360, 790.160], ["met5", 1.000, 762.960], ["met5", 4698.360, 762.960], ["met5", 1.000, 735.760], ["met5", 4698.360, 735.760], ["met5", 1.000, 708.560], ["met5", 4698.360, 708.560], ["met5", 1.000, 681.360], ["met5", 4698.360, 681.360], ["met5", 1.000, 654.160], ["met5", 4698.360, 654.160], ["met5", 1.000, 626.960], ["met5", 4698.360, 626.960], ["met5", 1.000, 599.760], ["met5", 4698.360, 599.760], ["met5", 1.000, 572.560], ["met5", 4698.360, 572.560], ["met5", 1.000, 545.360], ["met5", 4698.360, 545.360], ["met5", 1.000, 518.160], ["met5", 4698.360, 518.160], ["met5", 1.000, 490.960], ["met5", 4698.360, 490.960], ["met5", 1.000, 463.760], ["met5", 4698.360, 463.760], ["met5", 1.000, 436.560], ["met5", 4698.360, 436.560], ["met5", 1.000, 409.360], ["met5", 4698.360, 409.360], ["met5", 1.000, 382.160], ["met5", 4698.360, 382.160], ["met5", 1.000, 354.960], ["met5", 4698.360, 354.960], ["met5", 1.000, 327.760], ["met5", 4698.360, 327.760], ["met5", 1.000, 300.560], ["met5", 4698.360, 300.560], ["met5", 1.000, 273.360], ["met5", 4698.360, 273.360], ["met5", 1.000, 246.160], ["met5", 4698.360, 246.160], ["met5", 1.000, 218.960], ["met5", 4698.360, 218.960], ["met5", 1.000, 191.760], ["met5", 4698.360, 191.760], ["met5", 1.000, 164.560], ["met5", 4698.360, 164.560], ["met5", 1.000, 137.360], ["met5", 4698.360, 137.360], ["met5", 1.000, 110.160], ["met5", 4698.360, 110.160], ["met5", 1.000, 82.960], ["met5", 4698.360, 82.960], ["met5", 1.000, 55.760], ["met5", 4698.360, 55.760], ["met5", 1.000, 28.560], ["met5", 4698.360, 28.560]]
+sources.VSS = [["met5", 1.000, 1157.360], ["met5", 4698.360, 1157.360], ["met5", 1.000, 1130.160], ["met5", 4698.360, 1130.160], ["met5", 1.000, 1102.960], ["met5", 4698.360, 1102.960], ["met5", 1.000, 1075.760], ["met5", 4698.360, 1075.760], ["met5", 1.000, 1048.560], ["met5", 4698.360, 1048.560], ["met5", 1.000, 1021.360], ["met5", 4698.360, 1021.360], ["met5", 1.000, 994.160], ["met5", 4698.360, 994.160], ["met5", 1.000, 966.960], ["met5", 4698.360, 966.960], ["met5", 1.000, 939.760], ["met5", 4698.360, 939.760], ["met5", 1.000, 912.560], ["met5", 4698.360, 912.560], ["met5", 1.000, 885.360], ["met5", 4698.360, 885.360], ["met5", 1.000, 858.160], ["met5", 4698.360, 858.160], ["met5", 1.000, 830.960], ["met5", 4698.360, 830.960], ["met5", 1.000, 803.760], ["met5", 4698.360, 803.760], ["met5", 1.000, 776.560], ["met5", 4698.360, 776.560], ["met5", 1.000, 749.360], ["met5", 4698.360, 749.360], ["met5", 1.000, 722.160], ["met5", 4698.360, 722.160], ["met5", 1.000, 694.960], ["met5", 4698.360, 694.960], ["met5", 1.000, 667.760], ["met5", 4698.360, 667.760], ["met5", 1.000, 640.560], ["met5", 4698.360, 640.560], ["met5", 1.000, 613.360], ["met5", 4698.360, 613.360], ["met5", 1.000, 586.160], ["met5", 4698.360, 586.160], ["met5", 1.000, 558.960], ["met5", 4698.360, 558.960], ["met5", 1.000, 531.760], ["met5", 4698.360, 531.760], ["met5", 1.000, 504.560], ["met5", 4698.360, 504.560], ["met5", 1.000, 477.360], ["met5", 4698.360, 477.360], ["met5", 1.000, 450.160], ["met5", 4698.360, 450.160], ["met5", 1.000, 422.960], ["met5", 4698.360, 422.960], ["met5", 1.000, 395.760], ["met5", 4698.360, 395.760], ["met5", 1.000, 368.560], ["met5", 4698.360, 368.560], ["met5", 1.000, 341.360], ["met5", 4698.360, 341.360], ["met5", 1.000, 314.160], ["met5", 4698.360, 314.160], ["met5", 1.000, 286.960], ["met5", 4698.360, 286.960], ["met5", 1.000, 259.760], ["met5", 4698.360, 259.760], ["met5", 1.000, 232.560], ["met5", 4698.360, 232.560], ["met5", 1.000, 205.360], ["met5", 4698.360, 205.360], ["met5", 1.000, 178.160], ["met5", 4698.360, 178.160], ["met5", 1.000, 150.960], ["met5", 4698.360, 150.960], ["met5", 1.000, 123.760], ["met5", 4698.360, 123.760], ["met5", 1.000, 96.560], ["met5", 4698.360, 96.560], ["met5", 1.000, 69.360], ["met5", 4698.360, 69.360], ["met5", 1.000, 42.160], ["met5", 4698.360, 42.160]]
 
 [files]
 synth = "build/flow/$flow/1_2_yosys.v"
