@@ -1,5 +1,5 @@
 # testbench targets; everything they build lands under build/bench
-.PHONY: bench ci-bench cases bench-lanes fourstate
+.PHONY: bench ci-bench cases bench-lanes fourstate reset-commit
 
 BENCH_BUILD := build/bench
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -10,7 +10,7 @@ VERILATOR_BENCH := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-st
 bench:
 	signoff run signoff/ptu.toml --only lock,design,bench --out $(BENCH_BUILD)/signoff
 
-ci-bench:
+ci-bench: reset-commit
 	signoff run signoff/ptu.toml --only lock,design,bench,mutants,coverage --out $(BENCH_BUILD)/ci
 
 cases:
@@ -34,3 +34,10 @@ fourstate: $(BENCH_MODELS)/.done
 	iverilog -g2012 -o $(BENCH_BUILD)/fourstate.vvp -s ptu_fourstate_tb $(BENCH_MODELS)/*.v $(BENCH_RTL) tb/ptu_fourstate_tb.sv
 	vvp -n $(BENCH_BUILD)/fourstate.vvp $(FOURSTATE_ARGS) | tee $(BENCH_BUILD)/fourstate.log
 	grep -q "^FOURSTATE PASS" $(BENCH_BUILD)/fourstate.log
+
+# core reset against a waiting commit and a correction in flight, with the
+# late valid bit forced inside the design
+reset-commit: $(BENCH_MODELS)/.done
+	iverilog -g2012 -Itb -o $(BENCH_BUILD)/reset_commit.vvp -s ptu_reset_commit_tb $(BENCH_MODELS)/*.v $(BENCH_RTL) tb/ptu_reset_commit_tb.sv
+	vvp -n $(BENCH_BUILD)/reset_commit.vvp | tee $(BENCH_BUILD)/reset_commit.log
+	grep -q "^BENCH PASS" $(BENCH_BUILD)/reset_commit.log

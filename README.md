@@ -239,9 +239,9 @@ the Debian package rumur for `make model`.
 
     signoff run signoff/ptu.toml --only lock,design,bench
 
-`.ci/run` runs the reference model's tests, that command with mutants and
-coverage (`make ci-bench`), and the flow through global placement with its checks and
-`signoff run --early` (`make ci-flow`).
+`.ci/run` runs the reference model's tests, the core-reset testbench and that
+command with mutants and coverage (`make ci-bench`), and the flow through
+global placement with its checks and `signoff run --early` (`make ci-flow`).
 
 ## Layout
 
@@ -263,7 +263,8 @@ Every result lands under `build/`.
 | target | result |
 | --- | --- |
 | `make bench` | sign-off bench (lock, design, bench) |
-| `make ci-bench` | the same with mutants and coverage |
+| `make ci-bench` | the same with mutants and coverage, after `make reset-commit` |
+| `make reset-commit` | Icarus run of a core reset that meets a waiting commit or a correction in flight, with the valid bit that the reset reaches last held across the edge |
 | `make bench-lanes` | the testbench at two and three lanes |
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make model` | Murphi models (outside CI, about five minutes) |
