@@ -815,8 +815,13 @@ With A the first edge after ``rst_core_n`` falls:
        next edge
 
 A commit granted after the fall carries an anchor whose corrections were
-all in the buffers when it was requested, so it writes a whole anchor. A
-strobe sampled at A+1 or earlier can start the sequencers, but
+all in the buffers when it was requested, so it writes a whole anchor. Of
+each request and of the correction bus only the valid bit takes the
+asynchronous reset. The fields that the hazard unit and the columns sample
+with it (the commit queue's slot and anchor, the read request's anchor and
+no-read bit, the fetch slot, and the correction's kind, index, slot and
+probe) change only when their queue, job or bus moves, so an edge near the
+fall cannot take some bits of a request cleared and others not. A strobe sampled at A+1 or earlier can start the sequencers, but
 ``pd_coef_valid`` and the outputs stay low, and the sequencers are cleared
 with the burst path. A strobe during a core reset is not counted.
 
