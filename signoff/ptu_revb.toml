@@ -17,8 +17,8 @@ workload = "test=workload"
 # feed points at the west and east ends of every met5 strap, as written by
 # flow/grid.tcl (power_sources.toml) for the revision B outline, whose cut
 # leaves 42 VDD and 42 VSS straps
-sources.VDD = [["met5", 1.000, 1141.040], ["met5", 4701.120, 1141.040], ["met5", 1.000, 1113.840], ["met5", 4701.120, 1113.840], ["met5", 1.000, 1086.640], ["met5", 4701.120, 1086.640], ["met5", 1.000, 1059.440], ["met5", 4701.120, 1059.440], ["met5", 1.000, 1032.240], ["met5", 4701.120, 1032.240], ["met5", 1.000, 1005.040], ["met5", 4701.120, 1005.040], ["met5", 1.000, 977.840], ["met5", 4701.120, 977.840], ["met5", 1.000, 950.640], ["met5", 4701.120, 950.640], ["met5", 1.000, 923.440], ["met5", 4701.120, 923.440], ["met5", 1.000, 896.240], ["met5", 4701.120, 896.240], ["met5", 1.000, 869.040], ["met5", 4701.120, 869.040], ["met5", 1.000, 841.840], ["met5", 4701.120, 841.840], ["met5", 1.000, 814.640], ["met5", 4701.120, 814.640], ["met5", 1.000, 787.440], ["met5", 4701.120, 787.440], ["met5", 1.000, 760.240], ["met5", 4701.120, 760.240], ["met5", 1.000, 733.040], ["met5", 4701.120, 733.040], ["met5", 1.000, 705.840], ["met5", 4701.120, 705.840], ["met5", 1.000, 678.640], ["met5", 4701.120, 678.640], ["met5", 1.000, 651.440], ["met5", 4701.120, 651.440], ["met5", 1.000, 624.240], ["met5", 4701.120, 624.240], ["met5", 1.000, 597.040], ["met5", 4701.120, 597.040], ["met5", 1.000, 569.840], ["met5", 4701.120, 569.840], ["met5", 1.000, 542.640], ["met5", 4701.120, 542.640], ["met5", 1.000, 515.440], ["met5", 4701.120, 515.440], ["met5", 1.000, 488.240], ["met5", 4701.120, 488.240], ["met5", 1.000, 461.040], ["met5", 4701.120, 461.040], ["met5", 1.000, 433.840], ["met5", 4701.120, 433.840], ["met5", 1.000, 406.640], ["met5", 4701.120, 406.640], ["met5", 1.000, 379.440], ["met5", 4701.120, 379.440], ["met5", 1.000, 352.240], ["met5", 4701.120, 352.240], ["met5", 1.000, 325.040], ["met5", 4701.120, 325.040], ["met5", 1.000, 297.840], ["met5", 4701.120, 297.840], ["met5", 1.000, 270.640], ["met5", 4701.120, 270.640], ["met5", 1.000, 243.440], ["met5", 4701.120, 243.440], ["met5", 1.000, 216.240], ["met5", 4701.120, 216.240], ["met5", 1.000, 189.040], ["met5", 4701.120, 189.040], ["met5", 1.000, 161.840], ["met5", 4701.120, 161.840], ["met5", 1.000, 134.640], ["met5", 4701.120, 134.640], ["met5", 1.000, 107.440], ["met5", 4701.120, 107.440], ["met5", 1.000, 80.240], ["met5", 4701.120, 80.240], ["met5", 1.000, 53.040], ["met5", 4701.120, 53.040], ["met5", 1.000, 25.840], ["met5", 4701.120, 25.840]]
-sources.VSS = [["met5", 1.000, 1127.440], ["met5", 4701.120, 1127.440], ["met5", 1.000, 1100.240], ["met5", 4701.120, 1100.240], ["met5", 1.000, 1073.040], ["met5", 4701.120, 1073.040], ["met5", 1.000, 1045.840], ["met5", 4701.120, 1045.840], ["met5", 1.000, 1018.640], ["met5", 4701.120, 1018.640], ["met5", 1.000, 991.440], ["met5", 4701.120, 991.440], ["met5", 1.000, 964.240], ["met5", 4701.120, 964.240], ["met5", 1.000, 937.040], ["met5", 4701.120, 937.040], ["met5", 1.000, 909.840], ["met5", 4701.120, 909.840], ["met5", 1.000, 882.640], ["met5", 4701.120, 882.640], ["met5", 1.000, 855.440], ["met5", 4701.120, 855.440], ["met5", 1.000, 828.240], ["met5", 4701.120, 828.240], ["met5", 1.000, 801.040], ["met5", 4701.120, 801.040], ["met5", 1.000, 773.840], ["met5", 4701.120, 773.840], ["met5", 1.000, 746.640], ["met5", 4701.120, 746.640], ["met5", 1.000, 719.440], ["met5", 4701.120, 719.440], ["met5", 1.000, 692.240], ["met5", 4701.120, 692.240], ["met5", 1.000, 665.040], ["met5", 4701.120, 665.040], ["met5", 1.000, 637.840], ["met5", 4701.120, 637.840], ["met5", 1.000, 610.640], ["met5", 4701.120, 610.640], ["met5", 1.000, 583.440], ["met5", 4701.120, 583.440], ["met5", 1.000, 556.240], ["met5", 4701.120, 556.240], ["met5", 1.000, 529.040], ["met5", 4701.120, 529.040], ["met5", 1.000, 501.840], ["met5", 4701.120, 501.840], ["met5", 1.000, 474.640], ["met5", 4701.120, 474.640], ["met5", 1.000, 447.440], ["met5", 4701.120, 447.440], ["met5", 1.000, 420.240], ["met5", 4701.120, 420.240], ["met5", 1.000, 393.040], ["met5", 4701.120, 393.040], ["met5", 1.000, 365.840], ["met5", 4701.120, 365.840], ["met5", 1.000, 338.640], ["met5", 4701.120, 338.640], ["met5", 1.000, 311.440], ["met5", 4701.120, 311.440], ["met5", 1.000, 284.240], ["met5", 4701.120, 284.240], ["met5", 1.000, 257.040], ["met5", 4701.120, 257.040], ["met5", 1.000, 229.840], ["met5", 4701.120, 229.840], ["met5", 1.000, 202.640], ["met5", 4701.120, 202.640], ["met5", 1.000, 175.440], ["met5", 4701.120, 175.440], ["met5", 1.000, 148.240], ["met5", 4701.120, 148.240], ["met5", 1.000, 121.040], ["met5", 4701.120, 121.040], ["met5", 1.000, 93.840], ["met5", 4701.120, 93.840], ["met5", 1.000, 66.640], ["met5", 4701.120, 66.640], ["met5", 1.000, 39.440], ["met5", 4701.120, 39.440], ["met5", 1.000, 12.240], ["met5", 4701.120, 12.240]]
+sources.VDD = [["met5", 1.000, 1141.040], ["met5", 4698.360, 1141.040], ["met5", 1.000, 1113.840], ["met5", 4698.360, 1113.840], ["met5", 1.000, 1086.640], ["met5", 4698.360, 1086.640], ["met5", 1.000, 1059.440], ["met5", 4698.360, 1059.440], ["met5", 1.000, 1032.240], ["met5", 4698.360, 1032.240], ["met5", 1.000, 1005.040], ["met5", 4698.360, 1005.040], ["met5", 1.000, 977.840], ["met5", 4698.360, 977.840], ["met5", 1.000, 950.640], ["met5", 4698.360, 950.640], ["met5", 1.000, 923.440], ["met5", 4698.360, 923.440], ["met5", 1.000, 896.240], ["met5", 4698.360, 896.240], ["met5", 1.000, 869.040], ["met5", 4698.360, 869.040], ["met5", 1.000, 841.840], ["met5", 4698.360, 841.840], ["met5", 1.000, 814.640], ["met5", 4698.360, 814.640], ["met5", 1.000, 787.440], ["met5", 4698.360, 787.440], ["met5", 1.000, 760.240], ["met5", 4698.360, 760.240], ["met5", 1.000, 733.040], ["met5", 4698.360, 733.040], ["met5", 1.000, 705.840], ["met5", 4698.360, 705.840], ["met5", 1.000, 678.640], ["met5", 4698.360, 678.640], ["met5", 1.000, 651.440], ["met5", 4698.360, 651.440], ["met5", 1.000, 624.240], ["met5", 4698.360, 624.240], ["met5", 1.000, 597.040], ["met5", 4698.360, 597.040], ["met5", 1.000, 569.840], ["met5", 4698.360, 569.840], ["met5", 1.000, 542.640], ["met5", 4698.360, 542.640], ["met5", 1.000, 515.440], ["met5", 4698.360, 515.440], ["met5", 1.000, 488.240], ["met5", 4698.360, 488.240], ["met5", 1.000, 461.040], ["met5", 4698.360, 461.040], ["met5", 1.000, 433.840], ["met5", 4698.360, 433.840], ["met5", 1.000, 406.640], ["met5", 4698.360, 406.640], ["met5", 1.000, 379.440], ["met5", 4698.360, 379.440], ["met5", 1.000, 352.240], ["met5", 4698.360, 352.240], ["met5", 1.000, 325.040], ["met5", 4698.360, 325.040], ["met5", 1.000, 297.840], ["met5", 4698.360, 297.840], ["met5", 1.000, 270.640], ["met5", 4698.360, 270.640], ["met5", 1.000, 243.440], ["met5", 4698.360, 243.440], ["met5", 1.000, 216.240], ["met5", 4698.360, 216.240], ["met5", 1.000, 189.040], ["met5", 4698.360, 189.040], ["met5", 1.000, 161.840], ["met5", 4698.360, 161.840], ["met5", 1.000, 134.640], ["met5", 4698.360, 134.640], ["met5", 1.000, 107.440], ["met5", 4698.360, 107.440], ["met5", 1.000, 80.240], ["met5", 4698.360, 80.240], ["met5", 1.000, 53.040], ["met5", 4698.360, 53.040], ["met5", 1.000, 25.840], ["met5", 4698.360, 25.840]]
+sources.VSS = [["met5", 1.000, 1127.440], ["met5", 4698.360, 1127.440], ["met5", 1.000, 1100.240], ["met5", 4698.360, 1100.240], ["met5", 1.000, 1073.040], ["met5", 4698.360, 1073.040], ["met5", 1.000, 1045.840], ["met5", 4698.360, 1045.840], ["met5", 1.000, 1018.640], ["met5", 4698.360, 1018.640], ["met5", 1.000, 991.440], ["met5", 4698.360, 991.440], ["met5", 1.000, 964.240], ["met5", 4698.360, 964.240], ["met5", 1.000, 937.040], ["met5", 4698.360, 937.040], ["met5", 1.000, 909.840], ["met5", 4698.360, 909.840], ["met5", 1.000, 882.640], ["met5", 4698.360, 882.640], ["met5", 1.000, 855.440], ["met5", 4698.360, 855.440], ["met5", 1.000, 828.240], ["met5", 4698.360, 828.240], ["met5", 1.000, 801.040], ["met5", 4698.360, 801.040], ["met5", 1.000, 773.840], ["met5", 4698.360, 773.840], ["met5", 1.000, 746.640], ["met5", 4698.360, 746.640], ["met5", 1.000, 719.440], ["met5", 4698.360, 719.440], ["met5", 1.000, 692.240], ["met5", 4698.360, 692.240], ["met5", 1.000, 665.040], ["met5", 4698.360, 665.040], ["met5", 1.000, 637.840], ["met5", 4698.360, 637.840], ["met5", 1.000, 610.640], ["met5", 4698.360, 610.640], ["met5", 1.000, 583.440], ["met5", 4698.360, 583.440], ["met5", 1.000, 556.240], ["met5", 4698.360, 556.240], ["met5", 1.000, 529.040], ["met5", 4698.360, 529.040], ["met5", 1.000, 501.840], ["met5", 4698.360, 501.840], ["met5", 1.000, 474.640], ["met5", 4698.360, 474.640], ["met5", 1.000, 447.440], ["met5", 4698.360, 447.440], ["met5", 1.000, 420.240], ["met5", 4698.360, 420.240], ["met5", 1.000, 393.040], ["met5", 4698.360, 393.040], ["met5", 1.000, 365.840], ["met5", 4698.360, 365.840], ["met5", 1.000, 338.640], ["met5", 4698.360, 338.640], ["met5", 1.000, 311.440], ["met5", 4698.360, 311.440], ["met5", 1.000, 284.240], ["met5", 4698.360, 284.240], ["met5", 1.000, 257.040], ["met5", 4698.360, 257.040], ["met5", 1.000, 229.840], ["met5", 4698.360, 229.840], ["met5", 1.000, 202.640], ["met5", 4698.360, 202.640], ["met5", 1.000, 175.440], ["met5", 4698.360, 175.440], ["met5", 1.000, 148.240], ["met5", 4698.360, 148.240], ["met5", 1.000, 121.040], ["met5", 4698.360, 121.040], ["met5", 1.000, 93.840], ["met5", 4698.360, 93.840], ["met5", 1.000, 66.640], ["met5", 4698.360, 66.640], ["met5", 1.000, 39.440], ["met5", 4698.360, 39.440], ["met5", 1.000, 12.240], ["met5", 4698.360, 12.240]]
 
 # revision B is proved against revision A's scan-inserted netlist, whose
 # chains it keeps
