@@ -451,13 +451,18 @@ class Ptu:
 
     def write_lines(self, mask):
         self.active = mask & 0xF
-        self._clear_inactive_flags()
+        self._lines_changed()
         self.check_set()
 
-    def _clear_inactive_flags(self):
+    def _lines_changed(self):
         for line in range(LINES):
             if not self.active >> line & 1:
                 self.complete[line] = False
+
+        # a report in progress on a line that goes inactive is discarded up to its last beat, uncounted
+        if self._header is not None and not self.active >> self._header.line & 1:
+            self._header = None
+            self._discarding = True
 
     def leave(self, line):
         if not 0 <= line < LINES:
@@ -477,7 +482,7 @@ class Ptu:
         if self.leave_queued == line:
             self.leave_queued = None
         self.active &= ~(1 << line) & 0xF
-        self._clear_inactive_flags()
+        self._lines_changed()
         self.check_set()
         for anchor in range(ANCHORS):
             self.anchors[anchor], overflow = sm_anchor(self.anchors[anchor], line)

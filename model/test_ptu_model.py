@@ -596,6 +596,48 @@ def test_report_of_inactive_line_is_dropped():
     assert ptu.errors[0] == [0] * ANCHORS
 
 
+def lines_written_off_and_on(ptu):
+    ptu.write_lines(0b0001)
+    ptu.write_lines(0b0101)
+
+
+def line_left_and_written_on(ptu):
+    assert ptu.leave(2) == STATUS_OK
+    ptu.run_jobs()
+    assert ptu.active == 0b0001
+    ptu.write_lines(0b0101)
+
+
+# a full report, and one whose last comes early on data beat 99
+@pytest.mark.parametrize("length", [129, 101])
+@pytest.mark.parametrize("inactive", [lines_written_off_and_on, line_left_and_written_on])
+def test_report_of_line_made_inactive_completes_nothing(inactive, length):
+    generator = random.Random(43)
+    ptu = Ptu(random_anchors(generator))
+    ptu.write_lines(0b0101)
+    raw = random_raw(generator)
+    beats = report_beats(2, 5, 0, raw)[:length]
+    beats[-1] = (beats[-1][0], True)
+
+    # header and data beats 0 to 88 taken while line 2 is active
+    ptu.report(beats[:90])
+    inactive(ptu)
+    ptu.report(beats[90:])
+    assert ptu.status_word() == 0x500
+    assert ptu.reports_dropped == 0
+    assert ptu.errors[2][:178] == [align(word, 0) for word in raw[:178]]
+    assert ptu.errors[2][178:] == [0] * (ANCHORS - 178)
+
+    # the set waits for a new report of line 2
+    complete_report(ptu, 0, 5)
+    assert ptu.latched is None
+    assert ptu.status_word() == 0x510
+    complete_report(ptu, 2, 5, 0, raw)
+    assert ptu.latched == (5, 0b0101)
+    assert ptu.errors[2] == [align(word, 0) for word in raw]
+    assert ptu.reports_dropped == 0
+
+
 @pytest.mark.parametrize("header", [0x000501E4, 0x000505E5, 0x000509E5, 0x000501E5 | 1 << 63])
 def test_failed_header_changes_no_flag(header):
     ptu = Ptu()

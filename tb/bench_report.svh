@@ -17,6 +17,8 @@
   logic [71:0] beat_mem [MAX_BEATS];
   int          record_start [MAX_RECORDS];
   int          records;
+  int          beats_taken;
+  longint      final_beat_edge;
 
   int     ready_mode;
   longint set_edge;
@@ -48,6 +50,8 @@
 
   initial begin
     records = 0;
+    beats_taken = 0;
+    final_beat_edge = 0;
     ready_mode = READY_ANY;
     set_edge = 0;
     set_transition = -1;
@@ -130,7 +134,9 @@
         end
         taken = rst_core_n && bc_err_ready;
       end
+      beats_taken = beats_taken + 1;
       if (final_beat) begin
+        final_beat_edge = cycle;
         if (beat[64 + FLAG_SET]) set_taken();
       end
       #1;

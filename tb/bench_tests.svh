@@ -73,6 +73,31 @@
     end
   endtask
 
+  // A record at full rate with a ring program issued after the given number of its beats. The
+  // program must be answered before the record's last beat is taken, so that its writes have landed.
+  task automatic send_report_around(input int index, input int after_beats, input int ring_program);
+    int first;
+    longint issued;
+    longint answered;
+    first = beats_taken;
+    issued = 0;
+    answered = 0;
+    fork
+      send_report(index, 0);
+      begin
+        while (beats_taken < first + after_beats) @(posedge clk_core);
+        issued = cycle;
+        run_program(ring_program);
+        answered = cycle;
+      end
+    join
+    note($sformatf("record %0d: program %0d from edge %0d to %0d, last beat at %0d", index, ring_program, issued,
+                   answered, final_beat_edge));
+    if (answered >= final_beat_edge)
+      fail($sformatf("program %0d was answered at edge %0d, not before the last beat of record %0d at edge %0d",
+                     ring_program, answered, index, final_beat_edge));
+  endtask
+
   // symbol strobes at a fixed spacing until stopped
   task automatic symbol_clock(input int period);
     longint next;
@@ -983,9 +1008,12 @@
     run_program(1);
   endtask
 
+  // the ring programs that make line 2 inactive start after the header and data beat 0
+  localparam int INACTIVE_AFTER_BEATS = 2;
+
   task automatic test_reports();
     int id;
-    set_watchdog(24 * pass_cycles());
+    set_watchdog(24 * pass_cycles() + sherman_wait());
     load_case("reports");
     run_program(0);
     scoreboard_start(0);
@@ -1052,6 +1080,35 @@
     wait_pass_done(pass_wait());
     settled_symbol();
     run_program(9);
+
+    // Line 2 goes inactive in the middle of its report and is active again before the last beat,
+    // first by two LINES writes, in a report with an early last and in a full one. Neither report
+    // completes the line or counts a drop, so line 0's report of the same count makes no set.
+    run_program(10);
+    scoreboard_start(11);
+    send_report_around(39, INACTIVE_AFTER_BEATS, 11);
+    send_report_around(40, INACTIVE_AFTER_BEATS, 12);
+    run_program(13);
+    send_report(41, 0);
+    wait_cycles(50);
+    run_program(14);
+    send_report(42, 0);
+    wait_pass_done(pass_wait());
+    settled_symbol();
+
+    // then by the start of a LEAVE's Sherman-Morrison pass, with LINES written during the pass
+    id = transition_begin();
+    send_report_around(43, INACTIVE_AFTER_BEATS, 15);
+    run_program(16);
+    wait_leave_done(id);
+    run_program(17);
+    send_report(44, 0);
+    wait_cycles(50);
+    run_program(18);
+    send_report(45, 0);
+    wait_pass_done(pass_wait());
+    settled_symbol();
+    run_program(19);
   endtask
 
   // Capture mode, run with both clocks at 50 ns. test_mode bypasses both reset synchronizers, so the

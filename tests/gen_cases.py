@@ -97,11 +97,19 @@ class Case:
         self.records.append({"beats": beats, "set": False, "drop": False, "used": False})
         return len(self.records) - 1
 
-    def send(self, index):
-        """Feed a record to the model and note whether it completed a set or was dropped."""
+    def send(self, index, between=None, split=0):
+        """Feed a record to the model and note whether it completed a set or was dropped.
+
+        With between, the first split beats go in, then between() runs its ring programs, then the rest.
+        """
         record = self.records[index]
         dropped = self.ptu.reports_dropped
-        self.ptu.report(record["beats"])
+        if between is None:
+            self.ptu.report(record["beats"])
+        else:
+            self.ptu.report(record["beats"][:split])
+            between()
+            self.ptu.report(record["beats"][split:])
         completes = self.ptu.latched is not None
         drops = self.ptu.reports_dropped != dropped
         if record["used"] and (record["set"] != completes or record["drop"] != drops):
@@ -446,8 +454,86 @@ def reports():
     for anchor in (0, 100, 255):
         case.check_anchor(anchor)
     case.read(m.ADDRESS_PASSES)
+
+    inactive_reports(case)
     require_distinct(case, 0, len(case.states) - 1, every_entry=False)
     case.write_files()
+
+
+# A split record's ring program follows its header and data beat 0. Its writes land some beats
+# later in the testbench, which changes nothing in the outcome. The short report ends on data beat 119.
+INACTIVE_SPLIT = 2
+INACTIVE_SHORT = 121
+
+
+def inactive_reports(case):
+    """Reports of line 2 during which the line goes inactive and is active again before the last beat.
+
+    Such a report completes nothing and counts no drop, and the set waits for a new report of line 2.
+    The line goes inactive first by two LINES writes, in a report whose last comes early on data beat
+    119 and then in a full one, and then by the start of the Sherman-Morrison pass of a LEAVE, with a
+    LINES write during the pass making it active again.
+    """
+    generator = case.random
+    case.begin_program()
+    case.write(m.ADDRESS_CONTROL, 3)
+    case.write(m.ADDRESS_LINES, 0x5)
+    case.write(m.ADDRESS_REPORTS_DROPPED, 0)
+    for line in (0, 2):
+        word = case.ptu.probe[8 * line]
+        for count, code in ((5, 0x1), (6, 0x3)):
+            word = (word & ~(0x3 << 2 * count)) | code << 2 * count
+        case.write(m.ADDRESS_PROBE + 8 * line, word)
+    load_segments(case, [near_identity(generator) for _ in range(4)])
+    case.snapshot()
+
+    def lines_off_and_on():
+        case.begin_program()
+        case.write(m.ADDRESS_LINES, 0x1)
+        case.write(m.ADDRESS_LINES, 0x5)
+
+    def line_leaves_and_returns():
+        case.begin_program()
+        case.write(m.ADDRESS_LEAVE, 2)
+        case.ptu.run_sm_pass()
+        case.snapshot()
+        case.write(m.ADDRESS_LINES, 0x5)
+
+    def no_set_for(count):
+        assert case.ptu.latched is None and case.ptu.reports_dropped == 0
+        case.begin_program()
+        case.read(m.ADDRESS_STATUS)
+        case.read(m.ADDRESS_REPORTS_DROPPED)
+        case.send(case.add_record(report(generator, 0, count, 0)))
+        assert case.ptu.latched is None
+        case.begin_program()
+        case.read(m.ADDRESS_STATUS)
+
+    short = report(generator, 2, 5, 0)[:INACTIVE_SHORT]
+    short[-1] = (short[-1][0], True)
+    case.send(case.add_record(short), lines_off_and_on, INACTIVE_SPLIT)
+    case.send(case.add_record(report(generator, 2, 5, 0)), lines_off_and_on, INACTIVE_SPLIT)
+    no_set_for(5)
+    if not case.send(case.add_record(report(generator, 2, 5, 0))):
+        raise RuntimeError("reports: line 2's new report of count 5 completes no set")
+    case.run_jobs()
+
+    case.send(case.add_record(report(generator, 2, 6, 0)), line_leaves_and_returns, INACTIVE_SPLIT)
+
+    # the pass still runs and has kept the written mask, so it started before the write
+    case.begin_program()
+    case.read_masked(m.ADDRESS_STATUS, 0xFFA, 0x502)
+    no_set_for(6)
+    if not case.send(case.add_record(report(generator, 2, 6, 0))):
+        raise RuntimeError("reports: line 2's new report of count 6 completes no set")
+    case.run_jobs()
+
+    case.begin_program()
+    case.read(m.ADDRESS_REPORTS_DROPPED)
+    case.read(m.ADDRESS_PASSES)
+    case.read(m.ADDRESS_LAST_COUNT)
+    for anchor in (0, 255):
+        case.check_anchor(anchor)
 
 
 def sherman():
