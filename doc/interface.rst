@@ -204,8 +204,9 @@ when ``bc_err_last`` comes on the header or before beat 127, or when beat
 ``bc_err_last``, of an active line clears that line's complete flag, so a
 report that is then dropped leaves the flag clear. A header that fails those
 checks, or names an inactive line, changes no flag. Beats after a failed
-header, an inactive line's header or a missing last are taken and discarded
-up to and including the next beat with ``bc_err_last``. After a last beat on
+header, an inactive line's header or a missing last, and the beats of a
+report from the first cycle in which its line is inactive, are taken and
+discarded up to and including the next beat with ``bc_err_last``. After a last beat on
 the header, the next beat is taken as a header. A correct last beat sets the
 line's complete flag with the report's count.
 

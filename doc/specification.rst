@@ -724,7 +724,10 @@ complete with the count of the lowest active line. When it holds, the set
 a ``LINES`` write removes the last incomplete line. An inactive line's flag
 is held clear, so making a line active again does not restore it. No set is
 latched while no line is active. A header that fails the checks changes no
-flag, and a header of an inactive line clears nothing. Because ready falls
+flag, and a header of an inactive line clears nothing. A report leaves its
+data state for the discard state in the first cycle in which its line is
+inactive, so it writes no further beat, sets no flag and counts no drop,
+whatever the mask is at its last beat. Because ready falls
 one edge after the set-completing beat, one more beat can be taken at E+1,
 and it can only be the header of the next report, which writes nothing.
 
