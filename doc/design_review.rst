@@ -994,3 +994,56 @@ not read.
        change to the SDC would rebuild every stage from placement.
      - Open
 
+
+Faults found after the layouts
+------------------------------
+
+Two faults of the RTL and one gap in the sign-off were found after both
+revisions had been laid out. Each fix is in the RTL or the flow, and the
+covering test fails on the RTL or flow before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A report of line 2 whose line is made inactive after about 110 beats
+       (``LINES`` = 1, then 5, or a ``LEAVE`` pass and a ``LINES`` write)
+       and active again before its last beat sets line 2's complete flag
+       (``STATUS`` = ``0000_0540``), and a report of line 0 then latches a
+       set with it.
+     - high
+     - The ingress leaves its data state for the discard state in the first
+       cycle in which the report's line is inactive. The reference model
+       discards the rest of such a report too.
+     - testbench run ``reports`` (its last part) and the model's tests. With
+       the ingress before the fix the run reads ``STATUS`` = ``0000_0540``
+       where ``0000_0500`` is expected.
+   * - The asynchronous core reset reaches the commit queue's anchor and
+       slot before its valid bit. The hazard unit samples the request at
+       the edge that enters the commit cycle with the anchor cleared, the
+       commit is granted after the fall and every bank writes slot 0's
+       buffer to anchor 0. A correction on the bus to the columns can lose
+       its slot the same way.
+     - high
+     - Only the valid bits of the engine's requests and of the correction
+       bus take the asynchronous reset. Their fields (commit queue slot
+       and anchor, read request anchor and no-read bit, fetch slot,
+       correction kind, index, slot and probe) change only when their
+       queue, job or bus moves.
+     - ``make reset-commit`` (in CI), which holds the late valid bit across
+       the edge. With the engine before the fix it reports anchor 0
+       written with 16 of 16 new entries in every bank and a correction of
+       slot 1 applied to slot 0.
+   * - ``make signoff`` ran the chain check on the stitch stage's database
+       and the shift simulation on its netlist, while every later stage
+       edits the shift paths, and the sign-off equivalence holds
+       ``scan_en`` at 0.
+     - medium
+     - ``make check-scan`` reads the final database and ``make
+       scan-shift`` the finish stage's netlist, for each revision.
+     - ``make signoff`` of each revision (not yet run on a layout of the
+       fixed RTL)
