@@ -148,3 +148,10 @@ route,revision B (taps along the cuts within their rows); detailed route 0 viola
 eco,revision B; chains thinned (97 buffers removed in 43 groups on 14 chains); route 0 violations after pass 12,9f2dcdb,1,63386,,-0.512,-6.456,0.055,,0
 antenna,revision B; 222 nets over their ratio; 15; 2; 0 after three rounds; each route 0 violations,9f2dcdb,1,63386,,-0.516,-10.730,0.024,,0
 eco,revision A (route of ddd58a2's flow; 11 violations); chains thinned (157 buffers removed in 60 groups on 18 chains); route 5 violations after pass 30 (bank 5's port spot),b6b0e51,1,63386,,0.054,0.000,0.056,,5
+synthesis,mended netlist (request and correction fields out of the asynchronous core reset; reports of a line made inactive discarded),de130c6,1,63062,640800,,,,,
+placement,revision A on the mended netlist,de130c6,1,63062,,-0.215,-1.531,0.065,,
+clock tree,revision A on the mended netlist,de130c6,1,63062,,-0.216,-0.794,0.100,,
+global route,revision A on the mended netlist (665 overflow: met1 28 met2 301 met3 28 met4 308),de130c6,1,63062,,-0.230,-1.204,-0.013,665,
+placement,revision B on the mended netlist,de130c6,1,,,-0.233,-1.396,0.135,,
+clock tree,revision B on the mended netlist,de130c6,1,,,-0.111,-0.388,0.097,,
+global route,revision B on the mended netlist (724 overflow: met1 99 met2 315 met3 123 met4 187),de130c6,1,,,-0.223,-1.652,0.030,724,
