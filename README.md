@@ -197,7 +197,7 @@ Every result lands under `build/`.
 | `make ci-flow` | the flow through placement with its checks and the early sign-off |
 | `make check-feeds check-feeds-case` | the sign-off configuration's supply feed points against the grid stage's, and its bad input |
 | `make check-cases` | each own flow check on its bad input |
-| `make check-scan scan-shift scan-shift-case scan-shift-gate-case` | chain check and gate-level shift simulation of every chain with every SRAM port held idle, and the simulation's two bad inputs |
+| `make check-scan scan-shift scan-shift-case scan-shift-gate-case` | chain check of the final database and gate-level shift simulation of the final netlist, every chain with every SRAM port held idle (`check-scan-stitch` and `scan-shift-stitch` on the stitch stage), and the simulation's two bad inputs (on the stitch netlist) |
 | `make check-clock check-clock-case` | latency, skew and port-register spread at each corner in each mode, and its bad input |
 | `make signoff` | every stage from synthesis, the views, `signoff run` in every mode and corner, and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv; `REVISION=B` runs revision B's configuration) |
 | `make drop-map` | static IR-drop picture from the sign-off run's voltage files |
