@@ -475,7 +475,13 @@ abstract, the Liberty views and the pin order of each are committed under
 Not yet signed off
 ------------------
 
-``ptu`` is not signed off. Revision A's latest layout (runs/signoff_cluster.rst,
+``ptu`` is not signed off. The RTL of ``de130c6`` mends two faults of the
+netlist that the layouts below were drawn from (reports of a line made
+inactive, and request fields under the asynchronous core reset), and no
+layout of it has been signed off, so the figures in this section and the
+views under ``views/`` describe the previous netlist. The chains of those
+layouts were checked on the stitch stage only, not on the final layout.
+Revision A's latest layout (runs/signoff_cluster.rst,
 ``141792e``, netlist of ``ddd58a2``) routes with no routing, DRC or LVS
 fault, and its port registers lie within 0.412 ns of the mean; one net at
 the SRAM pin ``ebuf[0]`` ``addr0[6]`` breaks its antenna ratio, one
