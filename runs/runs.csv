@@ -157,4 +157,5 @@ clock tree,revision B on the mended netlist,de130c6,1,,,-0.111,-0.388,0.097,,
 global route,revision B on the mended netlist (724 overflow: met1 99 met2 315 met3 123 met4 187),de130c6,1,,,-0.223,-1.652,0.030,724,
 route,revision A on the mended netlist; 1 violation after the search (bank 5's port spot; 2 h 2 min at 12 threads beside revision B's route),de130c6,1,63062,,,,,665,1
 eco,revision A on the mended netlist (22 chains thinned; 173 buffers removed; 1 route violation left: met1 short of a signal net to VSS in bank 5's port spot; 206 nets over their antenna ratio; 165 slew pins; 2 capacitance pins),de130c6,1,63062,,-0.181,-5.444,0.051,,1
-antenna,revision A on the mended netlist; round 1 (206 nets with diodes; 14 over their ratio; route 1 violation; round 2 running at landing),de130c6,1,63062,,-0.210,-8.123,-0.062,,1
+antenna,revision A on the mended netlist; round 1 (206 nets with diodes; 14 over their ratio; route 1 violation),de130c6,1,63062,,-0.210,-8.123,-0.062,,1
+antenna,revision A on the mended netlist; round 2 (2 nets over their ratio; route 1 violation; round 3 running at landing),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
