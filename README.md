@@ -40,7 +40,7 @@ drawn again"; runs/runs.csv):
 | --- | --- | --- |
 | synthesis | 63,062 cells, 640,800 um2 of cells (`de130c6`) | the same netlist, scan-inserted by revision A |
 | global route | 665 overflow, WNS -0.230 ns, TNS -1.204 ns, hold -0.013 ns | 724 overflow, WNS -0.223 ns, TNS -1.652 ns, hold +0.030 ns |
-| detailed route | 1 violation after the search (2 h 2 min at 12 threads), a met1 short in bank 5's port spot | 157 violations after pass 20 when this was written, most at bank 5's port and channel 2 |
+| detailed route | 1 violation after the search (2 h 2 min at 12 threads), a met1 short in bank 5's port spot | 114 violations after pass 22 when this was written, most at bank 5's port and channel 2 |
 | ECO | 22 wire-buffer chains thinned (173 buffers); its route left 1 violation (met1 short of a signal net to VSS in the same spot); on its extraction setup -0.181 ns (TNS -5.444 ns), hold +0.051 ns, 165 slew pins, 2 capacitance pins, 206 nets over their antenna ratio | not run |
 | antenna | round 1: 14 nets over their ratio, round 2: 2, each route 1 violation; after round 2, on its extraction, setup -0.214 ns, hold -0.062 ns, 296 slew pins, 2 capacitance pins; round 3 running when this was written | not run |
 | finish, views, sign-off | not run | not run |
