@@ -160,3 +160,5 @@ eco,revision A on the mended netlist (22 chains thinned; 173 buffers removed; 1 
 antenna,revision A on the mended netlist; round 1 (206 nets with diodes; 14 over their ratio; route 1 violation),de130c6,1,63062,,-0.210,-8.123,-0.062,,1
 antenna,revision A on the mended netlist; round 2 (2 nets over their ratio; route 1 violation; round 3 running at landing),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
 route,revision B on the mended netlist; 114 violations after pass 22 (running at landing; most at bank 5's port and channel 2),de130c6,1,,,,,,724,114
+antenna,revision A on the mended netlist; round 3 (2 nets over their ratio; route 1 violation),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
+signoff,revision A on the mended netlist (68ed2e2: setup +0.035 ns slow; hold -0.061 ns typical; 1 short; 2 antenna nets; port registers 0.609 ns at slow),de130c6,1,63062,922512,0.035,,-0.061,,1
