@@ -34,17 +34,20 @@ The two clocks need no phase or frequency relation. ``scan_en`` and
 The port budgets below are taken from the mean arrival of the clock at the
 block's port registers, which are planned to lie within 0.5 ns of that mean.
 On the final layout of revision A (``make check-clock`` with the extracted
-parasitics, in the sign-off of ``141792e``, runs/signoff_cluster.rst) the
-1,198 port registers of ``clk_core`` lie -0.272 to +0.410 ns from it at
-the slow corner, -0.140 to +0.212 ns at typical and -0.070 to +0.136 ns
-at fast; the sign-off's clocks check, which takes the same registers,
-passes its port-register items at every corner (its clock-pin slew item
-fails on one register of that layout, see the record). The ECO stage put
-clock buffers in front of 65 registers after the tree was built (for
-clock-pin slew, early port registers and setup by clock skew); the
-latencies below include them. The insertion delay of ``clk_core`` is large,
-because a trunk of four buffers runs from the west pin to the block centre
-before the tree:
+parasitics, in the sign-off of ``68ed2e2``, runs/signoff_mended.rst) the
+1,200 port registers of ``clk_core`` lie -0.356 to +0.611 ns from it at
+the slow corner, -0.180 to +0.342 ns at typical and -0.094 to +0.190 ns
+at fast. At the slow corner about 129 of them, the port registers of bank
+1's slice, lie more than 0.5 ns after the mean: their clock passes a long
+net of the gated branch (runs/signoff_mended.rst, Clocks), so the plan is
+not met there, and the sign-off's clocks check and ``make check-clock``
+fail on it. They are output registers of ``pd_coef_data``; with the late
+clock counted, the outputs meet their budget inside the block (output
+setup +3.742 ns at slow, the worst being a bit of bank 1's slice). The ECO stage
+put five clock buffers in front of registers for clock-pin slew after the
+tree was built; the latencies below include them. The insertion delay of
+``clk_core`` is large, because a trunk of four buffers runs from the west
+pin to the block centre before the tree:
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +56,18 @@ before the tree:
      - ``clk_core`` min / mean / max (ns)
      - ``clk_ring`` mean (ns)
    * - slow
-     - 6.263 / 6.804 / 7.612
-     - 1.277
+     - 6.211 / 6.831 / 7.591
+     - 1.296
    * - typical
-     - 3.499 / 3.798 / 4.261
-     - 0.722
+     - 3.484 / 3.808 / 4.240
+     - 0.729
    * - fast
-     - 2.291 / 2.465 / 2.757
-     - 0.487
+     - 2.283 / 2.472 / 2.761
+     - 0.491
 
 Revision B has its own tree (``make check-clock REVISION=B`` on its final
-layout, in its sign-off of ``4d98b82``, runs/signoff_revb_chains.rst); its
+layout of the previous netlist ``ddd58a2``, in its sign-off of ``4d98b82``,
+runs/signoff_revb_chains.rst); its
 1,198 ``clk_core`` port registers lie -0.452 to +0.367 ns from the mean at
 the slow corner, -0.234 to +0.221 ns at typical and -0.137 to +0.131 ns
 at fast:
@@ -419,21 +423,21 @@ um) does not route, so revision A is drawn at the closure outline of 24%:
      - revision A
      - revision B
    * - core (um)
-     - 4,701.20 x 1,175.04
-     - 4,696.60 x 1,145.12
+     - 4,693.84 x 1,175.04
+     - 4,693.84 x 1,145.12
    * - die (um)
-     - 4,702.12 x 1,180.48
-     - 4,702.12 x 1,150.56
+     - 4,699.36 x 1,180.48
+     - 4,699.36 x 1,150.56
    * - die area (um2)
-     - 5,550,759
-     - 5,410,070
+     - 5,547,500
+     - 5,406,896
    * - utilization
      - 24% synthesized
      - 11 rows (29.92 um) cut from the south
 
-The revision A figures are those of its sign-off of ``141792e``, on the
-netlist of ``ddd58a2``. Revision B is drawn
-from that new netlist. It moves the south edge north by 11 rows; its north
+The revision A figures are those of its sign-off of ``68ed2e2``, on the
+netlist of ``de130c6``. Revision B is drawn from the same scan-inserted
+netlist. It moves the south edge north by 11 rows; its north
 and west pins and the order and x position of its south pins are those of
 revision A (``make pin-compare`` passes in its sign-off: 1,153 pins each,
 north 1,026, south 67, west 58, east 0, the south pins 29.920 um further
@@ -475,25 +479,24 @@ abstract, the Liberty views and the pin order of each are committed under
 Not yet signed off
 ------------------
 
-``ptu`` is not signed off. The RTL of ``de130c6`` mends two faults of the
-netlist that the layouts below were drawn from (reports of a line made
-inactive, and request fields under the asynchronous core reset), and no
-layout of it has been signed off, so the figures in this section and the
-views under ``views/`` describe the previous netlist. The chains of those
-layouts were checked on the stitch stage only, not on the final layout.
-Revision A's latest layout (runs/signoff_cluster.rst,
-``141792e``, netlist of ``ddd58a2``) routes with no routing, DRC or LVS
-fault, and its port registers lie within 0.412 ns of the mean; one net at
-the SRAM pin ``ebuf[0]`` ``addr0[6]`` breaks its antenna ratio, one
-register clock pin has 695.5 ps of slew at typical, setup misses by up to
-0.334 ns on 22 endpoints at the slow corner (the reads of ``ebuf[1]``
-into the engine), hold misses by up to 0.063 ns on 4 to 5 endpoints
-(inside bank 2's port, behind a long gated branch of the ``clk_core``
-tree) in every mode, and slew is over 0.75 ns on 266 pins and capacitance
-on 1 at the slow corner. The views of revision A under
-``views/revision_a/`` come from that layout. The static drop is 0.878%
-(VDD) and 0.886% (VSS) of the supply at 169.0 mW. Revision B's
-latest layout (runs/signoff_revb_chains.rst, ``4d98b82``) routes with no
+``ptu`` is not signed off. Revision A's layout of the netlist of
+``de130c6`` (runs/signoff_mended.rst, sign-off of ``68ed2e2``) meets setup
+at every corner and mode (+0.035 ns at slow in ``func``), has 0 DRC
+markers and no open net, and its eight chains were traced on the final
+database and shifted in a simulation of the final netlist. It has one
+met1 short between a signal net and VSS in bank 5's port (routing and LVS
+fail on it), two nets over their antenna ratio (one at the clock gate of
+a word in bank 2's port, one at the SRAM pin ``ebuf[0]`` ``addr0[3]``),
+port registers of ``clk_core`` up to 0.611 ns from the mean at the slow
+corner (the clocks check fails), hold misses of up to 0.061 ns on 1 to 4
+endpoints at every corner (a scan-input path inside bank 0's port), slew
+over 0.75 ns on 298 pins and capacitance over on 2 at the slow corner. The
+views of revision A under ``views/revision_a/`` come from that layout.
+The static drop is 0.869% (VDD) and 0.876% (VSS) of the supply at 168.6
+mW. Revision B's latest layout that has run through ``make signoff`` is of
+the previous netlist
+(``ddd58a2``; runs/signoff_revb_chains.rst, ``4d98b82``; its chains were
+checked on the stitch stage only); it routes with no
 routing, DRC, LVS or antenna fault, passes the clocks check (port
 registers within 0.448 ns of the mean, clock-pin slew 127.0 ps), meets
 hold and the test modes, and is proved equal to revision A's netlist;
