@@ -1045,5 +1045,10 @@ covering test fails on the RTL or flow before the fix.
      - medium
      - ``make check-scan`` reads the final database and ``make
        scan-shift`` the finish stage's netlist, for each revision.
-     - ``make signoff`` of each revision (not yet run on a layout of the
-       fixed RTL)
+     - ``make signoff`` of each revision. Revision A's, at ``68ed2e2``
+       (runs/signoff_mended.rst), traced the eight chains on the final
+       database and passed the shift simulation of the finish stage's
+       netlist (4,611 shift cycles). Revision B's has not run on a layout
+       of the fixed RTL. ``make scan-shift-case`` and
+       ``scan-shift-gate-case`` fail on their bad inputs, which edit the
+       stitch stage's netlist.

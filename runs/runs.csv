@@ -159,6 +159,7 @@ route,revision A on the mended netlist; 1 violation after the search (bank 5's p
 eco,revision A on the mended netlist (22 chains thinned; 173 buffers removed; 1 route violation left: met1 short of a signal net to VSS in bank 5's port spot; 206 nets over their antenna ratio; 165 slew pins; 2 capacitance pins),de130c6,1,63062,,-0.181,-5.444,0.051,,1
 antenna,revision A on the mended netlist; round 1 (206 nets with diodes; 14 over their ratio; route 1 violation),de130c6,1,63062,,-0.210,-8.123,-0.062,,1
 antenna,revision A on the mended netlist; round 2 (2 nets over their ratio; route 1 violation; round 3 running at landing),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
-route,revision B on the mended netlist; 114 violations after pass 22 (running at landing; most at bank 5's port and channel 2),de130c6,1,,,,,,724,114
+route,revision B on the mended netlist; first run stopped by the landing at 114 violations (after pass 21 as the second run counts passes; recorded then as pass 22); most at bank 5's port and channel 2,de130c6,1,,,,,,724,114
 antenna,revision A on the mended netlist; round 3 (2 nets over their ratio; route 1 violation),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
 signoff,revision A on the mended netlist (68ed2e2: setup +0.035 ns slow; hold -0.061 ns typical; 1 short; 2 antenna nets; port registers 0.609 ns at slow),de130c6,1,63062,922512,0.035,,-0.061,,1
+route,revision B on the mended netlist; 114 violations after pass 21 (in pass 22 at landing; passes 9 to 21 took 10 to 16 min each with one worker busy at channel 2 and bank 5's port),de130c6,1,,,,,,724,114

@@ -11,73 +11,57 @@ with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros, clocked at 83.3 MHz
 (12.0 ns) at the slow corner, and is delivered in two outlines (revision A
 and revision B) from one scan-inserted netlist.
 
-![final layout of revision A at the 24% closure outline](runs/signoff_cluster_layout.png)
+![final layout of revision A at the 24% closure outline](runs/signoff_mended_layout.png)
 
 Revision A at the closure outline (one lane): eight coefficient banks and
 two error buffers in two rows, the slices in the north strip, the bank ports
 in the west column and in the channels beside columns 2 and 4 with the
 engine, and the ring, bridge and registers in the west column. The picture
-shows the cells and signal wiring of the final layout of `141792e`.
+shows the cells and signal wiring of the final layout whose sign-off ran
+at `68ed2e2`.
 
 ## Status
 
-Neither revision is signed off. The RTL was changed at `de130c6` to mend
-two faults: a report whose line goes inactive during its data beats now
-completes nothing and counts no drop, and the fields of the engine's
-requests and of the correction bus no longer take the asynchronous core
-reset, so that a commit granted after the fall of a core reset writes its
-own anchor from its own slot or nothing. The testbench's `reports` run and
-`make reset-commit` fail on the RTL before the mend and pass on it. Both
-revisions are being drawn again from the new netlist, and neither layout
-of it has reached its sign-off, so the sign-off figures below are those of
-the previous netlist (`ddd58a2`).
+Neither revision is signed off. Revision A's figures below come from
+`make signoff` on a clean checkout of `68ed2e2` (runs/signoff_mended.rst),
+on its layout of the netlist of `de130c6` (63,062 cells), drawn by make
+with the flow scripts of that commit at fixed thread counts
+(runs/routability.rst, "Mended netlist: both revisions drawn again").
+Revision B's layout of that netlist stood in its detailed route (114
+violations after pass 21 of 30, 12 threads) when this work was landed, so
+it has no sign-off; its column gives its sign-off of the previous netlist
+(`ddd58a2`), run at `4d98b82` (runs/signoff_revb_chains.rst).
 
-Layout of the mended netlist, by make from synthesis with the flow
-scripts unchanged (runs/routability.rst, "Mended netlist: both revisions
-drawn again"; runs/runs.csv):
-
-| stage | revision A | revision B |
-| --- | --- | --- |
-| synthesis | 63,062 cells, 640,800 um2 of cells (`de130c6`) | the same netlist, scan-inserted by revision A |
-| global route | 665 overflow, WNS -0.230 ns, TNS -1.204 ns, hold -0.013 ns | 724 overflow, WNS -0.223 ns, TNS -1.652 ns, hold +0.030 ns |
-| detailed route | 1 violation after the search (2 h 2 min at 12 threads), a met1 short in bank 5's port spot | 114 violations after pass 22 when this was written, most at bank 5's port and channel 2 |
-| ECO | 22 wire-buffer chains thinned (173 buffers); its route left 1 violation (met1 short of a signal net to VSS in the same spot); on its extraction setup -0.181 ns (TNS -5.444 ns), hold +0.051 ns, 165 slew pins, 2 capacitance pins, 206 nets over their antenna ratio | not run |
-| antenna | round 1: 14 nets over their ratio, round 2: 2, each route 1 violation; after round 2, on its extraction, setup -0.214 ns, hold -0.062 ns, 296 slew pins, 2 capacitance pins; round 3 running when this was written | not run |
-| finish, views, sign-off | not run | not run |
-
-The latest sign-offs are those of the previous netlist: revision A at
-`141792e` (runs/signoff_cluster.rst) and revision B at `4d98b82`
-(runs/signoff_revb_chains.rst), with these verdicts:
-
-    SIGNOFF FAIL ptu-reva (not signed off): 24 passed; failed: antenna, clocks, rebuilt; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL ptu-reva (not signed off): 23 passed; failed: routing, antenna, lvs, clocks; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
     SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: placement; open: slack, electrical, goals; not applicable: levels, faults, record
 
-Revision B's one failure was a stale pending row for taps, removed since.
-Both ran the chain check and the shift simulation on the stitch stage's
-database and netlist, so the chains of those final layouts were not
-checked. `make signoff` now runs `check-scan` on the final database and
-`scan-shift` on the finish stage's netlist of each revision. The pending
-rows in signoff/pending give those sign-offs' figures.
+The second verdict is revision B's on the previous netlist; its one
+failure was a stale pending row for taps, removed since.
 
-The table gives the specification's targets against those sign-offs.
+Every miss of revision A stands in signoff/pending, a row for each failing
+item of the command with its figure (`ptu:`), and a row for the failing own
+check (`check-clock`). Those rows were written from the run above, which
+itself compared the rows of the sign-off before. Revision B's rows
+(`ptu-revb:`) still cover whole checks with the figures of its sign-off of
+the previous netlist, until its layout of this netlist is signed off.
 
-| target | specification | revision A, measured | run | state | revision B |
-| --- | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup -0.334 ns on 22 of 25,005 endpoints in `func` (the reads of `ebuf[1]` into `u_engine/error_stage`); +2.240 ns typical, +3.283 ns fast | `141792e`, runs/signoff_cluster.rst | open: misses | setup -0.511 ns on 27 of 25,005 endpoints in `func` (`bc_err_data[8]` into `u_ingress/report_dropped`), `4d98b82` |
-| hold, every corner | no violation | -0.063 ns (slow, typical), -0.023 ns (fast) on 4 to 5 endpoints: `bank[2].u_bank_port/burst_second` into a scan input behind the gated branch's long tree net | `141792e` | open: misses | worst +0.021 ns (fast), `4d98b82` |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.489 ns; hold the same misses as `func` | `141792e` | open: misses (hold) | `shift` and `capture`: setup +0.004 ns; hold met, `4d98b82` |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | port registers within 0.412 ns of the mean arrival at slow (1,198 of `clk_core`; `clk_ring` 0.032 ns of 290) | `141792e` | met | port registers within 0.448 ns of the mean (1,198 of `clk_core`; `clk_ring` 0.019 ns of 290), `4d98b82` |
-| clock-pin slew | 150 ps at typical | 695.5 ps at `bank[0].u_bank_port/sram_din0[23]/CLK` (1 of 11,085 pins; a tree net whose loads lie 1.5 mm from its driver) | `141792e` | open: fails | at most 127.0 ps, `4d98b82` |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 266 pins at slow, 15 at typical, 1 at fast (worst `scan_out[6]` 2.116 ns), capacitance over on 1 pin at slow | `141792e` | open: misses | slew over on 211 pins at slow, 10 at typical, 0 at fast (worst 1.82 ns), capacitance over on 1, `4d98b82` |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,550,759 um2 (4,702.12 x 1,180.48 um) against 4,398,346 | runs/routability.rst, `141792e` | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,071 um2; rows cut at the eight mouth corners with taps along the cuts; every cell within 13.8 um of a tap, `4d98b82` |
-| pins by edge | north, south, west; none east | held by the CI floorplan check; `make pin-compare` passes (1,153 pins each) and fails on each of its three bad inputs | CI, runs/routability.rst | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off (`4d98b82`) |
-| layers | met1 to met4 signals, met5 straps | 0 routing violations; DRC 0; LVS 0 opens, 0 shorts; 1 net over its antenna ratio (`ebuf[0]`'s `addr0[6]`) | `141792e` | open: antenna fails | 0 routing violations; DRC 0; LVS 0 opens and shorts; 0 antenna nets, `4d98b82` |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.878% VDD, 0.886% VSS (15.9 mV) at 169.0 mW, fed at the met5 strap ends | `141792e` | met (estimate: SRAM power) | 0.856% VDD, 0.907% VSS (16.3 mV) at 169.5 mW, from its own strap ends, `4d98b82` |
-| full scan | eight chains | 7 x 1,536 or 1,537 `clk_core` flops, 332 `clk_ring` flops; chain check and shift simulation pass on the stitch stage's database and netlist; the chains of the final layout were not checked | `make check-scan scan-shift` in the sign-off of `141792e` (then on the stitch stage) | open: final layout not checked | the same on the stitch stage of its layout, `4d98b82`; final layout not checked |
-| stream | 1,024 cycles without a gap | 1024 | testbench run workload | met | same netlist |
-| first pair after the strobe | 10 cycles at most | 8 in every stream of every run | testbench | met | same netlist |
-| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | testbench run workload (`make bench`) | pending (see below) | same netlist (32), `4d98b82` |
-| cells | about 38,000 (estimate) | 63,062 synthesized at one lane from the mended RTL (`de130c6`; 63,386 before); 80,301 placed in the final layout of the previous netlist (`141792e`) | runs/routability.rst, runs/signoff_cluster.rst | off the estimate, reported | 77,903 placed in its final layout, `4d98b82` |
+| target | specification | revision A, measured (`68ed2e2`) | state | revision B, previous netlist (`4d98b82`) |
+| --- | --- | --- | --- | --- |
+| core clock, slow corner with OCV | 12.0 ns | setup +0.035 ns in `func` (`bc_err_data[9]` into `u_ingress/complete_flags[3]`); +2.470 ns typical, +3.434 ns fast | met | setup -0.511 ns on 27 endpoints in `func` (`bc_err_data[8]` into `u_ingress/report_dropped`) |
+| hold, every corner | no violation | -0.017 ns slow (1 endpoint), -0.061 ns typical (4), -0.026 ns fast (2): `bank[0].u_bank_port/apply_data[27]` into the scan input of `slots[1].words[1].value[26]`, in every mode | open: misses | worst +0.021 ns (fast) |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.345 ns; hold the misses of `func` | open: misses (hold) | `shift` and `capture`: setup +0.004 ns; hold met |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | `clk_core` port registers -0.356 to +0.611 ns from the mean at slow (129 of 1,200 over 0.5 ns: bank 1's slice, behind a long net of the gated branch), within 0.342 ns at typical and 0.190 ns at fast; `clk_ring` within 0.041 ns; output setup +3.742 ns at slow | open: fails (clocks, check-clock) | port registers within 0.448 ns of the mean (1,198 of `clk_core`; `clk_ring` 0.019 ns of 290) |
+| clock-pin slew | 150 ps at typical | 117.5 ps at worst (11,085 pins) | met | at most 127.0 ps |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5) | open: misses | slew over on 211 pins at slow, 10 at typical, 0 at fast (worst 1.82 ns), capacitance over on 1 |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,547,500 um2 (4,699.36 x 1,180.48 um) against 4,398,346 | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,071 um2 (5,406,896 um2, 4,699.36 x 1,150.56 um, on the mended netlist) |
+| pins by edge | north, south, west; none east | held by the CI floorplan check; the sign-off's LVS compared 1,153 ports | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off |
+| layers | met1 to met4 signals, met5 straps | 0 opens; 1 met1 short (VSS and a signal net in bank 5's port, x 3,836 um, y 563 um), so routing and LVS fail; DRC 0 markers; 2 nets over their antenna ratio | open: fails (routing, lvs, antenna) | 0 routing violations; DRC 0; LVS 0 opens and shorts; 0 antenna nets |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.869% VDD, 0.876% VSS (15.8 mV) at 168.6 mW, fed at the met5 strap ends | met (estimate: SRAM power) | 0.856% VDD, 0.907% VSS (16.3 mV) at 169.5 mW, from its own strap ends |
+| full scan | eight chains | 6 x 1,536 and 1 x 1,537 `clk_core` flops, 332 `clk_ring` flops; `check-scan` on the final database and `scan-shift` on the final netlist pass (4,611 shift cycles, every SRAM idle) | met | chain check and shift simulation on the stitch stage only; final layout not checked |
+| stream | 1,024 cycles without a gap | 1024 | met | 1024 |
+| first pair after the strobe | 10 cycles at most | 8 in every stream of every run | met | 8 |
+| anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | open: misses | 32 |
+| cells | about 38,000 (estimate) | 63,062 synthesized at one lane (`de130c6`); 79,669 placed in the final layout | off the estimate, reported | 77,903 placed in its final layout |
 
 `LANES` is 1: the first synthesis at two lanes gave 119,111 cells and a lane
 costs about 9,800, so one lane comes nearest the estimate of 38,000. No lane
@@ -97,43 +81,48 @@ rule the flow therefore draws revision A at a closure outline of 24%
 outline of the RTL freeze (core 4,183.70 x 1,044.48 um, die 4,189.22 x
 1,049.92 um, 4,398,346 um2) is drawn by `UTILIZATION=0.42`.
 
-RTL freeze was declared at `38c30b4` and is declared afresh at `de130c6`,
-whose synthesis gives 63,062 cells and 640,800 um2 of cells (the bench,
-`make reset-commit`, mutants and coverage pass). The closure outline is
-then a core of 4,693.84 x 1,175.04 um and a die of 4,699.36 x 1,180.48 um.
+RTL freeze is declared at `de130c6`, whose synthesis gives 63,062 cells
+and 640,800 um2 of cells (the bench, `make reset-commit`, mutants and
+coverage pass). The closure outline is then a core of 4,693.84 x 1,175.04
+um and a die of 4,699.36 x 1,180.48 um.
 
 Revision B (11 rows cut at the south edge) is drawn from revision A's
 scan-inserted netlist, whose hash is recorded in
-`flow/revision_a_scan.sha256` (that of `de130c6`; revision B's build stops
-on any other), keeps its chains, and has its own sign-off configuration
+`flow/revision_a_scan.sha256` (revision B's build stops on any other),
+keeps its chains, and has its own sign-off configuration
 (`signoff/ptu_revb.toml`, with a `[frozen]` table and equivalence against
 that netlist); its `make signoff` also runs the pin comparison. Its scan
 stage cuts the rows and the taps at the eight corners where the middle
-region meets channels 2 and 4, where every route of both revisions
-gathered its violations, and puts taps along the cuts within their rows.
+region meets channels 2 and 4, and puts taps along the cuts within their
+rows.
 
 The views committed under views/ (LEF abstract, Liberty at three corners,
-pin order) are those of the previous netlist's layouts (`141792e` and
-`4d98b82`, generated by `make views`). They are committed again (`make
-views-commit`) from each layout of the mended netlist before its
-sign-off, whose `rebuilt` check compares them with its own rebuilt views.
-GDS, netlist, SPEF and the SDC of each mode are built by `make views` and
-not committed.
+pin order) are written by `make views-commit` from each revision's final
+layout; each sign-off's `rebuilt` check compares them with its own rebuilt
+views. views/revision_a/ comes from the layout whose sign-off ran at
+`68ed2e2` (`rebuilt` passes); views/revision_b/ still comes from the
+previous netlist's layout (`4d98b82`) and is committed again from its
+layout of the mended netlist before its sign-off. GDS, netlist, SPEF and
+the SDC of each mode are built by `make views` and not committed.
 
 Next work, in order:
 
-1. Both revisions' layouts of the mended netlist through ECO, antenna,
-   finish and views, `make views-commit`, and `make signoff` of each from a
-   clean checkout, with the scan checks on the final layouts; the pending
-   rows then keyed to the items that fail, with their figures.
-2. Bank 5's port spot, where channel 4 crosses the middle region: the
-   routes and the ECO routes of revision A leave their last violations
-   among its own nets on met1 and met2.
-3. The long `clk_core` tree nets at the tree stage (hold misses, clock-pin
-   slew and slew misses on the previous netlist's layouts), the
-   `scan_out` buffers at their pins, and the antenna net at `ebuf[0]`'s
-   `addr0[6]`.
-4. The update-rate figure (32 against 16; the hazard rule holds one commit
+1. Revision B's layout of the mended netlist: its detailed route needs
+   about 6 h 20 min at 12 threads (from pass 9 on, 10 to 16 minutes a pass
+   with one worker busy at channel 2 and bank 5's port), then the ECO,
+   antenna, finish and views stages, `make views-commit REVISION=B`, `make
+   signoff REVISION=B` from a clean checkout, and its pending rows keyed
+   to the items that fail.
+2. Bank 5's port spot, where channel 4 crosses the middle region: every
+   route of revision A ends with a met1 short among its nets, and with
+   channel 2's mouth it holds most of revision B's late violations.
+3. The long `clk_core` nets of the gated branch at the tree stage (the
+   port registers of bank 1's slice, clock-tree slew misses, and the hold
+   miss inside bank 0's port), the antenna stage's diodes on clock nets,
+   and the two nets left over their antenna ratio.
+4. The `u_registers` wire buffers over their capacitance and the other
+   slew misses.
+5. The update-rate figure (32 against 16; the hazard rule holds one commit
    a frame), and release 1.0 (`signoff run --release` needs no open row).
 
 Closed so far: the specification, interface and integration notes (doc/),
@@ -142,11 +131,13 @@ the design review with every fault and its cover, the two Murphi models
 self-checking testbench (nine runs pass; mutants 30 of 30 and 19 of 20 in
 control logic; coverage 100% of lines and 99.8% of branches, in CI), the
 core-reset testbench (`make reset-commit`, in CI), the four-state run,
-constraints for `func`, `shift` and `capture`, and every flow stage through
-the hand-off views on the previous netlist. Open: every layout check of
-the mended netlist, and on the previous netlist's layouts setup, hold,
-clock-pin slew, antenna and electrical (revision A), setup and electrical
-(revision B); the outline and update-rate goals; the release.
+constraints for `func`, `shift` and `capture`, every flow stage through the
+hand-off views, and on revision A's layout setup at every corner, DRC,
+clock-pin slew, IR drop and the scan chains of the final layout. Open: the
+short, antenna, port-register spread, hold and electrical misses of
+revision A, every layout check of revision B on the mended netlist (on
+the previous netlist's layout, setup and electrical); the outline and
+update-rate goals; the release.
 
 ## Tools
 
