@@ -115,7 +115,12 @@ ECO's thinning of the wire-buffer chains took these reads from -0.334 ns
 
 Hold, typical: ``bank[0].u_bank_port/apply_data[27]`` to
 ``bank[0].u_bank_port/slots[1].words[1].value[26]`` (SCD), -0.061 ns, on
-a scan-input path between two registers of bank 0's port.
+a scan-input path between two registers of bank 0's port. The launch
+register hangs on the ungated register tree (clock at 3.745 ns); the
+capture register's clock passes the gated branch's level-2 net
+``clkbuf_2_1_0_clk_core_trunk_4`` (17 loads, 675 fF), the leaf buffer
+``clkbuf_leaf_9`` (0.948 ns) and the word's clock gate, and arrives at
+4.390 ns.
 
 Clocks
 ------
