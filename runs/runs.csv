@@ -162,4 +162,4 @@ antenna,revision A on the mended netlist; round 2 (2 nets over their ratio; rout
 route,revision B on the mended netlist; first run stopped by the landing at 114 violations (after pass 21 as the second run counts passes; recorded then as pass 22); most at bank 5's port and channel 2,de130c6,1,,,,,,724,114
 antenna,revision A on the mended netlist; round 3 (2 nets over their ratio; route 1 violation),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
 signoff,revision A on the mended netlist (68ed2e2: setup +0.035 ns slow; hold -0.061 ns typical; 1 short; 2 antenna nets; port registers 0.609 ns at slow),de130c6,1,63062,922512,0.035,,-0.061,,1
-route,revision B on the mended netlist; 114 violations after pass 21 (in pass 22 at landing; passes 9 to 21 took 10 to 16 min each with one worker busy at channel 2 and bank 5's port),de130c6,1,,,,,,724,114
+route,revision B on the mended netlist; 114 violations after pass 21 and 106 after pass 22 (still running at landing; passes 9 to 21 took 10 to 16 min each with one worker busy at channel 2 and bank 5's port),de130c6,1,,,,,,724,114
