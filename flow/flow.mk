@@ -46,6 +46,13 @@ SIGNOFF_VARS := -D flow=$(notdir $(REVISION_DIR_B)) -D revision_a=$(notdir $(REV
 REVISION_SUFFIX := _revb
 FROZEN_NETLIST := $(REVISION_DIR_A)/6_scan.v
 STAGE_ENV += PTU_FROZEN_DIR=$(REVISION_DIR_A) PTU_SRAM_LEF=$(SRAM_LEF)
+# the detailed route's pass limit of revision B (flow/route_revb.env), an
+# input of its route stage; the ECO stage's route keeps its own limit
+ROUTE_SETTINGS := flow/route_revb.env
+ROUTE_ENV := $(shell grep -v '^\#' $(ROUTE_SETTINGS))
+ifeq ($(filter PTU_ROUTE_PASSES=%,$(ROUTE_ENV)),)
+$(error $(ROUTE_SETTINGS) sets no PTU_ROUTE_PASSES)
+endif
 # Revision B is proved against the netlist that revision A was signed off
 # with: its hash is recorded in flow/revision_a_scan.sha256 and a different
 # netlist stops revision B until the record is renewed with revision A's
@@ -62,6 +69,8 @@ SIGNOFF_CONFIG := signoff/ptu.toml
 SIGNOFF_VARS :=
 REVISION_SUFFIX :=
 FROZEN_NETLIST :=
+ROUTE_SETTINGS :=
+ROUTE_ENV :=
 endif
 
 .PHONY: synth floorplan grid scan place stitch cts groute route eco antenna finish gds views views-commit signoff drop-map ci-flow check-place check-floorplan check-cases early pin-defs pin-compare pin-compare-cases FORCE
@@ -97,7 +106,7 @@ $(FLOW_DIR)/stamps/cts: flow/cts.tcl flow/views.tcl $(wildcard constraints/*.sdc
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
-$(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl FORCE
+$(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_guides.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
@@ -162,7 +171,7 @@ $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/stamps/groute
 
 route: $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_groute.odb $(FLOW_DIR)/stamps/route
-	$(OPENROAD_STAGE) $(DETAIL_THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
+	$(ROUTE_ENV) $(OPENROAD_STAGE) $(DETAIL_THREADS) flow/route_detail.tcl > $(FLOW_DIR)/9_route.log 2>&1 || { tail -40 $(FLOW_DIR)/9_route.log; exit 1; }
 
 # timing ECO on extracted parasitics of the routed wires
 eco: $(FLOW_DIR)/9_eco.odb
