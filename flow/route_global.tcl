@@ -64,7 +64,7 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute_congestion.rpt \
+global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute_congestion_repair.rpt \
     -allow_congestion -verbose
 
 # Antennas are repaired here, on the global routes, with diodes and jumpers.
@@ -80,6 +80,54 @@ global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute
 # (GRT-0232).
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -allow_congestion
 check_placement -verbose
+
+# Nets with a guide that runs inside a macro, more than 10 um from its edge,
+# on a signal layer: the macro obstructs met1 and met2 whole and met3 and
+# met4 but for strips at its edges, so the detailed router can only draw such
+# a net across the macro's own metal.
+proc guides_over_macros {tag} {
+    set block [ord::get_db_block]
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set inner {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend inner [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+                [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+        }
+    }
+    set names {}
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {met1 met2 met3 met4}} continue
+            set box [$guide getBox]
+            foreach area $inner {
+                lassign $area x1 y1 x2 y2
+                if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                    lappend names "[$net getName] ([$net getSigType])"
+                    break
+                }
+            }
+            if {[lindex $names end] eq "[$net getName] ([$net getSigType])"} break
+        }
+    }
+    puts "route global: $tag, [llength $names] nets with guides inside a macro: [join $names {, }]"
+}
+
+# The antenna repair routes the nets that it gives diodes again, and those
+# routes are not held to the edges' capacities: on revision B of the netlist
+# of de130c6 it drew clknet_2_3_0_clk_core_trunk_4, whose buffer stands in
+# the middle region below bank 5's macro and whose nine loads lie in the
+# north strip, straight over that macro on met4, where the macro leaves no
+# track and the global route before it had put no net; the detailed router
+# then drew the net on met1 and met2 through the macro and traded those
+# shorts from pass 0 to pass 22. So every net is routed again, diodes
+# included, by a global route whose overflow is reported, and the guides
+# that the detailed router follows are that route's.
+guides_over_macros "after the antenna repair"
+global_route -congestion_iterations 5 -congestion_report_file $flow_dir/8_groute_congestion.rpt \
+    -allow_congestion -verbose
+guides_over_macros "after the last global route"
 write_db $flow_dir/8_groute.odb
 
 estimate_parasitics -global_routing
