@@ -163,3 +163,7 @@ route,revision B on the mended netlist; first run stopped by the landing at 114 
 antenna,revision A on the mended netlist; round 3 (2 nets over their ratio; route 1 violation),de130c6,1,63062,,-0.214,-8.497,-0.062,,1
 signoff,revision A on the mended netlist (68ed2e2: setup +0.035 ns slow; hold -0.061 ns typical; 1 short; 2 antenna nets; port registers 0.609 ns at slow),de130c6,1,63062,922512,0.035,,-0.061,,1
 route,revision B on the mended netlist; 114 violations after pass 21 and 106 after pass 22 (still running at landing; passes 9 to 21 took 10 to 16 min each with one worker busy at channel 2 and bank 5's port),de130c6,1,,,,,,724,114
+global route,revision B; every net routed again after the antenna repair (737 overflow: met1 93 met2 304 met3 116 met4 224; 8 nets with guides inside a macro; no net over bank 5's macro),8a252c7,1,,,-0.210,-1.866,0.009,737,
+global route,revision A; trial in a folder of its own: every net routed again after the antenna repair (686 overflow; 2 nets with guides inside a macro),8a252c7,1,,,-0.237,-1.250,0.049,686,
+route,revision B; pass limit 18 (2 h 38 min at 12 threads; 140 violations at bank 5's port and 15 at channel 2's mouth; 525 antenna nets),8a252c7,1,,,,,,737,155
+eco,revision B; 1 chain thinned; 105 clock buffers; route 2 violations (met1 shorts to VDD in bank 5's port spot); net2764 planned round the macros after its buffer moved 15 um (setup -1.986 ns); 309 slew pins; 5 capacitance pins; 519 antenna nets,8a252c7,1,,,-1.986,-158.063,0.052,,2

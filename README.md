@@ -26,11 +26,21 @@ Neither revision is signed off. Revision A's figures below come from
 `make signoff` on a clean checkout of `68ed2e2` (runs/signoff_mended.rst),
 on its layout of the netlist of `de130c6` (63,062 cells), drawn by make
 with the flow scripts of that commit at fixed thread counts
-(runs/routability.rst, "Mended netlist: both revisions drawn again").
-Revision B's layout of that netlist stood in its detailed route (114
-violations after pass 21 of 30, 12 threads) when this work was landed, so
-it has no sign-off; its column gives its sign-off of the previous netlist
-(`ddd58a2`), run at `4d98b82` (runs/signoff_revb_chains.rst).
+(runs/routability.rst, "Mended netlist: both revisions drawn again"). The
+global-route stage has changed since (`8a252c7`: every net is routed again
+after the antenna repair, whose own re-route had drawn a clock net of
+revision B over bank 5's macro), so at this commit `make signoff` would
+draw revision A again from its global route; its layout of `68ed2e2` is
+the one measured here. Revision B's layout of that netlist has no
+sign-off: with the flow of this commit its global route and its detailed
+route ran (155 violations at its pass limit of 18, `flow/route_revb.env`),
+and its ECO stage left 2 met1 shorts at bank 5's port and a
+setup miss of -1.986 ns on its own timing, where a net was planned round
+the macros after its buffer moved; its antenna stage was still running
+when this work was landed, and its finish, views and sign-off have not
+run (runs/routability.rst, "A clock net over bank 5's macro"). Its
+column gives its sign-off of the previous netlist (`ddd58a2`), run at
+`4d98b82` (runs/signoff_revb_chains.rst).
 
     SIGNOFF FAIL ptu-reva (not signed off): 23 passed; failed: routing, antenna, lvs, clocks; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
     SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: placement; open: slack, electrical, goals; not applicable: levels, faults, record
@@ -107,12 +117,13 @@ the SDC of each mode are built by `make views` and not committed.
 
 Next work, in order:
 
-1. Revision B's layout of the mended netlist: its detailed route needs
-   about 6 h 20 min at 12 threads (from pass 9 on, 10 to 16 minutes a pass
-   with one worker busy at channel 2 and bank 5's port), then the ECO,
-   antenna, finish and views stages, `make views-commit REVISION=B`, `make
-   signoff REVISION=B` from a clean checkout, and its pending rows keyed
-   to the items that fail.
+1. Revision B's layout of the mended netlist: the ECO's guide
+   reach for a moved cell (the net planned round the macros), then the
+   ECO, antenna, finish and views stages, `make views-commit
+   REVISION=B`, `make signoff REVISION=B` from a clean checkout, and its
+   pending rows keyed to the items that fail; then revision A drawn again
+   from its global route with the flow of this commit and signed off, so
+   that both revisions' figures come from one commit.
 2. Bank 5's port spot, where channel 4 crosses the middle region: every
    route of revision A ends with a met1 short among its nets, and with
    channel 2's mouth it holds most of revision B's late violations.
