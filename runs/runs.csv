@@ -167,3 +167,4 @@ global route,revision B; every net routed again after the antenna repair (737 ov
 global route,revision A; trial in a folder of its own: every net routed again after the antenna repair (686 overflow; 2 nets with guides inside a macro),8a252c7,1,,,-0.237,-1.250,0.049,686,
 route,revision B; pass limit 18 (2 h 38 min at 12 threads; 140 violations at bank 5's port and 15 at channel 2's mouth; 525 antenna nets),8a252c7,1,,,,,,737,155
 eco,revision B; 1 chain thinned; 105 clock buffers; route 2 violations (met1 shorts to VDD in bank 5's port spot); net2764 planned round the macros after its buffer moved 15 um (setup -1.986 ns); 309 slew pins; 5 capacitance pins; 519 antenna nets,8a252c7,1,,,-1.986,-158.063,0.052,,2
+antenna,revision B; round 1 route stopped: DRT-1231 on the pin whose net the ECO had taken up (no retry in the stage; no database),8a252c7,1,,,,,,,

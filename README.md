@@ -36,9 +36,10 @@ sign-off: with the flow of this commit its global route and its detailed
 route ran (155 violations at its pass limit of 18, `flow/route_revb.env`),
 and its ECO stage left 2 met1 shorts at bank 5's port and a
 setup miss of -1.986 ns on its own timing, where a net was planned round
-the macros after its buffer moved; its antenna stage was still running
-when this work was landed, and its finish, views and sign-off have not
-run (runs/routability.rst, "A clock net over bank 5's macro"). Its
+the macros after its buffer moved; its antenna stage stopped on a pin
+without access point in its route (the pin that the ECO's route had
+met, after which the ECO took up its net and tried again; the antenna
+stage does not), and its finish, views and sign-off have not run (runs/routability.rst, "A clock net over bank 5's macro"). Its
 column gives its sign-off of the previous netlist (`ddd58a2`), run at
 `4d98b82` (runs/signoff_revb_chains.rst).
 
@@ -118,8 +119,9 @@ the SDC of each mode are built by `make views` and not committed.
 Next work, in order:
 
 1. Revision B's layout of the mended netlist: the ECO's guide
-   reach for a moved cell (the net planned round the macros), then the
-   ECO, antenna, finish and views stages, `make views-commit
+   reach for a moved cell (the net planned round the macros) and the
+   antenna stage's retry on a pin without access point, then the ECO,
+   antenna, finish and views stages, `make views-commit
    REVISION=B`, `make signoff REVISION=B` from a clean checkout, and its
    pending rows keyed to the items that fail; then revision A drawn again
    from its global route with the flow of this commit and signed off, so
