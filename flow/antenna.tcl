@@ -4,8 +4,8 @@
 # their gates (repair_antennas -diode_only, and a diode at the named pin for
 # a net that has one already) while every placed cell is locked, so that no routed cell moves; the repair takes up the wires of the
 # nets that it changes, the global router plans them again incrementally and
-# the ECO's route session (flow/eco_route.tcl, run by the stage after this
-# script) routes them. Diodes placed with the cells free had set the route
+# the ECO's route session (flow/eco_route.tcl, run at the end of this script
+# by flow/eco_route_rounds.tcl) routes them. Diodes placed with the cells free had set the route
 # back to 42,319 violations (runs/routability.rst).
 set flow_dir $::env(PTU_FLOW_DIR)
 read_db $flow_dir/9_eco.odb
@@ -195,3 +195,9 @@ dict for {name records} $all_guides {
 puts "antenna: guides given back to $given nets that the stage leaves alone"
 global_connect
 write_db $flow_dir/9_eco_pre.odb
+
+# the route of this round (flow/eco_route_rounds.tcl), with a take-up list
+# that starts empty in each round
+source flow/eco_route_rounds.tcl
+lassign [eco_route_rounds $flow_dir $block $flow_dir/route.log antenna] round takeup
+puts "antenna: routed in attempt $round, [llength $takeup] nets taken up for pins without access point"

@@ -835,7 +835,26 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     }
     puts "eco: [llength $changed] cells new, resized or moved ($moved moved by legalizing), [dict size $nets] nets at them, wires of $taken taken up"
     global_route -end_incremental -allow_congestion
-    lassign [eco_guides_restore $nets $saved_guides] kept planned
+    # how far legalization moved a cell of each net: the saved guides reach
+    # that much farther (flow/eco_guides.tcl)
+    set moved_by {}
+    set farthest 0
+    dict for {name net} $nets {
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {![dict exists $before [$cell getName]]} continue
+            lassign [lindex [dict get $before [$cell getName]] 1] x0 y0
+            lassign [$cell getLocation] x1 y1
+            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$distance > 0 && (![dict exists $moved_by $name] || $distance > [dict get $moved_by $name])} {
+                dict set moved_by $name $distance
+                set farthest [expr {max($farthest, $distance)}]
+            }
+        }
+    }
+    puts [format "eco: %d nets with a cell moved by legalizing, %.1f um the farthest" \
+        [dict size $moved_by] [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+    lassign [eco_guides_restore $nets $saved_guides $moved_by] kept planned
     puts "eco: $kept nets routed again within the route stage's guides, $planned within new ones"
 }
 
@@ -853,53 +872,8 @@ global_connect
 
 write_db $flow_dir/9_eco_pre.odb
 
-# The route runs in a session of its own (flow/eco_route.tcl), which reads
-# the database written above and takes up the wires of the nets listed in
-# 9_eco_takeup.txt before routing.
-#
-# The detailed router takes a routed pin from the wire that touches it and
-# looks for the pin's access points in the same worker. Where every access
-# point of the pin lies across the worker's edge, it stops (DRT-1231, pin has
-# no access point); the route stage, which visits such a worker only where it
-# holds a violation, did not meet it. The ECO's first pass visits every
-# worker. A route called again in the same session after that error starts
-# from the failed call's violations (1,099 carried into 1,440 where a fresh
-# session found 341), so each attempt is a fresh session. On that error the
-# pin's net joins the list and the route starts again; any other failure, a
-# pin that the database does not hold or a net already listed fails the stage.
-set takeup {}
-for {set round 1} {1} {incr round} {
-    if {$round > 10} {
-        error "eco: the router still named pins without access point after 10 rounds"
-    }
-    set channel [open $flow_dir/9_eco_takeup.txt w]
-    puts $channel [join $takeup "\n"]
-    close $channel
-    set log $flow_dir/9_eco_route.log
-    if {![catch {exec openroad -no_init -exit -threads [ord::thread_count] flow/eco_route.tcl > $log 2>@1}]} {
-        break
-    }
-    file delete $flow_dir/9_eco.odb
-    set text [read [set channel [open $log]]]
-    close $channel
-    file rename -force $log $flow_dir/9_eco_route_failed_$round.log
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-        error "eco: the route session failed (9_eco_route_failed_$round.log)"
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco: the router names pin $pin, whose instance the database does not hold"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: the router names pin $pin, which is on no net"
-    }
-    set name [[$iterm getNet] getName]
-    if {$name in $takeup} {
-        error "eco: the router names pin $pin again after its net $name was taken up"
-    }
-    lappend takeup $name
-    puts "eco: round $round: pin $pin has no access point in its worker; net $name to be taken up"
-}
+# The route runs in sessions of its own, with a take-up list for pins
+# without access point (flow/eco_route_rounds.tcl).
+source flow/eco_route_rounds.tcl
+lassign [eco_route_rounds $flow_dir $block $flow_dir/9_eco_route.log eco] round takeup
 puts "eco: routed in round $round, [llength $takeup] nets taken up for pins without access point"

@@ -83,15 +83,26 @@ proc eco_guides_cover {net records reach} {
 
 # after the incremental route: the saved guides back on every net whose pins
 # they still cover; returns the number of nets given their guides back and
-# the number left with the new ones
-proc eco_guides_restore {nets saved} {
+# the number left with the new ones.
+#
+# A pin may lie up to 10 um beyond the guides, and farther by the distance
+# that legalization moved a cell of the net (moved, a dict of net name to
+# that distance in database units). The ECO's legalization moves resized
+# cells up to 58 um (revision B's ECO on 8a252c7): wire2763, sized up and
+# moved 15 um, left net2764's pin beyond the 10 um reach; the incremental
+# route planned net2764 round the macros (guides 904 by 695 um) and its
+# stage from ebuf[1]'s dout1[23] took 2.194 ns.
+proc eco_guides_restore {nets saved {moved {}}} {
     set block [ord::get_db_block]
-    # a pin may lie up to 10 um beyond the guides
-    set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+    set base [expr {10 * [$block getDbUnitsPerMicron]}]
     set kept 0
     set planned 0
     dict for {name net} $nets {
         set records {}
+        set reach $base
+        if {[dict exists $moved $name]} {
+            set reach [expr {$base + [dict get $moved $name]}]
+        }
         if {[dict exists $saved $name]} {
             set records [eco_guides_cover $net [dict get $saved $name] $reach]
         }

@@ -108,9 +108,9 @@ $(FLOW_DIR)/stamps/groute: flow/route_global.tcl flow/views.tcl $(wildcard const
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/route: flow/route_detail.tcl flow/views.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp_inputs)
-$(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_guides.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(FLOW_DIR)/stamps/eco: flow/eco.tcl flow/eco_guides.tcl flow/eco_route.tcl flow/eco_route_rounds.tcl flow/eco_clock.tcl flow/port_registers.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
-$(FLOW_DIR)/stamps/antenna: flow/antenna.tcl flow/eco_guides.tcl flow/eco_route.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(FLOW_DIR)/stamps/antenna: flow/antenna.tcl flow/eco_guides.tcl flow/eco_route.tcl flow/eco_route_rounds.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
 $(FLOW_DIR)/stamps/finish: flow/finish.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(stamp_inputs)
@@ -180,7 +180,8 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/stamps/eco
 
 # Antenna ECO on the ECO's routed database: diodes for the nets still over
 # their ratio, every other cell locked, and the diodes' nets routed again by
-# the ECO's route session (flow/eco_route.tcl) in a folder of its own, in
+# the ECO's route session (flow/eco_route.tcl, run from flow/antenna.tcl
+# with the ECO's retry, flow/eco_route_rounds.tcl) in a folder of its own, in
 # rounds until no net is over its ratio (three at most; what is left then
 # stands in the sign-off's antenna check). The
 # repair on global routes leaves nets that the detailed router's layer
@@ -197,7 +198,8 @@ $(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/stamps/antenna
 	@for round in $(ANTENNA_ROUNDS); do \
 	    echo "antenna round $$round"; \
 	    $(subst PTU_FLOW_DIR=$(FLOW_DIR),PTU_FLOW_DIR=$(ANTENNA_DIR),$(OPENROAD_STAGE)) $(ANTENNA_THREADS) flow/antenna.tcl > $(ANTENNA_DIR)/ant_$$round.log 2>&1 || { tail -40 $(ANTENNA_DIR)/ant_$$round.log; exit 1; }; \
-	    $(subst PTU_FLOW_DIR=$(FLOW_DIR),PTU_FLOW_DIR=$(ANTENNA_DIR),$(OPENROAD_STAGE)) $(ANTENNA_THREADS) flow/eco_route.tcl > $(ANTENNA_DIR)/route_$$round.log 2>&1 || { tail -40 $(ANTENNA_DIR)/route_$$round.log; exit 1; }; \
+	    mv $(ANTENNA_DIR)/route.log $(ANTENNA_DIR)/route_$$round.log; \
+	    for failed in $(ANTENNA_DIR)/route_failed_*.log; do [ ! -e "$$failed" ] || mv "$$failed" "$(ANTENNA_DIR)/route_$${round}_$${failed##*/route_}"; done; \
 	    left=$$(sed -n 's/^eco route: \([0-9]*\) nets over their antenna ratio$$/\1/p' $(ANTENNA_DIR)/route_$$round.log); \
 	    [ -n "$$left" ] || { echo "antenna: route_$$round.log gives no antenna count"; exit 1; }; \
 	    echo "antenna round $$round: $$left nets over their ratio"; \
