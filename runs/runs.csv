@@ -168,3 +168,10 @@ global route,revision A; trial in a folder of its own: every net routed again af
 route,revision B; pass limit 18 (2 h 38 min at 12 threads; 140 violations at bank 5's port and 15 at channel 2's mouth; 525 antenna nets),8a252c7,1,,,,,,737,155
 eco,revision B; 1 chain thinned; 105 clock buffers; route 2 violations (met1 shorts to VDD in bank 5's port spot); net2764 planned round the macros after its buffer moved 15 um (setup -1.986 ns); 309 slew pins; 5 capacitance pins; 519 antenna nets,8a252c7,1,,,-1.986,-158.063,0.052,,2
 antenna,revision B; round 1 route stopped: DRT-1231 on the pin whose net the ECO had taken up (no retry in the stage; no database),8a252c7,1,,,,,,,
+eco,revision B; saved guides reach as far as legalization moved a cell (223 nets; 557 kept within the route's guides; 48 new); route 9 violations (bank 5's port; bank 6's pins; channel 2's mouth); 278 slew pins; 4 capacitance pins; 515 antenna nets,547b605,1,,,-0.490,-145.919,0.051,,9
+antenna,revision B; round 1: 515 nets; 1099 diodes; route retried once (DRT-1231; net1365 taken up); 0 violations; 33 nets left,547b605,1,,,-0.506,,-0.324,,0
+antenna,revision B; round 2: 182 diodes; 0 violations; 8 nets left,547b605,1,,,-0.513,,-0.325,,0
+antenna,revision B; round 3: 53 diodes; 0 violations; 3 nets left,547b605,1,,,-0.514,,-0.325,,0
+global route,revision A; every net routed again after the antenna repair (686 overflow; 2 nets with guides inside a macro; same figures as the trial),8a252c7,1,,,-0.237,-1.250,0.049,686,
+route,revision A; 0 violations after pass 24 (1 h 54 min at 12 threads; no short in bank 5's port spot); 508 antenna nets,8a252c7,1,,,,,,686,0
+eco,revision A; route 0 violations (2 nets taken up for pins without access point); setup and hold far off on its extraction; paths not yet read; 181 slew pins; 3 capacitance pins; 505 antenna nets,547b605,1,,,-1.753,-83.065,-2.109,,0

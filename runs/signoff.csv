@@ -20,16 +20,16 @@ ptu-revb,bench_anchor_update_cycles,32
 ptu-revb,bench_first_pair_cycles,8
 ptu-revb,bench_pass_fill_cycles,77
 ptu-revb,bench_stream_cycles,1024
-ptu-revb,cell_area_um2,908855
-ptu-revb,core_area_um2,5.37817e+06
-ptu-revb,die_area_um2,5.41007e+06
-ptu-revb,excepted_endpoints,23288
+ptu-revb,cell_area_um2,913307
+ptu-revb,core_area_um2,5.37501e+06
+ptu-revb,die_area_um2,5.4069e+06
+ptu-revb,excepted_endpoints,22998
 ptu-revb,exceptions,12
-ptu-revb,hold_slack_ns,0.02125
+ptu-revb,hold_slack_ns,-0.325375
 ptu-revb,max_delays_ns,12
 ptu-revb,period_ns,12
-ptu-revb,power_mw,169.484
-ptu-revb,setup_slack_ns,-0.511246
-ptu-revb,synth_cells,72479
-ptu-revb,timed_endpoints,87492
-ptu-revb,wire_length_um,5.67558e+06
+ptu-revb,power_mw,170.056
+ptu-revb,setup_slack_ns,-0.133559
+ptu-revb,synth_cells,72151
+ptu-revb,timed_endpoints,87469
+ptu-revb,wire_length_um,5.73383e+06

@@ -24,51 +24,47 @@ at `68ed2e2`.
 
 Neither revision is signed off. Revision A's figures below come from
 `make signoff` on a clean checkout of `68ed2e2` (runs/signoff_mended.rst),
-on its layout of the netlist of `de130c6` (63,062 cells), drawn by make
-with the flow scripts of that commit at fixed thread counts
-(runs/routability.rst, "Mended netlist: both revisions drawn again"). The
-global-route stage has changed since (`8a252c7`: every net is routed again
-after the antenna repair, whose own re-route had drawn a clock net of
-revision B over bank 5's macro), so at this commit `make signoff` would
-draw revision A again from its global route; its layout of `68ed2e2` is
-the one measured here. Revision B's layout of that netlist has no
-sign-off: with the flow of this commit its global route and its detailed
-route ran (155 violations at its pass limit of 18, `flow/route_revb.env`),
-and its ECO stage left 2 met1 shorts at bank 5's port and a
-setup miss of -1.986 ns on its own timing, where a net was planned round
-the macros after its buffer moved; its antenna stage stopped on a pin
-without access point in its route (the pin that the ECO's route had
-met, after which the ECO took up its net and tried again; the antenna
-stage does not), and its finish, views and sign-off have not run (runs/routability.rst, "A clock net over bank 5's macro"). Its
-column gives its sign-off of the previous netlist (`ddd58a2`), run at
-`4d98b82` (runs/signoff_revb_chains.rst).
+on its layout of the netlist of `de130c6` (63,062 cells), drawn with the
+flow scripts of that commit. The global-route stage (`8a252c7`) and the
+ECO and antenna stages (`547b605`) have changed since, so at this commit
+`make signoff` draws revision A again from its global route; that layout
+has run through its ECO (route 0 violations, no short in bank 5's port
+spot, but setup -1.753 ns and hold -2.109 ns on the ECO's own extraction,
+not yet explained) and has no antenna stage, finish or sign-off yet
+(runs/routability.rst). Revision B's figures come from `make signoff
+REVISION=B` on a clean checkout of `f8d7ce2`, on its layout of the same
+netlist drawn with the flow of this commit (runs/signoff_revb_mended.rst).
 
     SIGNOFF FAIL ptu-reva (not signed off): 23 passed; failed: routing, antenna, lvs, clocks; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
     SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: placement; open: slack, electrical, goals; not applicable: levels, faults, record
 
-The second verdict is revision B's on the previous netlist; its one
-failure was a stale pending row for taps, removed since.
+Every miss of each revision stands in signoff/pending, a row for each
+failing item of the command with its figure (`ptu:` from revision A's run,
+`ptu-revb:` from revision B's), and a row for the failing own check
+(`check-clock`, both revisions).
 
-Every miss of revision A stands in signoff/pending, a row for each failing
-item of the command with its figure (`ptu:`), and a row for the failing own
-check (`check-clock`). Those rows were written from the run above, which
-itself compared the rows of the sign-off before. Revision B's rows
-(`ptu-revb:`) still cover whole checks with the figures of its sign-off of
-the previous netlist, until its layout of this netlist is signed off.
+Revision B, in short (details in runs/signoff_revb_mended.rst): routing,
+LVS and DRC pass, check-scan and scan-shift pass on its final layout,
+pin-compare passes; antenna fails on 3 nets; clocks fail (port registers
+within 0.727 ns of the mean at slow, clock-pin slew 208.8 ps at typical on
+17 pins); setup -0.134 ns at slow on 10 endpoints; hold -0.325 / -0.297 /
+-0.140 ns (slow, typical, fast) inside bank 6's port, after the antenna
+stage's diodes on the gated branch's clock nets; slew over on 427 / 48 /
+13 pins; capacitance over on 4 pins at slow; goals as revision A.
 
-| target | specification | revision A, measured (`68ed2e2`) | state | revision B, previous netlist (`4d98b82`) |
+| target | specification | revision A, measured (`68ed2e2`) | state | revision B, measured (`f8d7ce2`) |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner with OCV | 12.0 ns | setup +0.035 ns in `func` (`bc_err_data[9]` into `u_ingress/complete_flags[3]`); +2.470 ns typical, +3.434 ns fast | met | setup -0.511 ns on 27 endpoints in `func` (`bc_err_data[8]` into `u_ingress/report_dropped`) |
-| hold, every corner | no violation | -0.017 ns slow (1 endpoint), -0.061 ns typical (4), -0.026 ns fast (2): `bank[0].u_bank_port/apply_data[27]` into the scan input of `slots[1].words[1].value[26]`, in every mode | open: misses | worst +0.021 ns (fast) |
-| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.345 ns; hold the misses of `func` | open: misses (hold) | `shift` and `capture`: setup +0.004 ns; hold met |
-| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | `clk_core` port registers -0.356 to +0.611 ns from the mean at slow (129 of 1,200 over 0.5 ns: bank 1's slice, behind a long net of the gated branch), within 0.342 ns at typical and 0.190 ns at fast; `clk_ring` within 0.041 ns; output setup +3.742 ns at slow | open: fails (clocks, check-clock) | port registers within 0.448 ns of the mean (1,198 of `clk_core`; `clk_ring` 0.019 ns of 290) |
-| clock-pin slew | 150 ps at typical | 117.5 ps at worst (11,085 pins) | met | at most 127.0 ps |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5) | open: misses | slew over on 211 pins at slow, 10 at typical, 0 at fast (worst 1.82 ns), capacitance over on 1 |
-| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,547,500 um2 (4,699.36 x 1,180.48 um) against 4,398,346 | open: misses (statement of work's fallback) | 11 rows cut; die 5,410,071 um2 (5,406,896 um2, 4,699.36 x 1,150.56 um, on the mended netlist) |
-| pins by edge | north, south, west; none east | held by the CI floorplan check; the sign-off's LVS compared 1,153 ports | met | same pins, south edge 29.920 um north; `make pin-compare` passes in its sign-off |
-| layers | met1 to met4 signals, met5 straps | 0 opens; 1 met1 short (VSS and a signal net in bank 5's port, x 3,836 um, y 563 um), so routing and LVS fail; DRC 0 markers; 2 nets over their antenna ratio | open: fails (routing, lvs, antenna) | 0 routing violations; DRC 0; LVS 0 opens and shorts; 0 antenna nets |
-| static IR drop | 3% a rail, SRAMs at 6 mW | 0.869% VDD, 0.876% VSS (15.8 mV) at 168.6 mW, fed at the met5 strap ends | met (estimate: SRAM power) | 0.856% VDD, 0.907% VSS (16.3 mV) at 169.5 mW, from its own strap ends |
-| full scan | eight chains | 6 x 1,536 and 1 x 1,537 `clk_core` flops, 332 `clk_ring` flops; `check-scan` on the final database and `scan-shift` on the final netlist pass (4,611 shift cycles, every SRAM idle) | met | chain check and shift simulation on the stitch stage only; final layout not checked |
+| core clock, slow corner with OCV | 12.0 ns | setup +0.035 ns in `func` (`bc_err_data[9]` into `u_ingress/complete_flags[3]`); +2.470 ns typical, +3.434 ns fast | met | setup -0.134 ns at slow on 10 endpoints in `func` (`u_ring_bridge/acc_addr[1]` into `u_registers/acc_rdata[9]`) |
+| hold, every corner | no violation | -0.017 ns slow (1 endpoint), -0.061 ns typical (4), -0.026 ns fast (2): `bank[0].u_bank_port/apply_data[27]` into the scan input of `slots[1].words[1].value[26]`, in every mode | open: misses | -0.325 ns slow (36), -0.297 ns typical (176), -0.140 ns fast (115): inside bank 6's port |
+| ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.345 ns; hold the misses of `func` | open: misses (hold) | `shift` and `capture`: setup -0.134 ns on 1 endpoint; hold the misses of `func` |
+| port budgets | 5.4 / 6.0 / 4.8 / 16 ns | `clk_core` port registers -0.356 to +0.611 ns from the mean at slow (129 of 1,200 over 0.5 ns: bank 1's slice, behind a long net of the gated branch), within 0.342 ns at typical and 0.190 ns at fast; `clk_ring` within 0.041 ns; output setup +3.742 ns at slow | open: fails (clocks, check-clock) | `clk_core` port registers within 0.727 ns of the mean at slow (128 of 1,200 over) |
+| clock-pin slew | 150 ps at typical | 117.5 ps at worst (11,085 pins) | met | 208.8 ps at typical (17 pins over) |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5) | open: misses | slew over on 427 / 48 / 13 pins (worst 2.136 ns); capacitance over on 4 pins at slow |
+| outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,547,500 um2 (4,699.36 x 1,180.48 um) against 4,398,346 | open: misses (statement of work's fallback) | 11 rows cut; die 5,406,896 um2 (4,699.36 x 1,150.56 um) |
+| pins by edge | north, south, west; none east | held by the CI floorplan check; the sign-off's LVS compared 1,153 ports | met | same pins, south edge 29.920 um north; `make pin-compare` passes |
+| layers | met1 to met4 signals, met5 straps | 0 opens; 1 met1 short (VSS and a signal net in bank 5's port, x 3,836 um, y 563 um), so routing and LVS fail; DRC 0 markers; 2 nets over their antenna ratio | open: fails (routing, lvs, antenna) | routing, DRC and LVS pass; 3 nets over their antenna ratio |
+| static IR drop | 3% a rail, SRAMs at 6 mW | 0.869% VDD, 0.876% VSS (15.8 mV) at 168.6 mW, fed at the met5 strap ends | met (estimate: SRAM power) | pass; 170.06 mW |
+| full scan | eight chains | 6 x 1,536 and 1 x 1,537 `clk_core` flops, 332 `clk_ring` flops; `check-scan` on the final database and `scan-shift` on the final netlist pass (4,611 shift cycles, every SRAM idle) | met | `check-scan` on the final database and `scan-shift` on the final netlist pass |
 | stream | 1,024 cycles without a gap | 1024 | met | 1024 |
 | first pair after the strobe | 10 cycles at most | 8 in every stream of every run | met | 8 |
 | anchor update | 16 cycles at one lane | 32 at worst between two commits of a pass (one commit held a frame by the hazard rule), 16 otherwise; fill 77 cycles apart | open: misses | 32 |
@@ -111,21 +107,18 @@ The views committed under views/ (LEF abstract, Liberty at three corners,
 pin order) are written by `make views-commit` from each revision's final
 layout; each sign-off's `rebuilt` check compares them with its own rebuilt
 views. views/revision_a/ comes from the layout whose sign-off ran at
-`68ed2e2` (`rebuilt` passes); views/revision_b/ still comes from the
-previous netlist's layout (`4d98b82`) and is committed again from its
-layout of the mended netlist before its sign-off. GDS, netlist, SPEF and
+`68ed2e2` (`rebuilt` passes); views/revision_b/ comes from revision B's
+layout of the mended netlist (`f8d7ce2`, `rebuilt` passes). GDS, netlist, SPEF and
 the SDC of each mode are built by `make views` and not committed.
 
 Next work, in order:
 
-1. Revision B's layout of the mended netlist: the ECO's guide
-   reach for a moved cell (the net planned round the macros) and the
-   antenna stage's retry on a pin without access point, then the ECO,
-   antenna, finish and views stages, `make views-commit
-   REVISION=B`, `make signoff REVISION=B` from a clean checkout, and its
-   pending rows keyed to the items that fail; then revision A drawn again
-   from its global route with the flow of this commit and signed off, so
-   that both revisions' figures come from one commit.
+1. Revision A drawn with the flow of this commit: read the paths of its
+   ECO (setup -1.753 ns, hold -2.109 ns on the ECO's extraction), then its
+   antenna, finish and views stages, `make views-commit`, `make signoff`
+   from a clean checkout, and its pending rows, so that both revisions'
+   figures come from one commit. The antenna stage's diodes on clock nets
+   (revision B's hold misses in bank 6's port) belong to item 3.
 2. Bank 5's port spot, where channel 4 crosses the middle region: every
    route of revision A ends with a met1 short among its nets, and with
    channel 2's mouth it holds most of revision B's late violations.
