@@ -139,10 +139,9 @@ control logic; coverage 100% of lines and 99.8% of branches, in CI), the
 core-reset testbench (`make reset-commit`, in CI), the four-state run,
 constraints for `func`, `shift` and `capture`, every flow stage through the
 hand-off views, and on revision A's layout setup at every corner, DRC,
-clock-pin slew, IR drop and the scan chains of the final layout. Open: the
-short, antenna, port-register spread, hold and electrical misses of
-revision A, every layout check of revision B on the mended netlist (on
-the previous netlist's layout, setup and electrical); the outline and
+clock-pin slew, IR drop and the scan chains of the final layout. Open: revision A's layout with the flow of this
+commit; the antenna, port-register spread, clock-pin slew, setup, hold and
+electrical misses of revision B and those of revision A's last sign-off; the outline and
 update-rate goals; the release.
 
 ## Tools
