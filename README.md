@@ -27,20 +27,28 @@ Neither revision is signed off. Revision A's figures below come from
 on its layout of the netlist of `de130c6` (63,062 cells), drawn with the
 flow scripts of that commit. The global-route stage (`8a252c7`) and the
 ECO and antenna stages (`547b605`) have changed since, so at this commit
-`make signoff` draws revision A again from its global route; that layout
-has run through its ECO (route 0 violations, no short in bank 5's port
-spot, but setup -1.753 ns and hold -2.109 ns on the ECO's own extraction,
-not yet explained) and has no antenna stage, finish or sign-off yet
-(runs/routability.rst). Revision B's figures come from `make signoff
+`make signoff` draws revision A again from synthesis. That layout has been
+drawn to the end and signed off by `make signoff` on a clean checkout of
+`3e54c45`; only the lines of that run's report for items that the rows of
+`68ed2e2` did not cover are known here: capacitance at the SRAM output
+`bank[4].u_bank_sram/u_macro/dout1[19]` (30.94 fF at typical, 27.81 fF at
+fast, against 27.56), clock-pin slew 317.14 ps at typical on 6 pins in bank
+5's port, and the record's `excepted_endpoints` (23,016 against the
+recorded 22,992). Those items have rows of their own with that run's
+figures; revision A's other rows, and the figures of the table below, are
+still those of `68ed2e2`, and runs/signoff.csv still holds `68ed2e2`'s
+figures, until `make signoff SIGNOFF_FLAGS=--record` has run on the new
+layout here. Revision B's figures come from `make signoff
 REVISION=B` on a clean checkout of `f8d7ce2`, on its layout of the same
 netlist drawn with the flow of this commit (runs/signoff_revb_mended.rst).
 
     SIGNOFF FAIL ptu-reva (not signed off): 23 passed; failed: routing, antenna, lvs, clocks; open: slack, electrical, goals; not applicable: frozen, levels, faults, record
-    SIGNOFF FAIL ptu-revb (not signed off): 27 passed; failed: placement; open: slack, electrical, goals; not applicable: levels, faults, record
+    SIGNOFF FAIL ptu-revb (not signed off): 26 passed; failed: antenna, clocks; open: slack, electrical, goals; not applicable: levels, faults, record
 
 Every miss of each revision stands in signoff/pending, a row for each
-failing item of the command with its figure (`ptu:` from revision A's run,
-`ptu-revb:` from revision B's), and a row for the failing own check
+failing item of the command with its figure (`ptu:` from revision A's run
+of `68ed2e2`, `ptu-reva:` from the report of `3e54c45`'s run, `ptu-revb:`
+from revision B's), and a row for the failing own check
 (`check-clock`, both revisions).
 
 Revision B, in short (details in runs/signoff_revb_mended.rst): routing,
@@ -58,8 +66,8 @@ stage's diodes on the gated branch's clock nets; slew over on 427 / 48 /
 | hold, every corner | no violation | -0.017 ns slow (1 endpoint), -0.061 ns typical (4), -0.026 ns fast (2): `bank[0].u_bank_port/apply_data[27]` into the scan input of `slots[1].words[1].value[26]`, in every mode | open: misses | -0.325 ns slow (36), -0.297 ns typical (176), -0.140 ns fast (115): inside bank 6's port |
 | ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.345 ns; hold the misses of `func` | open: misses (hold) | `shift` and `capture`: setup -0.134 ns on 1 endpoint; hold the misses of `func` |
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | `clk_core` port registers -0.356 to +0.611 ns from the mean at slow (129 of 1,200 over 0.5 ns: bank 1's slice, behind a long net of the gated branch), within 0.342 ns at typical and 0.190 ns at fast; `clk_ring` within 0.041 ns; output setup +3.742 ns at slow | open: fails (clocks, check-clock) | `clk_core` port registers within 0.727 ns of the mean at slow (128 of 1,200 over) |
-| clock-pin slew | 150 ps at typical | 117.5 ps at worst (11,085 pins) | met | 208.8 ps at typical (17 pins over) |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5) | open: misses | slew over on 427 / 48 / 13 pins (worst 2.136 ns); capacitance over on 4 pins at slow |
+| clock-pin slew | 150 ps at typical | 117.5 ps at worst (11,085 pins); the layout of this commit's flow: 317.14 ps on 6 pins in bank 5's port (`3e54c45`'s sign-off) | open: misses | 208.8 ps at typical (17 pins over) |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5); the layout of this commit's flow: capacitance over at `bank[4].u_bank_sram/u_macro/dout1[19]`, 30.94 fF at typical and 27.81 fF at fast against 27.56 (`3e54c45`'s sign-off) | open: misses | slew over on 427 / 48 / 13 pins (worst 2.136 ns); capacitance over on 4 pins at slow |
 | outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,547,500 um2 (4,699.36 x 1,180.48 um) against 4,398,346 | open: misses (statement of work's fallback) | 11 rows cut; die 5,406,896 um2 (4,699.36 x 1,150.56 um) |
 | pins by edge | north, south, west; none east | held by the CI floorplan check; the sign-off's LVS compared 1,153 ports | met | same pins, south edge 29.920 um north; `make pin-compare` passes |
 | layers | met1 to met4 signals, met5 straps | 0 opens; 1 met1 short (VSS and a signal net in bank 5's port, x 3,836 um, y 563 um), so routing and LVS fail; DRC 0 markers; 2 nets over their antenna ratio | open: fails (routing, lvs, antenna) | routing, DRC and LVS pass; 3 nets over their antenna ratio |
@@ -115,9 +123,11 @@ Next work, in order:
 
 1. Revision A drawn with the flow of this commit: read the paths of its
    ECO (setup -1.753 ns, hold -2.109 ns on the ECO's extraction), then its
-   antenna, finish and views stages, `make views-commit`, `make signoff`
-   from a clean checkout, and its pending rows, so that both revisions'
-   figures come from one commit. The antenna stage's diodes on clock nets
+   antenna, finish and views stages, `make views-commit`, `make signoff
+   SIGNOFF_FLAGS=--record` from a clean checkout (which renews the record
+   of `excepted_endpoints`), and its pending rows with that run's figures,
+   so that both revisions' figures come from one commit; then the SRAM
+   output over its capacitance and the clock-pin slew in bank 5's port. The antenna stage's diodes on clock nets
    (revision B's hold misses in bank 6's port) belong to item 3.
 2. Bank 5's port spot, where channel 4 crosses the middle region: every
    route of revision A ends with a met1 short among its nets, and with
@@ -139,7 +149,7 @@ control logic; coverage 100% of lines and 99.8% of branches, in CI), the
 core-reset testbench (`make reset-commit`, in CI), the four-state run,
 constraints for `func`, `shift` and `capture`, every flow stage through the
 hand-off views, and on revision A's layout setup at every corner, DRC,
-clock-pin slew, IR drop and the scan chains of the final layout. Open: revision A's layout with the flow of this
+IR drop and the scan chains of the final layout. Open: revision A's layout with the flow of this
 commit; the antenna, port-register spread, clock-pin slew, setup, hold and
 electrical misses of revision B and those of revision A's last sign-off; the outline and
 update-rate goals; the release.
