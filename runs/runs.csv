@@ -177,3 +177,4 @@ route,revision A; 0 violations after pass 24 (1 h 54 min at 12 threads; no short
 eco,revision A; route 0 violations (2 nets taken up for pins without access point); setup and hold far off on its extraction; paths not yet read; 181 slew pins; 3 capacitance pins; 505 antenna nets,547b605,1,,,-1.753,-83.065,-2.109,,0
 clock tree,revision A drawn again from synthesis in an empty build cache (63062 cells; scan netlist hash c962f62c as recorded; placement -0.215/-1.531),3e54c45,1,63062,,-0.216,-0.794,0.100,,
 global route,revision A drawn again from synthesis in an empty build cache (686 overflow; the same figures as its earlier run),3e54c45,1,63062,,-0.237,-1.250,0.049,686,
+route,revision A drawn again from synthesis in an empty build cache (0 violations after the search; 508 antenna nets; violations pass by pass as its earlier run; 4 h 0 min of routing at 12 threads against 1 h 54 min),3e54c45,1,63062,,,,,686,0
