@@ -58,7 +58,9 @@ within 0.727 ns of the mean at slow, clock-pin slew 208.8 ps at typical on
 17 pins); setup -0.134 ns at slow on 10 endpoints; hold -0.325 / -0.297 /
 -0.140 ns (slow, typical, fast) inside bank 6's port, after the antenna
 stage's diodes on the gated branch's clock nets; slew over on 427 / 48 /
-13 pins; capacitance over on 4 pins at slow; goals as revision A.
+13 pins; capacitance over on 4 pins at slow (worst `wire7047/X` 93.13 fF
+against 81.49) and on 1 at typical (`dout0[4]` of bank 3's SRAM, 28.72 fF
+against 27.56); goals as revision A.
 
 | target | specification | revision A, measured (`68ed2e2`) | state | revision B, measured (`f8d7ce2`) |
 | --- | --- | --- | --- | --- |
@@ -67,7 +69,7 @@ stage's diodes on the gated branch's clock nets; slew over on 427 / 48 /
 | ring clock, scan shift | 25 MHz, 20 MHz | `shift` and `capture`: setup +0.345 ns; hold the misses of `func` | open: misses (hold) | `shift` and `capture`: setup -0.134 ns on 1 endpoint; hold the misses of `func` |
 | port budgets | 5.4 / 6.0 / 4.8 / 16 ns | `clk_core` port registers -0.356 to +0.611 ns from the mean at slow (129 of 1,200 over 0.5 ns: bank 1's slice, behind a long net of the gated branch), within 0.342 ns at typical and 0.190 ns at fast; `clk_ring` within 0.041 ns; output setup +3.742 ns at slow | open: fails (clocks, check-clock) | `clk_core` port registers within 0.727 ns of the mean at slow (128 of 1,200 over) |
 | clock-pin slew | 150 ps at typical | 117.5 ps at worst (11,085 pins); the layout of this commit's flow: 317.14 ps on 6 pins in bank 5's port (`3e54c45`'s sign-off) | open: misses | 208.8 ps at typical (17 pins over) |
-| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5); the layout of this commit's flow: capacitance over at `bank[4].u_bank_sram/u_macro/dout1[19]`, 30.94 fF at typical and 27.81 fF at fast against 27.56 (`3e54c45`'s sign-off) | open: misses | slew over on 427 / 48 / 13 pins (worst 2.136 ns); capacitance over on 4 pins at slow |
+| slew, capacitance | Liberty and 0.75 ns | slew over on 298 pins at slow, 30 at typical, 15 at fast (worst `clkbuf_leaf_11_clk_core_trunk_4/A` 1.834 ns, on a long `clk_core` net with an antenna diode); capacitance over on 2 pins at slow (wire buffers of `u_registers`, 93.6 fF against 81.5); the layout of this commit's flow: capacitance over at `bank[4].u_bank_sram/u_macro/dout1[19]`, 30.94 fF at typical and 27.81 fF at fast against 27.56 (`3e54c45`'s sign-off) | open: misses | slew over on 427 / 48 / 13 pins (worst 2.136 ns); capacitance over on 4 pins at slow and on 1 at typical (`bank[3].u_bank_sram/u_macro/dout0[4]`, 28.72 fF against 27.56) |
 | outline | 4:1 at 42% | no 42% plan routed globally; closure outline 24%, die 5,547,500 um2 (4,699.36 x 1,180.48 um) against 4,398,346 | open: misses (statement of work's fallback) | 11 rows cut; die 5,406,896 um2 (4,699.36 x 1,150.56 um) |
 | pins by edge | north, south, west; none east | held by the CI floorplan check; the sign-off's LVS compared 1,153 ports | met | same pins, south edge 29.920 um north; `make pin-compare` passes |
 | layers | met1 to met4 signals, met5 straps | 0 opens; 1 met1 short (VSS and a signal net in bank 5's port, x 3,836 um, y 563 um), so routing and LVS fail; DRC 0 markers; 2 nets over their antenna ratio | open: fails (routing, lvs, antenna) | routing, DRC and LVS pass; 3 nets over their antenna ratio |
