@@ -4,7 +4,8 @@
 # (the kit's extraction rules: maximum RC at the slow corner, minimum at the
 # fast one). Clock buffers go in front of register clock pins whose slew is
 # over the bound, port registers that arrive early and registers that miss
-# setup where their outputs have slack (flow/eco_clock.tcl); the cells and
+# setup where their outputs have slack (flow/eco_clock.tcl); SRAM outputs
+# near their capacitance limit get a buffer beside the pin; the cells and
 # nets at the SRAMs' signal pins are then left untouched, weak repeaters on
 # the failing paths are sized up, and repair_timing sizes cells for setup
 # and adds hold buffers; every cell that was
@@ -199,6 +200,101 @@ proc eco_hold_mend {margin} {
         incr mended
     }
     return $mended
+}
+
+# SRAM outputs near their capacitance limit. The SRAM's read-data pins may
+# drive at most the max_capacitance of its Liberty view (27.56 fF), and the
+# data repairs below leave the cells and nets at those pins untouched. The
+# placement stage's repair put the first wire buffer of a read-data net up
+# to 100 um from the pin, and the detailed route laid such nets longer:
+# bank[4]'s dout1[19] drove 30.94 fF at the typical corner and 27.81 fF at
+# the fast one in sign-off (33 fF on this stage's extraction). Each SRAM
+# output whose net reaches eco_macro_fraction of the limit at any corner
+# (on the extracted parasitics) gets a buf_2 beside its pin, just outside
+# the macro, that takes every load of the net; the pin then drives the
+# buffer's input over a few microns. The net from the new buffer to the
+# loads is given the route stage's guides of the SRAM net, so that it is
+# laid along the same corridor (flow/eco_guides.tcl).
+set eco_macro_fraction 0.9
+proc eco_macro_limit {} {
+    set text [read [set channel [open $::env(PTU_SRAM_LIB)]]]
+    close $channel
+    set values {}
+    foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+        lappend values $value
+    }
+    set values [lsort -unique -real $values]
+    if {[llength $values] != 1} {
+        error "eco macro: expected one max_capacitance in $::env(PTU_SRAM_LIB), found '$values'"
+    }
+    # Liberty in pF, STA in farads
+    return [expr {[lindex $values 0] * 1e-12}]
+}
+set ::eco_guide_pairs {}
+proc eco_macro_outputs {fraction} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [eco_macro_limit]
+    set scenes [lmap name {slow typical fast} {sta::find_scene $name}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set sta_net [get_nets [$net getName]]
+            set worst 0.0
+            foreach scene $scenes {
+                set worst [expr {max($worst, [$sta_net capacitance $scene max])}]
+            }
+            if {$worst < $fraction * $limit} continue
+            set loads {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend loads [get_pins [$other getName /]]
+                }
+            }
+            if {$loads eq {} || [llength [$net getBTerms]] > 0} {
+                error "eco macro: [$iterm getName /] drives no cell pin alone ([llength $loads] loads, [llength [$net getBTerms]] ports)"
+            }
+            # beside the pin, 3 um outside the macro's nearest edge
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set edges [list \
+                [expr {$y - [$macro yMin] / double($dbu)}] bottom \
+                [expr {[$macro yMax] / double($dbu) - $y}] top \
+                [expr {$x - [$macro xMin] / double($dbu)}] left \
+                [expr {[$macro xMax] / double($dbu) - $x}] right]
+            set nearest [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+            switch $nearest {
+                bottom { set y [expr {[$macro yMin] / double($dbu) - 3.0}] }
+                top { set y [expr {[$macro yMax] / double($dbu) + 3.0}] }
+                left { set x [expr {[$macro xMin] / double($dbu) - 3.0}] }
+                right { set x [expr {[$macro xMax] / double($dbu) + 3.0}] }
+            }
+            set name eco_sram_${count}_
+            set on_net [expr {[llength $loads] > 1 ? [list -net $sta_net] : {}}]
+            set result [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 {*}$on_net -load_pins $loads \
+                -location [list [format %.3f $x] [format %.3f $y]] -buffer_name $name -net_name ${name}_net]
+            set new [sta::sta_to_db_inst $result]
+            if {$new eq "NULL" || ![string match ${name}* [lindex [split [$new getName] /] end]]} {
+                error "eco macro: insert_buffer made no instance for [$iterm getName /] (returned '$result')"
+            }
+            set out [[$new findITerm X] getNet]
+            if {[[$new findITerm A] getNet] ne $net} {
+                error "eco macro: [$new getName] does not take its input from [$net getName]"
+            }
+            lappend ::eco_guide_pairs [list [$net getName] [$out getName]]
+            puts [format "eco macro: %s (buf_2) at %s of %s, %.2f fF at worst against %.2f, before %d loads on %s" \
+                [$new getName] $nearest [$iterm getName /] [expr {$worst * 1e15}] [expr {$limit * 1e15}] \
+                [llength $loads] [$out getName]]
+            incr count
+        }
+    }
+    return $count
 }
 
 # Weak repeaters on failing setup paths. Placement's repair laid chains of
@@ -693,6 +789,7 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     # clock buffers for clock-pin slew, port-register arrival and setup by
     # clock skew, ahead of the data repairs
     puts "eco: [eco_clock_repair] registers with a clock buffer put in front"
+    puts "eco: [eco_macro_outputs $eco_macro_fraction] SRAM outputs given a buffer beside the pin"
     # Cells at the SRAMs' signal pins and their nets are left as they are
     # by the data repairs (the clock buffers above go on clock nets only and
     # need the registers free).
@@ -821,6 +918,18 @@ if {$timing_miss || $electrical_miss || $clock_miss} {
     puts "eco: $lost nets at changed cells lost their wires during repair"
     # the route stage's guides of these nets (flow/eco_guides.tcl)
     set saved_guides [eco_guides_save $nets]
+    # the output net of a buffer put in front of some pins of a net (an
+    # SRAM output's buffer, flow/eco_clock.tcl's clock buffers) takes the
+    # route stage's guides of that net, which pass by every one of those
+    # pins; the incremental route planned eco_clock_8's net, two register
+    # clock pins in bank 5's port, round a 700 um loop west and north
+    # (2.2 ns of clock-pin slew at the typical corner after the route)
+    foreach pair $::eco_guide_pairs {
+        lassign $pair from_net out_net
+        if {[dict exists $saved_guides $from_net]} {
+            dict set saved_guides $out_net [dict get $saved_guides $from_net]
+        }
+    }
     # a thinned chain's net takes the guides of all the nets it replaced
     dict for {name records} $::eco_chain_guides {
         dict set saved_guides $name $records

@@ -26,6 +26,13 @@
 #    within 0.45 ns of the mean after the step. The worst path of the first sign-off
 #    came from an SRAM's read data across 14 wire buffers into the engine's
 #    error_stage registers, whose own outputs have slack.
+# In 2 and 3 the registers of one net are grouped by squares of 50 um and
+# each group gets a buffer of its own: a bank port's word lies in a column
+# over 350 um high, and one clkbuf_2 at the centre of two of its registers
+# 168 um apart (bank[5].u_bank_port/slots[1].words[0].value[17] and
+# value[26]) drove them at 317 ps of clock-pin slew at the typical corner.
+# A buffer drives one register pin as clkbuf_2 and more as clkbuf_4 or
+# clkbuf_8.
 # The hold misses that the later clocks cause are repaired by the hold
 # repair that follows in flow/eco.tcl.
 
@@ -82,7 +89,7 @@ proc eco_clock_centre {insts} {
 }
 
 proc eco_clock_cell {count} {
-    if {$count <= 4} {
+    if {$count == 1} {
         return sky130_fd_sc_hd__clkbuf_2
     } elseif {$count <= 12} {
         return sky130_fd_sc_hd__clkbuf_4
@@ -113,7 +120,26 @@ proc eco_clock_insert {net iterms reason} {
     }
     set out [[$new findITerm X] getNet]
     $out setSigType CLOCK
+    # the new net is laid within the guides of the net it leaves (flow/eco.tcl)
+    lappend ::eco_guide_pairs [list [$net getName] [$out getName]]
     puts "eco clock: [$new getName] ($cell) on [$net getName] before [llength $iterms] clock pins: $reason"
+}
+
+# one buffer for each square of 50 um that holds clock pins (iterms) of
+# the net
+set eco_clock_group_um 50.0
+proc eco_clock_insert_grouped {net iterms reason} {
+    global eco_clock_group_um
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set squares {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set key [expr {int($x / ($eco_clock_group_um * $dbu))}],[expr {int($y / ($eco_clock_group_um * $dbu))}]
+        dict lappend squares $key $iterm
+    }
+    dict for {key group} $squares {
+        eco_clock_insert $net $group $reason
+    }
 }
 
 # counts of what the changes below would act on
@@ -194,7 +220,7 @@ proc eco_clock_repair {} {
         dict lappend groups [[$iterm getNet] getName] $iterm
     }
     dict for {name iterms} $groups {
-        eco_clock_insert [$block findNet $name] $iterms [format "late arrival more than %.2f ns before the mean %.3f ns" $eco_clock_early $mean]
+        eco_clock_insert_grouped [$block findNet $name] $iterms [format "late arrival more than %.2f ns before the mean %.3f ns" $eco_clock_early $mean]
         foreach iterm $iterms { dict set moved [[$iterm getInst] getName] 1 }
     }
 
@@ -260,7 +286,7 @@ proc eco_clock_repair {} {
         dict lappend groups [[$clock_iterm getNet] getName] $clock_iterm
     }
     dict for {name iterms} $groups {
-        eco_clock_insert [$block findNet $name] $iterms "setup missed at the data pin, outputs with slack"
+        eco_clock_insert_grouped [$block findNet $name] $iterms "setup missed at the data pin, outputs with slack"
     }
     return [dict size $moved]
 }

@@ -26,8 +26,13 @@ Neither revision is signed off. Revision A's figures below come from
 `make signoff` on a clean checkout of `68ed2e2` (runs/signoff_mended.rst),
 on its layout of the netlist of `de130c6` (63,062 cells), drawn with the
 flow scripts of that commit. The global-route stage (`8a252c7`) and the
-ECO and antenna stages (`547b605`) have changed since, so at this commit
-`make signoff` draws revision A again from synthesis. That layout has been
+ECO and antenna stages (`547b605`) have changed since, and the ECO stage
+changes again at this commit (a buffer beside each SRAM output within 90%
+of its capacitance limit; the clock buffers of the port-register and
+setup-skew steps one to each square of 50 um, and each new net routed
+within the guides of the net it leaves), so at this commit `make signoff`
+draws revision A again from synthesis. No layout of this commit's ECO
+stage has reached its antenna stage or sign-off yet. That layout has been
 drawn to the end and signed off by `make signoff` on a clean checkout of
 `3e54c45`; only the lines of that run's report for items that the rows of
 `68ed2e2` did not cover are known here: capacitance at the SRAM output
@@ -123,8 +128,10 @@ the SDC of each mode are built by `make views` and not committed.
 
 Next work, in order:
 
-1. Revision A drawn with the flow of this commit: read the paths of its
-   ECO (setup -1.753 ns, hold -2.109 ns on the ECO's extraction), then its
+1. Revision A drawn with the flow of this commit: its ECO's figures after
+   the route (the previous ECO gave setup -1.753 ns and hold -2.109 ns on
+   its extraction, and its two-pin clock buffer in bank 5's port 2.2 ns of
+   clock-pin slew at typical through guides 700 um round), then its
    antenna, finish and views stages, `make views-commit`, `make signoff
    SIGNOFF_FLAGS=--record` from a clean checkout (which renews the record
    of `excepted_endpoints`), and its pending rows with that run's figures,
