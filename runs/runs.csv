@@ -178,3 +178,4 @@ eco,revision A; route 0 violations (2 nets taken up for pins without access poin
 clock tree,revision A drawn again from synthesis in an empty build cache (63062 cells; scan netlist hash c962f62c as recorded; placement -0.215/-1.531),3e54c45,1,63062,,-0.216,-0.794,0.100,,
 global route,revision A drawn again from synthesis in an empty build cache (686 overflow; the same figures as its earlier run),3e54c45,1,63062,,-0.237,-1.250,0.049,686,
 route,revision A drawn again from synthesis in an empty build cache (0 violations after the search; 508 antenna nets; violations pass by pass as its earlier run; 4 h 0 min of routing at 12 threads against 1 h 54 min),3e54c45,1,63062,,,,,686,0
+eco,revision A on the route drawn again from synthesis; SRAM-output buffers (10) and 50 um clock-buffer groups with the guides of the net left; route 0 violations; 0 clock pins over 135 ps at typical; 181 slew pins; 1 capacitance pin (u_registers/wire473); 504 antenna nets,f9a288e,1,,,-0.048,-0.564,0.056,,0
