@@ -31,8 +31,11 @@ changes again at this commit (a buffer beside each SRAM output within 90%
 of its capacitance limit; the clock buffers of the port-register and
 setup-skew steps one to each square of 50 um, and each new net routed
 within the guides of the net it leaves), so at this commit `make signoff`
-draws revision A again from synthesis. No layout of this commit's ECO
-stage has reached its antenna stage or sign-off yet. That layout has been
+draws revision A again from synthesis. On revision A's route, this ECO
+ends with setup -0.048 ns, hold +0.056 ns, no clock pin over 135 ps and
+1 capacitance pin on its own extraction (runs/routability.rst, ECO stage
+of `f9a288e`); its antenna, finish and views stages and its sign-off have
+not run. That layout has been
 drawn to the end and signed off by `make signoff` on a clean checkout of
 `3e54c45`; only the lines of that run's report for items that the rows of
 `68ed2e2` did not cover are known here: capacitance at the SRAM output
@@ -128,11 +131,8 @@ the SDC of each mode are built by `make views` and not committed.
 
 Next work, in order:
 
-1. Revision A drawn with the flow of this commit: its ECO's figures after
-   the route (the previous ECO gave setup -1.753 ns and hold -2.109 ns on
-   its extraction, and its two-pin clock buffer in bank 5's port 2.2 ns of
-   clock-pin slew at typical through guides 700 um round), then its
-   antenna, finish and views stages, `make views-commit`, `make signoff
+1. Revision A drawn with the flow of this commit: its antenna, finish
+   and views stages, `make views-commit`, `make signoff
    SIGNOFF_FLAGS=--record` from a clean checkout (which renews the record
    of `excepted_endpoints`), and its pending rows with that run's figures,
    so that both revisions' figures come from one commit; then the SRAM
